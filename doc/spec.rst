@@ -56,7 +56,7 @@ instances (ASAP7 ICG cells) whose test enable is ``scan_en``.
 * One gate per client heads that client's branch of ``clk_core``. The branch
   carries the client's encapsulator context, frame-builder context, staging
   buffer, GMP state and crossbar read pointer. The gate is open while the
-  client is in any service state other than ``OFF`` (section 8.6).
+  client is in any service state other than ``OFF`` (section 8.7).
 
 At most one gate stands in series below the test mux on ``clk_core`` and
 ``clk_cli``. Synthesis adds fine-grained gates on enabled register banks only
@@ -87,14 +87,15 @@ Reset            Effect
                  crossing FIFO is flushed on both sides (the ``clk_cli`` root
                  gate is forced open for the write-side flush). Every client
                  returns to ``OFF`` and re-enters service through ``CLEAR``
-                 while its ``SERVICE`` bit is set. Beats that arrive while the
+                 while its ``SERVICE`` bit is set. The core copy of the TS
+                 map returns to 0xF (section 9.3). Beats that arrive while the
                  core is in reset are dropped and counted, and the credits
                  held by the fabric stay valid. ``line_valid`` is 0 and
                  ``line_data`` is zero until the first ``line_frame_start``.
                  A pending AHB access to the core ends with ERROR.
 ``rst_cli_n``    Clears the client side: input registers, held-credit counts,
                  drop counters and the FIFO write side. The fabric clears its
-                 own credit state with the same reset (section 11). The FIFO
+                 own credit state with the same reset (section 16). The FIFO
                  read side is flushed, and each partial frame in the buffer
                  manager is discarded. A pending AHB read of a drop counter
                  ends with ERROR.
@@ -211,7 +212,10 @@ granted only while all of the following hold:
 * ``space_ok[k]`` from the core, synchronized to ``clk_cli``, is 1.
 
 The core sets ``space_ok[k]`` while packet buffer ``k`` has at least 12 free
-words and the descriptor queue has at least 3 free entries for ``k``. Since
+words and the descriptor queue has at least 3 free entries for ``k``. Words
+and entries are counted as used from the cycle in which the core reads the
+beat that needs them from the crossing FIFO, and ``space_ok[k]`` crosses to
+``clk_cli`` no later than the read pointer that frees that beat's entry. Since
 at most 6 beats of a client are ever outstanding, 6 beats need at most 12
 words, and 6 consecutive beats close at most 3 frames that need a
 descriptor, a stale ``space_ok`` never lets a beat arrive without room for
@@ -226,7 +230,8 @@ cycle.
 
 A beat is dropped, counted in the client's drop counter and taken off its
 ``held`` count when it arrives for a client out of service, while the core
-side is in reset, or past byte 2,000 of a frame. The ``cli_valid`` and
+side is in reset, or after the beat that takes its frame past byte 2,000
+(section 4.4). The ``cli_valid`` and
 ``cli_chan`` input registers and the ``held`` and drop logic are on the
 always-on part of ``clk_cli``, so beats are counted while the root gate is
 closed.
@@ -259,23 +264,23 @@ client.
 
 Data flows from west to east. The units are listed in the following table.
 
-========================  ==========  =======================================
-Module                    Clock       Function
-========================  ==========  =======================================
-``kgmp_ingress``          clk_cli     input registers, credit grants, drops
-``kgmp_cdc_fifo``         both        64-entry crossing FIFO, Gray pointers
-``kgmp_buffer_manager``   clk_core    FIFO read, packet writes, descriptors
-``kgmp_packet_buffers``   clk_core    ten 256x128 buffers, read return tree
-``kgmp_descriptor_queue`` clk_core    64x28 descriptor RAM, 6 per client
-``kgmp_scheduler``        clk_core    picks one client per cycle
-``kgmp_encapsulator``     clk_core    GFP-F stream, x^43+1 scrambler
-``kgmp_frame_builder``    clk_core    ODU2 overhead, BIP-8, trail trace RAM
-``kgmp_staging``          clk_core    48 bytes of ODU2 stream per client
-``kgmp_gmp_engine``       clk_core    OPU4 position, lane plan, Cm, service
-``kgmp_crossbar``         clk_core    read pointers, 16-lane byte select
-``kgmp_ahb_regs``         hclk        AHB-Lite slave, registers, handshakes
-``kgmp_clock_reset``      all         muxes, gates, reset synchronizers
-========================  ==========  =======================================
+==========================  ==========  =======================================
+Module                      Clock       Function
+==========================  ==========  =======================================
+``kgmp_ingress``            clk_cli     input registers, credit grants, drops
+``kgmp_cdc_fifo``           both        64-entry crossing FIFO, Gray pointers
+``kgmp_buffer_manager``     clk_core    FIFO read, packet writes, descriptors
+``kgmp_packet_buffers``     clk_core    ten 256x128 buffers, read return tree
+``kgmp_descriptor_queue``   clk_core    64x28 descriptor RAM, 6 per client
+``kgmp_scheduler``          clk_core    picks one client per cycle
+``kgmp_encapsulator``       clk_core    GFP-F stream, x^43+1 scrambler
+``kgmp_frame_builder``      clk_core    ODU2 overhead, BIP-8, trail trace RAM
+``kgmp_staging``            clk_core    48 bytes of ODU2 stream per client
+``kgmp_gmp_engine``         clk_core    OPU4 position, lane plan, Cm, service
+``kgmp_crossbar``           clk_core    read pointers, 16-lane byte select
+``kgmp_ahb_regs``           hclk        AHB-Lite slave, registers, handshakes
+``kgmp_clock_reset``        all         muxes, gates, reset synchronizers
+==========================  ==========  =======================================
 
 5.2 Ingress and crossing
 ------------------------
@@ -289,6 +294,11 @@ the write side sees the read pointer advance by at most one entry per
 ``clk_cli`` cycle on average; it walks its own copy of the read pointer one
 entry per cycle behind the synchronized one and takes each freed entry's
 client off its ``queued`` count.
+
+Each side of the FIFO is flushed while its own reset is asserted and stays
+in flush until the other side's reset, synchronized into its domain, has
+ended. A reset of either domain therefore empties both sides, and neither
+side accepts an entry while the other may still hold stale pointers.
 
 5.3 Packet buffers and descriptors
 ----------------------------------
@@ -317,7 +327,7 @@ in cycle ``P`` writes its word into the client's staging buffer in cycle
 ``P + 7``.
 
 A client is eligible while its service state allows scheduling (section
-8.6), it was not picked in the previous 7 cycles, and its staged bytes plus
+8.7), it was not picked in the previous 7 cycles, and its staged bytes plus
 16 for each word in flight are at most 32. The scheduler picks the eligible
 client with the fewest such bytes (the lowest client number on a tie) and
 issues nothing when none is eligible. Since staging holds 48 bytes, no
@@ -355,8 +365,9 @@ after edge ``t + 7``, where they are sampled by the framer at edge ``t + 8``.
 ======================
 
 This section gives the GFP-F stream as the encapsulator builds it for each
-client. The rules follow ITU-T G.7041 as summarized in "Data Transport
-Applications Using GFP" (section "GFP frame structure").
+client. The rules follow ITU-T G.7041. The frame layout and the mapping of an
+Ethernet frame into it are also shown in "Data Transport Applications Using
+GFP" (section "Ethernet over SONET/SDH", figures 3 and 4).
 
 6.1 Client frames
 -----------------
@@ -403,7 +414,7 @@ context clear.
 
 Frames are sent whole and back to back with zero or more idle frames
 between them. A frame is started only when its descriptor is in hand, its
-client is allowed to start frames (section 8.6), and its bytes can follow
+client is allowed to start frames (section 8.7), and its bytes can follow
 its headers without a second buffer read in any pick; otherwise an idle frame
 is sent. Each pick reads at most one buffer word, so a word that holds the
 end of one frame and the start of the next draws that next frame's first
@@ -546,7 +557,15 @@ context clear: at each announcement ``f`` takes ``f + 142``, and when that is
 The mean over any 237 multiframes is exactly the nominal Cm, so each ODU2
 runs at its nominal rate relative to the line.
 
-8.6 Service states
+8.6 OPU4 PSI
+------------
+
+Row 4, column 15 of each frame carries PSI byte ``line_mfas`` of the frame.
+PSI[0] is 0x21 (ODU multiplex structure), PSI[1] is 0, PSI[2 + n] for slot
+``n + 1`` (n = 0 to 79) is the MSI byte, and PSI[82] to PSI[255] are 0. An
+MSI byte is ``{1, client[6:0]}`` for a slot with an owner and 0 otherwise.
+
+8.7 Service states
 ------------------
 
 Each client has a service state in the core. The following table gives the
@@ -663,16 +682,8 @@ credit return and ``rst_core_n``              held credits stay valid; no new
                                               flush is done
 ============================================  ================================
 
-The PSI of the OPU4 (section 8.7) is read from the core copy of the map, so
+The PSI of the OPU4 (section 8.6) is read from the core copy of the map, so
 a refused write never shows there.
-
-8.7 OPU4 PSI
-------------
-
-Row 4, column 15 of each frame carries PSI byte ``line_mfas`` of the frame.
-PSI[0] is 0x21 (ODU multiplex structure), PSI[1] is 0, PSI[2 + n] for slot
-``n + 1`` (n = 0 to 79) is the MSI byte, and PSI[82] to PSI[255] are 0. An
-MSI byte is ``{1, client[6:0]}`` for a slot with an owner and 0 otherwise.
 
 10. Memories
 ============
@@ -695,7 +706,325 @@ The views are typical only, so their timing carries a 10% derate and every
 figure that rests on them is an estimate. The ``wmask_in`` pins of the
 register files are tied high.
 
-11. Integration
+11. Rates and depths
+====================
+
+11.1 Client bus and crossing
+----------------------------
+
+The client bus carries one 32-byte beat per ``clk_cli`` cycle, 16 GB/s or
+500 million beats per second. Ten 10GbE clients bring at most 12.4 GB/s of
+frame bytes (2,000-byte frames, each with 20 bytes of preamble and gap), so
+the bus is limited by beats rather than bytes. A 65-byte frame needs three
+beats but occupies only 85 byte times, and no frame length of 64 bytes or
+more needs more beats per byte time. It is therefore the tightest case of the
+crossing. The loads are given in the following table for ten clients at the
+full 10GbE rate.
+
+======================  ==========  ==============  =============================
+Frames                  Bytes       Beats           Share of the bus
+======================  ==========  ==============  =============================
+65 bytes                9.6 GB/s    441 M/s         88%
+2,000 bytes             12.4 GB/s   390 M/s         78%
+======================  ==========  ==============  =============================
+
+The core reads one FIFO entry at most every two core cycles, 500 million
+entries per second, so the read side keeps up with the bus. With 65-byte
+frames the entries become 735 million packet-buffer writes per second (five
+per frame), 0.74 per core cycle spread over ten buffers.
+
+11.2 Credits
+------------
+
+Each client may have 6 beats granted and not yet read by the core, so the
+ten shares use 60 of the 64 FIFO entries. The FIFO cannot overflow, and a
+client whose fabric holds its credits without sending can only block its own
+share. Six credits sustain the highest beat rate of one client (44.1 million
+beats per second, with 65-byte frames) for any credit round trip up to
+136 ns (68 ``clk_cli`` cycles), from the grant through the fabric, the
+FIFO and the return of the read pointer.
+
+A client has at most 6 beats outstanding when a credit is granted, since
+``held + queued`` must be below 6 before the grant. A beat needs at most two
+buffer words, so 12 free words cover them. A frame that is stored needs at
+least two beats (64 bytes), so 6 consecutive beats end at most 3 stored
+frames, and 3 free descriptor entries cover them. Because the core counts
+words and entries as used from the FIFO read, and ``space_ok[k]`` crosses no
+later than the read pointer (section 4.2), every beat that can reach the core
+after a sampled ``space_ok[k]`` was computed is within ``held + queued`` at
+the grant. A stale ``space_ok[k]`` therefore never admits a beat without room.
+
+11.3 Encapsulator
+-----------------
+
+A pick sends 16 stream bytes and reads at most one 16-byte buffer word.
+The two headers add 8 bytes per frame that need no read, but the last buffer
+word of a frame is only partly used. A 65-byte frame needs 5 reads for 73
+stream bytes (4.56 words), so back-to-back 65-byte frames cannot be
+sustained with one read per pick, and the start rule of section 6.4 places
+idle frames between them. The reference model of the encapsulator sends
+1.74 idle frames (7 bytes) per 65-byte frame on average, within the
+12 bytes that the 85-byte frame time leaves. For 1,985-byte frames it sends
+the same 7 bytes per frame, and the OPU2 payload (9.995 Gbit/s) then still
+exceeds the client's need at 10GbE plus 100 ppm by 0.2%.
+
+11.4 Line side
+--------------
+
+The framer requests the 3,824 columns of each ODU4 row and never the OTU4
+FEC columns. At the real ODU4 rate (239/227 x 99,532,800 kbit/s, 13.10 GB/s) it
+requests a word in 81.9% of the core cycles. A framer that requests every
+cycle takes 16 GB/s and runs the line about 1.22 times faster than the real
+OTU4. Since Cm is fixed per OPU4 multiframe, every ODU2 then runs 1.22 times
+faster as well, so requesting every cycle is the worst case for the shared
+pipeline.
+
+Each client owns 1,520 bytes of every OPU4 frame, of which a share of
+Cm / 15,200 carries data. At nominal Cm this is 1,465.1 bytes or 91.6
+ODU2 words per frame of 956 requests. The ten clients need 0.958 words per
+request together, so the shared pipeline, which builds one word per cycle,
+has 4.2% of the cycles left as bubbles when the framer requests every cycle.
+
+11.5 Staging
+------------
+
+A client takes at most 8 bytes of a word (its 8 slots) and exactly 8 bytes of
+any 5 consecutive payload words (one 80-byte slot cycle), so it uses at most
+8 x ceil(n / 5) bytes in n consecutive words. The staging sizes follow from
+this demand and from the scheduler rule of section 5.4. They are listed in
+the following table.
+
+=============================  ========  ====================================
+Quantity                       Value     Reason
+=============================  ========  ====================================
+Eligibility threshold          32 bytes  covers 20 words of the worst demand
+Staging depth                  48 bytes  threshold plus one 16-byte word
+Pick to staging write          7 cycles  shared pipeline
+Picks of one client            1 in 8    context updated by the last pick
+=============================  ========  ====================================
+
+A client is picked only while its staged and in-flight bytes are at most 32,
+and a pick adds 16, so staging never holds more than 48 bytes. One pick in 8
+cycles supplies up to 2 bytes per cycle against the 1.53 bytes per cycle
+that a client needs on average. The 20 words
+that 32 bytes cover exceed the 7-cycle pick-to-stage delay plus a wait of up
+to 10 cycles behind the other clients. The reference model runs this rule
+cycle by cycle with every client at Cm 14,651 and a request every cycle. Over
+10 frames no staging buffer runs dry, and the lowest level is 16 bytes with
+the contiguous map and 5 bytes with the interleaved map. With a threshold of
+24 bytes the interleaved map runs dry.
+
+11.6 Latency
+------------
+
+The framer expects each word a fixed 7 cycles after its request. The seven
+stages of section 5.5 each fit the 760 ps of a core stage (section 12). The
+request register takes ``line_req`` with its 450 ps outside delay, and the
+output register drives ``line_data`` with nothing after it. The pointer
+update is the only loop. It holds the popcount of at most 8 data lanes, the
+add to the read pointer modulo 48 and the select encode, and it is the
+stage expected to bind. The rotation and the lane select follow it as
+separate stages because neither feeds back.
+
+11.7 Nominal Cm
+---------------
+
+Cm counts the 8-byte entities of one client in a multiframe of 15,200. The
+ODU2 rate is 239/237 x 9,953,280 kbit/s, and the ODU4 rate is 239/227 x
+99,532,800 kbit/s, of which 8 slots carry 1,520 of the 15,296 bytes of each
+frame. The nominal Cm is therefore::
+
+   15,200 x (239/237 x 9,953,280) / (1,520/15,296 x 239/227 x 99,532,800)
+   = 15,296 x 227 / 237 = 3,472,192 / 237 = 14,650 + 142/237.
+
+The fractional accumulator of section 8.5 sends 14,651 in 142 of every 237
+multiframes and 14,650 in the others.
+
+12. Timing budget
+=================
+
+Setup is signed off at SS (0.63 V, 100 C) with 5% OCV and hold at SS, TT and
+FF. The logic budget of a core stage is derived in the following table.
+
+==================================  ==============  =================
+Item                                Register stage  Macro read stage
+==================================  ==============  =================
+Period                              1,000 ps        1,000 ps
+Setup uncertainty                   -30 ps          -30 ps
+Setup of the capturing flop         -33 ps          -33 ps
+Clock derate on the unshared tree   -30 ps          -30 ps
+Clock-to-output, derated (RVT)      -108 ps         \-
+Macro access, derated               \-              -240 ps
+Left, divided by 1.05 data derate   760 ps          635 ps
+==================================  ==============  =================
+
+Pipeline cuts are sized against these figures. The line outputs have a
+450 ps outside delay, which leaves 520 ps inside the block for the clock
+insertion, the clock-to-output and the path to the pin. The ``line_data``
+and ``line_valid`` registers therefore stand within about 60 um of the east
+pins, and the line input registers do as well.
+
+The paths expected to bind are the crossbar pointer loop, the read-data
+return along the packet-buffer row, the write-data broadcast to that row,
+the byte realignment of the encapsulator and the 128-bit scrambler step.
+Long paths are fixed in the RTL before the first full flow run.
+
+13. Floorplan
+=============
+
+13.1 Size
+---------
+
+The core is sized from the first synthesis at 52% utilization, macros
+included, in a rectangle of about 1.5:1 (width to height). The estimate
+before synthesis is given in the following table.
+
+=========================  ==============
+Item                       Area
+=========================  ==============
+Standard cells             8,000 um2
+Macros (16)                15,420 um2
+Core at 52%                45,000 um2
+Core outline               260 x 173 um
+=========================  ==============
+
+13.2 Macros and units
+---------------------
+
+The placement follows the west-to-east data flow. It is given in the
+following table.
+
+==================================  ==============================================
+Object                              Place
+==================================  ==============================================
+Packet buffers (10)                 one row along the south edge, five mirrored
+                                    pairs (MY then R0), each pair facing a channel
+                                    of about 13 um that holds its address,
+                                    write-data and read-data registers
+Crossing-FIFO macros (4)            northwest, two columns of two, each column
+                                    with its own register channel
+Descriptor and trail-trace RAMs     above the middle of the packet-buffer row
+Encapsulator, scheduler,            above the middle of the packet-buffer row
+frame builder
+Staging, GMP engine, crossbar       northeast, output registers at the east edge
+Registers                           under the AHB pins at the north edge
+==================================  ==============================================
+
+The packet-buffer row is 232 um wide, which leaves about 28 um of the core
+width for end gaps. The crossing macros stand in two columns because one
+column would be 112 um tall against about 89 um above the row. A 128-bit
+write bus runs along the top of the row, and the read words return along
+the row to the encapsulator. Every macro has its pins on its left edge on
+M4, so macros are placed R0 or MY and never rotated.
+
+13.3 Pins
+---------
+
+The pins are placed by interface as given in the following table.
+
+==========================================  =======================================
+Pins                                        Edge
+==========================================  =======================================
+``cli_*``, ``clk_cli``, ``rst_cli_n``       west, above the packet-buffer row
+``line_*``                                  east, above the packet-buffer row
+``ahb_*``, ``hclk``, ``rst_ahb_n``          north
+``scan_*``, ``clk_core``, ``rst_core_n``    north
+none                                        south
+==========================================  =======================================
+
+13.4 Power grid
+---------------
+
+The grid is given in the following table. Signals and supplies use M1 to M7
+only.
+
+=========  ===============================================================
+Layers     Use
+=========  ===============================================================
+M1, M2     followpins along the standard-cell rows
+M5, M6     straps, crossing every macro and joined to its M4 supply pins
+M7         straps that are the block's supply pins
+=========  ===============================================================
+
+14. Power
+=========
+
+The block is idle when every client is out of service and the line carries
+only OPU4 overhead and fill. In that state the ``clk_cli`` root gate and all
+ten client branch gates are closed, the packet buffers and their channel
+registers load nothing, and only the OPU4 position counter, the overhead
+generator, the crossbar pipeline and the register block are clocked. The
+gates are listed in the following table.
+
+===============================  ============================================  =======================================
+Gate                             Closed when                                   Carries
+===============================  ============================================  =======================================
+``clk_cli`` root                 no client in service and no crossing work     client input stage, FIFO write side
+                                 (section 4.5)
+Client branch of ``clk_core``    client ``OFF`` (section 8.7)                  encapsulator and frame-builder
+                                                                               context, staging, GMP state, read
+                                                                               pointer
+Synthesized gates                enable of the register bank low               shared ``clk_core`` logic and ``hclk``
+===============================  ============================================  =======================================
+
+The power limits are given in the following table. Leakage counts in the
+idle figure, so SLVT cells are used only where slack needs them.
+
+=========================================  ===================================
+Limit                                      Value
+=========================================  ===================================
+Standard-cell idle power                   at most 20% of full load
+SLVT cells                                 at most 28% of the cells
+Static IR drop                             at most 3% per rail
+Macro power for the IR analysis            6 mW per ``fakeram_256x128``,
+                                           2 mW per other macro
+=========================================  ===================================
+
+Full load is the sustained workload with all ten clients at full rate and a
+request every cycle, and the IR analysis uses its power. The idle figure is
+reported with the share of flops that stand behind a clock gate.
+
+15. Test
+========
+
+15.1 Scan chains
+----------------
+
+Every flop other than the reset synchronizer flops becomes a scan flop
+(``SDFH`` cells) and is stitched into one of 16 chains. The chains are
+formed by location, each inside one clock domain, and are shared out among
+the domains by flop count with lengths balanced within 5% in each domain. No
+chain starts or ends on a synchronizer stage. The ``SDFH`` cells have only
+a ``QN`` output, so the data shifted through a chain are inverted once per
+flop, and the shift simulation expects the parity of each chain's length.
+
+15.2 Clock trees and hold
+-------------------------
+
+In the scan modes the three functional trees carry ``scan_clk`` and act as
+one clock, so the crossing macros, the synchronizers and the Gray pointers
+become hold paths between trees. The trees are therefore built to a matching
+insertion delay of about 300 ps at SS, at most 350 ps on ``clk_core`` and
+``clk_cli``, with a skew of at most 80 ps within each domain.
+
+Hold buffers must stay under 10% of the standard-cell area. The budget is
+shared as given in the following table.
+
+===========================================  =======  ========================================
+Share                                        Limit    Kept small by
+===========================================  =======  ========================================
+SRAM inputs (1,770 pins, 50 ps hold at       3%       SRAM clock pins on the leaf nets of their
+every corner)                                         channel registers, tied ``wmask_in``,
+                                                      HB delay cells
+Scan shift                                   4%       chains within one domain, by location
+Crossings in the scan modes                  3%       matched insertion delay
+===========================================  =======  ========================================
+
+Hold repair runs in stages by mode and corner, and each stage records the
+buffers it inserted, so the hold-buffer area is reported by the mode and
+corner that required it.
+
+16. Integration
 ===============
 
 * ``rst_cli_n`` must also clear the fabric's credit state, since the mapper
@@ -705,3 +1034,7 @@ register files are tied high.
 * Software sets the TS map for a client before it sets the client's
   ``SERVICE`` bit, and changes it only after ``STATE`` shows the client
   ``OFF``.
+* After ``rst_core_n`` the TS map is empty. Software clears every
+  ``SERVICE`` bit, waits until ``STATE`` shows every client ``OFF``, writes
+  the map again and then sets the ``SERVICE`` bits. Until then a client in
+  service owns no slot and sends nothing on the line.
