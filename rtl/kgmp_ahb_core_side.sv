@@ -111,7 +111,7 @@ module kgmp_ahb_core_side #(
   // Register read
   // -------------------------------------------------------------------------
 
-  logic [79:0][3:0] tsmap_q;
+  logic [319:0]     tsmap_q;
   logic [31:0]      read_word;
 
   always_comb begin
@@ -129,7 +129,7 @@ module kgmp_ahb_core_side #(
     end else if (to_map) begin
       for (int i = 0; i < 10; i++) begin
         if (addr_q[3:0] == 4'(i)) begin
-          read_word = tsmap_q[8*i +: 8];
+          read_word = tsmap_q[32*i +: 32];
         end
       end
     end else begin
@@ -193,15 +193,13 @@ module kgmp_ahb_core_side #(
   // Slot map copy
   // -------------------------------------------------------------------------
 
-  // Cleared by the register-file reset only: after a core reset the clients
-  // whose SERVICE bit is set re-enter service on the slots they had.
   always_ff @(posedge clk) begin
-    if (!ahb_rst_n) begin
-      tsmap_q <= {320{1'b1}};
+    if (!port_rst_n) begin
+      tsmap_q <= '1;
     end else begin
       for (int i = 0; i < 10; i++) begin
         if (commit_step && !refuse && addr_q[3:0] == 4'(i)) begin
-          tsmap_q[8*i +: 8] <= wdata_q;
+          tsmap_q[32*i +: 32] <= wdata_q;
         end
       end
     end

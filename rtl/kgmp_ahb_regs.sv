@@ -197,8 +197,10 @@ module kgmp_ahb_regs #(
       BUS_FAR_WAIT: begin
         if (!far_up) begin
           bus_next = BUS_ERROR_FIRST;
+        end else if (far_done && !target_cli && core_refused) begin
+          bus_next = BUS_ERROR_FIRST;
         end else if (far_done) begin
-          bus_next = (!target_cli && core_refused) ? BUS_ERROR_FIRST : BUS_READY;
+          bus_next = BUS_READY;
         end
       end
       default: begin
