@@ -54,8 +54,8 @@ Reset            Effect at the ports and registers
 ``rst_core_n``   ``line_valid`` is 0 and ``line_data`` is zero until the
                  first ``line_frame_start`` after the reset. Every client
                  returns to ``OFF`` and re-enters service through ``CLEAR``
-                 while its ``SERVICE`` bit is set. The TS map returns to
-                 0xF in every entry, and ``STATE``, ``FRAMES_k``,
+                 while its ``SERVICE`` bit is set. The TS map is kept.
+                 ``STATE``, ``FRAMES_k``,
                  ``DISCARDS_k`` and ``CM_k`` return to 0. Beats that arrive
                  during the reset are dropped and counted in ``DROPS_k``,
                  and the credits that the fabric holds stay valid. Every
@@ -427,7 +427,7 @@ described in the Kelowna-GMP transmit mapper datasheet, section 8.7.
 each. Each client in service owns exactly 8 slots, in any pattern. The core
 keeps the only copy of the map. It is updated in one ``clk_core`` cycle by
 each accepted write, and reads return it. It is cleared to 0xF in every
-entry by ``rst_core_n`` and by ``rst_ahb_n``.
+entry by ``rst_ahb_n`` alone and survives ``rst_core_n``.
 
 A write is refused with ERROR, and changes nothing, in either of the
 following cases:
@@ -518,6 +518,3 @@ given in the following table.
 * Software sets a client's slots in the TS map before it sets the client's
   ``SERVICE`` bit, and changes them only after ``STATE`` shows the client
   ``OFF``.
-* After ``rst_core_n`` the TS map is empty. Software clears every
-  ``SERVICE`` bit, waits until ``STATE`` shows every client ``OFF``, writes
-  the map again and then sets the ``SERVICE`` bits.

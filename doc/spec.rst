@@ -88,7 +88,7 @@ Reset            Effect
                  gate is forced open for the write-side flush). Every client
                  returns to ``OFF`` and re-enters service through ``CLEAR``
                  while its ``SERVICE`` bit is set. The core copy of the TS
-                 map returns to 0xF (section 9.3). Beats that arrive while the
+                 map is kept, since only ``rst_ahb_n`` clears it. Beats that arrive while the
                  core is in reset are dropped and counted, and the credits
                  held by the fabric stay valid. ``line_valid`` is 0 and
                  ``line_data`` is zero until the first ``line_frame_start``.
@@ -645,7 +645,8 @@ cleared by the client's ``CLEAR`` state.
 
 ``TSMAPi`` holds slots ``8i + 1`` to ``8i + 8``, four bits each, slot
 ``8i + 1`` in bits 3 to 0. The value is the owning client, and 0xF marks a
-slot with no owner. The reset value of every entry is 0xF. The core keeps a
+slot with no owner. The reset value of every entry is 0xF, taken on
+``rst_ahb_n`` only. The core keeps a
 copy of the whole map, updated in one cycle by each accepted write, and uses
 the copy for the lane plan and the MSI.
 
@@ -1034,7 +1035,5 @@ corner that required it.
 * Software sets the TS map for a client before it sets the client's
   ``SERVICE`` bit, and changes it only after ``STATE`` shows the client
   ``OFF``.
-* After ``rst_core_n`` the TS map is empty. Software clears every
-  ``SERVICE`` bit, waits until ``STATE`` shows every client ``OFF``, writes
-  the map again and then sets the ``SERVICE`` bits. Until then a client in
-  service owns no slot and sends nothing on the line.
+* The TS map survives ``rst_core_n`` and is cleared by ``rst_ahb_n``,
+  which also clears every ``SERVICE`` bit.

@@ -193,8 +193,10 @@ module kgmp_ahb_core_side #(
   // Slot map copy
   // -------------------------------------------------------------------------
 
+  // The map is configuration, so only rst_ahb_n clears it. It survives
+  // rst_core_n and every client in service resumes on its own slots.
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!ahb_rst_n) begin
       tsmap_q <= '1;
     end else begin
       for (int i = 0; i < 10; i++) begin
