@@ -378,22 +378,30 @@ module kelowna_gmp #(
   // Line side
   // -------------------------------------------------------------------------
 
-  kgmp_line_side #(.NUM_CLIENTS(N)) u_line_side (
+  logic                     plan_valid;
+  logic [15:0]              plan_data;
+  logic [15:0][3:0]         plan_owner;
+  logic [7:0]               plan_column15;
+  logic [7:0]               plan_column16;
+  logic [N-1:0][3:0]        consume_count;
+  logic [N-1:0][2:0][127:0] stage_slots;
+
+  kgmp_gmp_engine #(.NUM_CLIENTS(N)) u_gmp_engine (
     .clk                 (core_clk),
     .client_clk          (client_clk),
     .rst_n               (core_rst_n),
     .line_req            (line_req),
     .line_frame_start    (line_frame_start),
     .line_mfas           (line_mfas),
-    .line_data           (line_data),
-    .line_valid          (line_valid),
     .service_ahb         (service),
     .tsmap               (tsmap),
-    .stage_wr_valid      (stage_wr_valid),
-    .stage_wr_client     (stage_wr_client),
-    .stage_wr_data       (stage_wr_data),
     .stage_level         (stage_level),
     .inflight            (inflight),
+    .plan_valid          (plan_valid),
+    .plan_data           (plan_data),
+    .plan_owner          (plan_owner),
+    .plan_column15       (plan_column15),
+    .plan_column16       (plan_column16),
     .client_gate_enable  (client_gate_enable),
     .client_clear        (client_clear),
     .sched_enable        (sched_enable),
@@ -403,6 +411,34 @@ module kelowna_gmp #(
     .state_run           (state_run),
     .cm_current          (cm_current),
     .cm_next             (cm_next)
+  );
+
+  kgmp_staging #(.NUM_CLIENTS(N)) u_staging (
+    .client_clk       (client_clk),
+    .rst_n            (core_rst_n),
+    .client_clear     (client_clear),
+    .stage_wr_valid   (stage_wr_valid),
+    .stage_wr_client  (stage_wr_client),
+    .stage_wr_data    (stage_wr_data),
+    .consume_count    (consume_count),
+    .stage_level      (stage_level),
+    .stage_slots      (stage_slots)
+  );
+
+  kgmp_crossbar #(.NUM_CLIENTS(N)) u_crossbar (
+    .clk            (core_clk),
+    .client_clk     (client_clk),
+    .rst_n          (core_rst_n),
+    .client_clear   (client_clear),
+    .plan_valid     (plan_valid),
+    .plan_data      (plan_data),
+    .plan_owner     (plan_owner),
+    .plan_column15  (plan_column15),
+    .plan_column16  (plan_column16),
+    .stage_slots    (stage_slots),
+    .consume_count  (consume_count),
+    .line_data      (line_data),
+    .line_valid     (line_valid)
   );
 
   // -------------------------------------------------------------------------
