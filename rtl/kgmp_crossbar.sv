@@ -47,16 +47,7 @@ module kgmp_crossbar #(
   // stage 5, where the pointer also addresses the rotation. The one-cycle
   // loop is thereby only the add modulo 48.
 
-  logic [N-1:0][15:0] client_lanes;
-  logic [15:0][2:0]   lane_rank;
-
-  always_comb begin
-    for (int k = 0; k < N; k++) begin
-      for (int i = 0; i < 16; i++) begin
-        client_lanes[k][i] = plan_data[i] && (plan_owner[i] == 4'(k));
-      end
-    end
-  end
+  logic [15:0][2:0] lane_rank;
 
   // Same owner's data lanes below each lane
   always_comb begin
@@ -98,13 +89,20 @@ module kgmp_crossbar #(
 
   for (genvar k = 0; k < N; k++) begin : g_count
 
-    logic [3:0] count;
+    logic [15:0] lanes;
+    logic [3:0]  count;
+
+    always_comb begin
+      for (int i = 0; i < 16; i++) begin
+        lanes[i] = plan_data[i] && (plan_owner[i] == 4'(k));
+      end
+    end
 
     always_ff @(posedge client_clk[k]) begin
       if (!rst_n) begin
         count <= 4'd0;
       end else begin
-        count <= 4'(popcount16(client_lanes[k]));
+        count <= 4'(popcount16(lanes));
       end
     end
 
@@ -116,7 +114,8 @@ module kgmp_crossbar #(
   // Stage 5: read pointers and staging rotation
   // -------------------------------------------------------------------------
 
-  logic [N-1:0][7:0][7:0] window;
+  // Byte r of client k's window is source 8k + r of the lane select
+  logic [8*N-1:0][7:0] window;
 
   for (genvar k = 0; k < N; k++) begin : g_rotate
 
@@ -124,6 +123,8 @@ module kgmp_crossbar #(
     logic [6:0]        pointer_sum;
     logic [1:0]        slot_first;
     logic [1:0]        slot_second;
+    logic [127:0]      word_first;
+    logic [127:0]      word_second;
     logic [3:0]        offset;
     logic [22:0][7:0]  pool;
     logic [14:0][7:0]  shift8;
@@ -149,13 +150,15 @@ module kgmp_crossbar #(
     assign slot_first  = read_pointer[5:4];
     assign slot_second = (slot_first == 2'd2) ? 2'd0 : slot_first + 2'd1;
     assign offset      = read_pointer[3:0];
+    assign word_first  = stage_slots[k][slot_first];
+    assign word_second = stage_slots[k][slot_second];
 
     always_comb begin
       for (int b = 0; b < 16; b++) begin
-        pool[b] = stage_slots[k][slot_first][127-8*b -: 8];
+        pool[b] = word_first[127-8*b -: 8];
       end
       for (int b = 0; b < 7; b++) begin
-        pool[16+b] = stage_slots[k][slot_second][127-8*b -: 8];
+        pool[16+b] = word_second[127-8*b -: 8];
       end
     end
 
@@ -179,7 +182,7 @@ module kgmp_crossbar #(
       bytes <= shift1;
     end
 
-    assign window[k] = bytes;
+    assign window[8*k +: 8] = bytes;
 
   end
 
@@ -224,7 +227,7 @@ module kgmp_crossbar #(
       for (int k = 0; k < N; k++) begin
         for (int r = 0; r < 8; r++) begin
           select       = data_s5[i] && (owner_s5[i] == 4'(k)) && (rank_s5[i] == 3'(r));
-          lane_byte[i] = lane_byte[i] | ({8{select}} & window[k][r]);
+          lane_byte[i] = lane_byte[i] | ({8{select}} & window[8*k + r]);
         end
       end
     end

@@ -182,6 +182,8 @@ module kgmp_gmp_engine #(
   logic [N-1:0][6:0]     sweep_last;
   logic [N-1:0]          owns_slot;
   logic [N-1:0][6:0]     first_slot;
+  logic [N-1:0][3:0]     first_group;
+  logic [N-1:0][2:0]     first_lane;
   logic [N-1:0][6:0]     last_slot;
 
   assign sweep_owner = tsmap[sweep_slot];
@@ -201,8 +203,10 @@ module kgmp_gmp_engine #(
     logic hit;
     logic found_before;
 
-    assign hit          = (sweep_owner == 4'(k));
-    assign found_before = sweep_found[k] && !sweep_start;
+    assign hit            = (sweep_owner == 4'(k));
+    assign found_before   = sweep_found[k] && !sweep_start;
+    assign first_group[k] = 4'(first_slot[k][6:3]);
+    assign first_lane[k]  = first_slot[k][2:0];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -295,8 +299,8 @@ module kgmp_gmp_engine #(
       overhead_s2 <= position_valid && (word == 8'd0);
       for (int k = 0; k < N; k++) begin
         start_s2[k] <= position_valid && owns_slot[k] &&
-                       ((payload_low && group == 4'(first_slot[k][6:3])) ||
-                        (payload_high && group_up == 4'(first_slot[k][6:3])));
+                       ((payload_low && group == first_group[k]) ||
+                        (payload_high && group_up == first_group[k]));
       end
     end
   end
@@ -307,7 +311,7 @@ module kgmp_gmp_engine #(
     psi_s2   <= psi_byte;
     owner_s2 <= lane_owner;
     for (int k = 0; k < N; k++) begin
-      start_lane_s2[k] <= {group != 4'(first_slot[k][6:3]), first_slot[k][2:0]};
+      start_lane_s2[k] <= {group != first_group[k], first_lane[k]};
       jc_hit_s2[k]     <= owns_slot[k] && (last_slot[k] == omfi);
     end
   end
@@ -460,7 +464,7 @@ module kgmp_gmp_engine #(
   // word still belong to its previous entity.
 
   logic [N-1:0]        entity_data;
-  logic [N-1:0][15:0]  entity_lanes;
+  logic [16*N-1:0]     entity_lanes;
   logic [N-1:0][14:0]  gmp_sum;
   logic [N-1:0]        current_data;
   logic [15:0]         lane_data;
@@ -471,6 +475,7 @@ module kgmp_gmp_engine #(
     logic [14:0] sum_data;
     logic [14:0] sum;
     logic        previous;
+    logic [3:0]  start_lane;
 
     assign entity_data[k] = (gmp_sum[k] >= PSERVER_VALUE);
     assign sum_stuff      = gmp_sum[k] + 15'(cm_current[k]);
@@ -478,7 +483,7 @@ module kgmp_gmp_engine #(
 
     always_comb begin
       for (int i = 0; i < 16; i++) begin
-        entity_lanes[k][i] = start_s2[k] && (4'(i) >= start_lane_s2[k]);
+        entity_lanes[16*k + i] = start_s2[k] && (4'(i) >= start_lane_s2[k]);
       end
     end
 
@@ -497,11 +502,12 @@ module kgmp_gmp_engine #(
 
     assign gmp_sum[k]      = sum;
     assign current_data[k] = previous;
+    assign start_lane      = start_lane_s2[k];
 
     // The derived first slot must be owned by the client at its entity start
     always_ff @(posedge clk) begin
       if (rst_n && valid_s2 && start_s2[k]) begin
-        assert (owner_s2[start_lane_s2[k]] == 4'(k))
+        assert (owner_s2[start_lane] == 4'(k))
           else $error("entity start of client %0d on a lane it does not own", k);
       end
     end
@@ -513,7 +519,7 @@ module kgmp_gmp_engine #(
       lane_data[i] = 1'b0;
       for (int k = 0; k < N; k++) begin
         if (owner_s2[i] == 4'(k)) begin
-          lane_data[i] = entity_lanes[k][i] ? entity_data[k] : current_data[k];
+          lane_data[i] = entity_lanes[16*k + i] ? entity_data[k] : current_data[k];
         end
       end
     end
