@@ -218,10 +218,11 @@ Event                                           Edge of ``clk_core``
 ==============================================  ===============================
 ``line_req`` (with ``line_frame_start`` and     sampled at ``t``
 ``line_mfas``) sampled
-``line_valid`` and ``line_data`` of that word   driven from ``t + 7``
-framer samples them                             ``t + 8``
+``line_valid`` and ``line_data`` of that word   driven from ``t + 6``
+framer samples them                             ``t + 7``
 ==============================================  ===============================
 
+A request driven in cycle ``n`` is therefore answered in cycle ``n + 7``.
 ``line_valid`` is 0 in every cycle that does not follow a request by exactly
 7 cycles. Requests may come in any cycles, including every cycle.
 

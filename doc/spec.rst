@@ -344,22 +344,26 @@ data or stuff type of each of its 16 lanes) and the crossbar takes each
 client's data bytes from its staging buffer in order, lowest lane first. Only
 the read-pointer update is inside a one-cycle loop.
 
-The request-to-data latency is 7 core cycles, one per stage:
+The request-to-data latency is 7 core cycles, one register stage each:
 
-===  ===============================  =======================================
-No.  Stage                            Unit
-===  ===============================  =======================================
-1    request register                 GMP engine
-2    OPU4 position and TS lookup      GMP engine
-3    lane plan (data or stuff)        GMP engine
-4    pointer update (popcount, add)   crossbar
-5    staging rotation                 crossbar
-6    lane select                      crossbar
-7    output register                  crossbar
-===  ===============================  =======================================
+===  ====================================================  ==============
+No.  Stage                                                 Unit
+===  ====================================================  ==============
+1    request register                                      GMP engine
+2    OPU4 position (row, word, slot group, OMFI)           GMP engine
+3    slot lookup (lane owners, entity starts, JC and PSI)  GMP engine
+4    lane plan (data or stuff per lane)                    GMP engine
+5    data count per client and rank per lane               crossbar
+6    read-pointer update and staging rotation              crossbar
+7    lane select into the output register                  crossbar
+===  ====================================================  ==============
 
-A request sampled at clock edge ``t`` gives ``line_valid`` and ``line_data``
-after edge ``t + 7``, where they are sampled by the framer at edge ``t + 8``.
+``line_req`` is driven in cycle ``n`` and sampled at the clock edge that
+ends it. ``line_valid`` and ``line_data`` for that request are driven in
+cycle ``n + 7``, from the output register loaded at the sixth edge after the
+request was sampled, and the framer samples them at the edge that ends cycle
+``n + 7``. The pointer loop holds only the addition of the registered count
+to the read pointer modulo 48.
 
 6. GFP-F encapsulation
 ======================

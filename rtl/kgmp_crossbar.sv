@@ -217,8 +217,6 @@ module kgmp_crossbar #(
   // -------------------------------------------------------------------------
 
   logic [15:0][7:0] lane_byte;
-  logic [127:0]     lanes_s6;
-  logic             valid_s6;
 
   always_comb begin
     logic select;
@@ -235,31 +233,17 @@ module kgmp_crossbar #(
     lane_byte[15] = lane_byte[15] | column16_s5;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_s6 <= 1'b0;
-      lanes_s6 <= '0;
-    end else begin
-      valid_s6 <= valid_s5;
-      for (int i = 0; i < 16; i++) begin
-        lanes_s6[127-8*i -: 8] <= lane_byte[i];
-      end
-    end
-  end
-
-  // -------------------------------------------------------------------------
-  // Stage 7: output register
-  // -------------------------------------------------------------------------
-
-  // Kept apart from the lane select register so that it can stand at the
-  // east pins while the select logic stays beside the staging buffers.
+  // Stage 6 is the output register: the lane select loads line_data
+  // directly, so a request of cycle n is answered in cycle n + 7.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_valid <= 1'b0;
       line_data  <= '0;
     end else begin
-      line_valid <= valid_s6;
-      line_data  <= lanes_s6;
+      line_valid <= valid_s5;
+      for (int i = 0; i < 16; i++) begin
+        line_data[127-8*i -: 8] <= lane_byte[i];
+      end
     end
   end
 
