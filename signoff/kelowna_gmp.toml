@@ -1,0 +1,66 @@
+# ===========================================================================
+# kelowna_gmp.toml : sign-off configuration of the mapper
+# ===========================================================================
+
+include = "signoff/kelowna_gmp.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kelowna_gmp_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/kelowna_gmp_scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc  = ["constraints/kelowna_gmp_scan_capture.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.sv"]
+
+# ---------------------------------------------------------------------------
+# Test logic added by the flow
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after synthesis; the RTL ties the scan outputs low"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+mode     = "func"
