@@ -66,8 +66,8 @@ Reset            Effect at the ports and registers
                  ERROR.
 ``rst_ahb_n``    ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and
                  ``ahb_hrdata`` is 0. ``SERVICE`` returns to 0, so every
-                 client leaves service by the normal sequence, and the TS
-                 map returns to 0xF in every entry. A pending access is
+                 client leaves service by the normal sequence on its slots.
+                 The TS map is kept. A pending access is
                  abandoned, and its acknowledge is never taken for a later
                  access.
 ===============  ============================================================
@@ -428,7 +428,8 @@ described in the Kelowna-GMP transmit mapper datasheet, section 8.7.
 each. Each client in service owns exactly 8 slots, in any pattern. The core
 keeps the only copy of the map. It is updated in one ``clk_core`` cycle by
 each accepted write, and reads return it. It is cleared to 0xF in every
-entry by ``rst_ahb_n`` alone and survives ``rst_core_n``.
+entry only while ``rst_core_n`` and ``rst_ahb_n`` are asserted together, as
+at power-up, and survives either reset alone.
 
 A write is refused with ERROR, and changes nothing, in either of the
 following cases:

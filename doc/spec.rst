@@ -88,7 +88,7 @@ Reset            Effect
                  gate is forced open for the write-side flush). Every client
                  returns to ``OFF`` and re-enters service through ``CLEAR``
                  while its ``SERVICE`` bit is set. The core copy of the TS
-                 map is kept, since only ``rst_ahb_n`` clears it. Beats that arrive while the
+                 map is kept (section 9.3). Beats that arrive while the
                  core is in reset are dropped and counted, and the credits
                  held by the fabric stay valid. ``line_valid`` is 0 and
                  ``line_data`` is zero until the first ``line_frame_start``.
@@ -649,8 +649,10 @@ cleared by the client's ``CLEAR`` state.
 
 ``TSMAPi`` holds slots ``8i + 1`` to ``8i + 8``, four bits each, slot
 ``8i + 1`` in bits 3 to 0. The value is the owning client, and 0xF marks a
-slot with no owner. The reset value of every entry is 0xF, taken on
-``rst_ahb_n`` only. The core keeps a
+slot with no owner. The reset value of every entry is 0xF, taken only
+while ``rst_core_n`` and ``rst_ahb_n`` are asserted together, as at
+power-up. Either reset alone keeps the map, so clients in service resume on
+their slots after ``rst_core_n`` and leave on them after ``rst_ahb_n``. The core keeps a
 copy of the whole map, updated in one cycle by each accepted write, and uses
 the copy for the lane plan and the MSI.
 
@@ -1039,5 +1041,5 @@ corner that required it.
 * Software sets the TS map for a client before it sets the client's
   ``SERVICE`` bit, and changes it only after ``STATE`` shows the client
   ``OFF``.
-* The TS map survives ``rst_core_n`` and is cleared by ``rst_ahb_n``,
-  which also clears every ``SERVICE`` bit.
+* At power-up all three resets must be asserted together. The TS map is
+  cleared only while ``rst_core_n`` and ``rst_ahb_n`` are both asserted.

@@ -193,10 +193,11 @@ module kgmp_ahb_core_side #(
   // Slot map copy
   // -------------------------------------------------------------------------
 
-  // The map is configuration, so only rst_ahb_n clears it. It survives
-  // rst_core_n and every client in service resumes on its own slots.
+  // The map is cleared only when the core and AHB resets are asserted
+  // together, as at power-up. It survives either reset alone, so clients
+  // resume on their slots after rst_core_n and leave on them after rst_ahb_n.
   always_ff @(posedge clk) begin
-    if (!ahb_rst_n) begin
+    if (!rst_n && !ahb_rst_n) begin
       tsmap_q <= '1;
     end else begin
       for (int i = 0; i < 10; i++) begin
