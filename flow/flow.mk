@@ -1,0 +1,151 @@
+# ===========================================================================
+# flow.mk : synthesis and placement targets of the mapper
+# ===========================================================================
+
+FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+KGMP_ROOT := $(abspath $(FLOW_DIR)/..)
+include $(FLOW_DIR)/config.mk
+
+FLOW_BUILD ?= $(KGMP_ROOT)/build/flow
+NUM_CORES  ?= 8
+OPENROAD   ?= openroad
+YOSYS_RUN   = $(FLOW_BUILD)/orfs/results/asap7/$(DESIGN_NICKNAME)/base
+
+# ---------------------------------------------------------------------------
+# Libraries of the slow corner, all three Vt flavours
+# ---------------------------------------------------------------------------
+
+ASAP7     = $(FLOW_HOME)/platforms/asap7
+VT_TAGS   = L R SL
+SLOW_LIBS = $(foreach t,$(VT_TAGS), \
+              $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(t)VT_SS_nldm_211120.lib.gz \
+              $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(t)VT_SS_nldm_220122.lib.gz \
+              $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(t)VT_SS_nldm_211120.lib.gz \
+              $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(t)VT_SS_nldm_220123.lib \
+              $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(t)VT_SS_nldm_211120.lib.gz) \
+            $(ADDITIONAL_LIBS)
+CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+            $(foreach t,$(VT_TAGS),$(ASAP7)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef) \
+            $(ADDITIONAL_LEFS)
+
+export FLOW_DIR FLOW_BUILD KGMP_ROOT SLOW_LIBS CELL_LEFS NUM_CORES KGMP_DONT_USE
+export PLATFORM_DIR = $(ASAP7)
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# Each stage depends on a stamp that holds the hash of its scripts, its
+# settings and the stamp of the stage before. The stamp is rewritten only
+# when that hash changes, so make redoes a stage when the content of its
+# inputs changes and not when a file is merely touched.
+define stamp
+$(FLOW_BUILD)/$(1).hash: $(3) FORCE
+	@mkdir -p $(FLOW_BUILD)
+	@{ echo '$(2)'; cat $(3); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+SYNTH_SETTINGS = $(NUM_CLIENTS) $(KGMP_DONT_USE) $(VERILOG_FILES) $(SYNTH_GATED_BANKS)
+STAGE_SETTINGS = $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) \
+                 $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(TAP_DISTANCE)
+
+$(eval $(call stamp,synth,$(SYNTH_SETTINGS),$(VERILOG_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl $(SDC_FILE)))
+$(eval $(call stamp,floorplan,$(STAGE_SETTINGS),$(FLOW_BUILD)/synth.hash $(FLOW_DIR)/load.tcl $(FLOW_DIR)/floorplan.tcl))
+$(eval $(call stamp,macros,$(STAGE_SETTINGS),$(FLOW_BUILD)/floorplan.hash $(FLOW_DIR)/macros.tcl))
+$(eval $(call stamp,pins,$(STAGE_SETTINGS),$(FLOW_BUILD)/macros.hash $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pin_sides.tcl))
+$(eval $(call stamp,grid,$(STAGE_SETTINGS),$(FLOW_BUILD)/pins.hash $(FLOW_DIR)/grid.tcl))
+$(eval $(call stamp,scan,$(STAGE_SETTINGS),$(FLOW_BUILD)/grid.hash $(FLOW_DIR)/scan.tcl))
+$(eval $(call stamp,place,$(STAGE_SETTINGS),$(FLOW_BUILD)/scan.hash $(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/pin_sides.tcl))
+$(eval $(call stamp,place_report,,$(FLOW_BUILD)/place.hash $(FLOW_DIR)/place_report.tcl))
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+         WORK_HOME=$(FLOW_BUILD)/orfs KGMP_ROOT=$(KGMP_ROOT) NUM_CORES=$(NUM_CORES) \
+         "VERILOG_FILES=$(VERILOG_FILES)" "DONT_USE_CELLS=$(KGMP_DONT_USE)"
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.hash
+	rm -rf $(FLOW_BUILD)/orfs/results $(FLOW_BUILD)/orfs/logs $(FLOW_BUILD)/orfs/reports
+	$(ORFS) $(YOSYS_RUN)/1_2_yosys.v
+	cp $(YOSYS_RUN)/1_2_yosys.v $@
+	cp $(FLOW_BUILD)/orfs/reports/asap7/$(DESIGN_NICKNAME)/base/synth_stat.txt $(FLOW_BUILD)/synth_stat.txt
+
+# Cell count per unit, from a second run that keeps the hierarchy
+$(FLOW_BUILD)/units/synth_stat.txt: $(FLOW_BUILD)/synth.hash
+	rm -rf $(FLOW_BUILD)/units
+	$(ORFS) WORK_HOME=$(FLOW_BUILD)/units SYNTH_KEEP_UNITS=1 \
+	  $(FLOW_BUILD)/units/results/asap7/$(DESIGN_NICKNAME)/base/1_2_yosys.v
+	cp $(FLOW_BUILD)/units/reports/asap7/$(DESIGN_NICKNAME)/base/synth_stat.txt $@
+	python3 $(KGMP_ROOT)/scripts/unit_cells.py $@ | tee $(FLOW_BUILD)/units/unit_cells.txt
+
+# ---------------------------------------------------------------------------
+# Own stages, each from the database of the one before
+# ---------------------------------------------------------------------------
+
+STAGE = cd $(KGMP_ROOT) && $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
+
+# A stage's log goes beside its database; a failing stage prints its tail.
+run_stage = $(STAGE) $(FLOW_DIR)/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1).log; false; }
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.hash $(FLOW_BUILD)/1_synth.v
+	$(call run_stage,floorplan)
+
+$(FLOW_BUILD)/macros.odb: $(FLOW_BUILD)/macros.hash $(FLOW_BUILD)/floorplan.odb
+	$(call run_stage,macros)
+
+$(FLOW_BUILD)/pins.odb: $(FLOW_BUILD)/pins.hash $(FLOW_BUILD)/macros.odb
+	$(call run_stage,pins)
+
+$(FLOW_BUILD)/grid.odb: $(FLOW_BUILD)/grid.hash $(FLOW_BUILD)/pins.odb
+	$(call run_stage,grid)
+
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan.hash $(FLOW_BUILD)/grid.odb
+	$(call run_stage,scan)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.hash $(FLOW_BUILD)/scan.odb
+	$(call run_stage,place)
+
+$(FLOW_BUILD)/place_timing.rpt: $(FLOW_BUILD)/place_report.hash $(FLOW_BUILD)/place.odb
+	$(call run_stage,place_report)
+
+# Picture of the placed layout, drawn by KLayout from a DEF
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/picture.py
+	$(call run_stage,picture)
+	klayout -zz -r $(FLOW_DIR)/picture.py > $(FLOW_BUILD)/picture_draw.log 2>&1 || { tail -30 $(FLOW_BUILD)/picture_draw.log; false; }
+	test -s $@
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+.PHONY: synth synth-units floorplan macros pins grid scan place place-report \
+        check-floorplan check-unconstrained FORCE
+
+synth:        $(FLOW_BUILD)/1_synth.v
+synth-units:  $(FLOW_BUILD)/units/synth_stat.txt
+floorplan:    $(FLOW_BUILD)/floorplan.odb
+macros:       $(FLOW_BUILD)/macros.odb
+pins:         $(FLOW_BUILD)/pins.odb
+grid:         $(FLOW_BUILD)/grid.odb
+scan:         $(FLOW_BUILD)/scan.odb
+place:        $(FLOW_BUILD)/place.odb
+place-report: $(FLOW_BUILD)/place_timing.rpt $(FLOW_BUILD)/place.png
+
+check-floorplan: $(FLOW_BUILD)/place.odb
+	cd $(KGMP_ROOT) && $(OPENROAD) -no_init -no_splash -exit -python \
+	  scripts/check_floorplan.py $(FLOW_BUILD)
+
+# The shift mode is left out: OpenSTA passes no edge through a clock gate
+# whose SE is held at 1, so every register behind a gate reads unclocked
+# there. Sign-off times that mode itself.
+CHECKED_SDCS = $(SDC_FILE) $(KGMP_ROOT)/constraints/kelowna_gmp_func.sdc \
+               $(KGMP_ROOT)/constraints/kelowna_gmp_scan_capture.sdc
+
+check-unconstrained: $(FLOW_BUILD)/place.odb
+	for sdc in $(CHECKED_SDCS); do \
+	  export KGMP_CHECK_DB=$(FLOW_BUILD)/place.odb KGMP_CHECK_SDC=$$sdc; \
+	  $(STAGE) scripts/check_unconstrained.tcl || exit 1; \
+	done

@@ -1,0 +1,38 @@
+# ===========================================================================
+# place.tcl : timing-driven global and detailed placement
+# ===========================================================================
+
+set previous scan
+source $::env(FLOW_DIR)/load.tcl
+
+# Clock wires are estimated on M5, where the tree will be routed.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+
+# A first pass without pins places the cells. The scan chains are then
+# stitched by location, the pins follow the cells on their edges, and the
+# second pass places everything by timing.
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+
+source $::env(FLOW_DIR)/stitch.tcl
+source $::env(FLOW_DIR)/pin_sides.tcl
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# ---------------------------------------------------------------------------
+# Electrical repair and legalization
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+global_connect
+
+detailed_placement
+optimize_mirroring
+check_placement
+
+write_db $::env(FLOW_BUILD)/place.odb

@@ -1,0 +1,185 @@
+# ===========================================================================
+# check_floorplan.py : placed design against floorplan and scan targets
+# ===========================================================================
+
+import os
+import re
+import sys
+
+import odb
+
+UTILIZATION_TOLERANCE = 1.0
+ASPECT_TOLERANCE = 0.05
+TOP_LAYER = "M7"
+
+# Planned edge of each port, by name
+EDGES = [
+    (re.compile(r"^(cli_|clk_cli$|rst_cli_n$)"), "west"),
+    (re.compile(r"^line_"), "east"),
+    (re.compile(r"^(ahb_|scan_|clk_core$|rst_core_n$|hclk$|rst_ahb_n$)"), "north"),
+]
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+
+
+def setting(name):
+    value = os.environ.get(name)
+    if value is None or value == "":
+        sys.exit(f"check_floorplan: FAIL, setting {name} is not given")
+    return value
+
+
+def load(path):
+    if not os.path.isfile(path):
+        sys.exit(f"check_floorplan: FAIL, no database {path}")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    return db, block
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def area(block, width, height):
+    return microns(block, width) * microns(block, height)
+
+
+# ---------------------------------------------------------------------------
+# Settings
+# ---------------------------------------------------------------------------
+
+build = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
+utilization_target = float(setting("CORE_UTILIZATION"))
+aspect_target = float(setting("CORE_ASPECT"))
+halo = float(setting("MACRO_HALO"))
+min_layer = setting("MIN_ROUTING_LAYER")
+max_layer = setting("MAX_ROUTING_LAYER")
+
+# ---------------------------------------------------------------------------
+# Floorplan: utilization and aspect
+# ---------------------------------------------------------------------------
+
+db, block = load(os.path.join(build, "floorplan.odb"))
+core = block.getCoreArea()
+used = sum(area(block, i.getMaster().getWidth(), i.getMaster().getHeight())
+           for i in block.getInsts())
+core_area = area(block, core.dx(), core.dy())
+utilization = 100.0 * used / core_area
+aspect = core.dx() / core.dy()
+print(f"floorplan: core {microns(block, core.dx()):.3f} x {microns(block, core.dy()):.3f} um, "
+      f"utilization {utilization:.2f}%, aspect {aspect:.3f}")
+if abs(utilization - utilization_target) > UTILIZATION_TOLERANCE:
+    fail(f"utilization {utilization:.2f}% at floorplan, planned {utilization_target}% "
+         f"within {UTILIZATION_TOLERANCE}")
+if abs(aspect - aspect_target) > ASPECT_TOLERANCE:
+    fail(f"aspect {aspect:.3f}, planned {aspect_target} within {ASPECT_TOLERANCE}")
+
+# ---------------------------------------------------------------------------
+# Placed design
+# ---------------------------------------------------------------------------
+
+db, block = load(os.path.join(build, "place.odb"))
+tech = db.getTech()
+core = block.getCoreArea()
+die = block.getDieArea()
+keep_out = round(halo * block.getDbUnitsPerMicron())
+
+# Macros inside the core with their keep-out, unrotated
+macros = [i for i in block.getInsts() if i.getMaster().isBlock()]
+cells = [i for i in block.getInsts() if not i.getMaster().isBlock()]
+if len(macros) != 16:
+    fail(f"{len(macros)} macros, planned 16")
+zones = []
+for inst in macros:
+    box = inst.getBBox()
+    zone = (box.xMin() - keep_out, box.yMin() - keep_out,
+            box.xMax() + keep_out, box.yMax() + keep_out)
+    zones.append((inst.getName(), zone))
+    if (zone[0] < core.xMin() or zone[1] < core.yMin()
+            or zone[2] > core.xMax() or zone[3] > core.yMax()):
+        fail(f"macro {inst.getName()} with its {halo} um keep-out leaves the core")
+    if inst.getOrient() not in ("R0", "MY"):
+        fail(f"macro {inst.getName()} is {inst.getOrient()}, only R0 or MY allowed")
+    if not inst.isPlaced():
+        fail(f"macro {inst.getName()} is not placed")
+
+for inst in cells:
+    box = inst.getBBox()
+    for name, zone in zones:
+        if (box.xMin() < zone[2] and box.xMax() > zone[0]
+                and box.yMin() < zone[3] and box.yMax() > zone[1]):
+            fail(f"cell {inst.getName()} lies in the keep-out of {name}")
+            break
+
+# Pins on their planned edges, none south
+row_top = max((i.getBBox().yMax() for i in macros
+               if i.getMaster().getName() == "fakeram_256x128"), default=0)
+for bterm in block.getBTerms():
+    name = bterm.getName()
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    planned = next((edge for pattern, edge in EDGES if pattern.match(name)), None)
+    if planned is None:
+        fail(f"port {name} has no planned edge")
+        continue
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            distances = {
+                "west": box.xMin() - die.xMin(),
+                "east": die.xMax() - box.xMax(),
+                "south": box.yMin() - die.yMin(),
+                "north": die.yMax() - box.yMax(),
+            }
+            edge = min(distances, key=distances.get)
+            if edge != planned:
+                fail(f"port {name} is on the {edge} edge, planned {planned}")
+            elif edge in ("west", "east") and box.yMin() < row_top:
+                fail(f"port {name} lies beside the packet-buffer row")
+            level = box.getTechLayer().getRoutingLevel()
+            if level > tech.findLayer(TOP_LAYER).getRoutingLevel():
+                fail(f"port {name} on {box.getTechLayer().getName()}, above {TOP_LAYER}")
+    if not bterm.getBPins():
+        fail(f"port {name} has no pin")
+
+# Routing layers of the flow and of the supply grid
+top_level = tech.findLayer(TOP_LAYER).getRoutingLevel()
+for name in (min_layer, max_layer):
+    layer = tech.findLayer(name)
+    if layer is None or layer.getRoutingLevel() < 1 or layer.getRoutingLevel() > top_level:
+        fail(f"routing layer setting {name} is outside M1 to {TOP_LAYER}")
+for net in block.getNets():
+    for swire in net.getSWires():
+        for wire in swire.getWires():
+            if wire.isVia():
+                continue
+            layer = wire.getTechLayer()
+            if layer.getRoutingLevel() > top_level:
+                fail(f"supply net {net.getName()} has a wire on {layer.getName()}")
+                break
+
+# Scan: no plain flop but the reset synchronizers, which reset asynchronously
+plain = [i.getName() for i in cells
+         if re.match(r"^DFF", i.getMaster().getName())
+         and not re.match(r"^DFFASR", i.getMaster().getName())]
+scan = [i for i in cells if i.getMaster().getName().startswith("SDF")]
+print(f"scan: {len(scan)} scan flops, {len(plain)} plain flops outside the reset synchronizers")
+if plain:
+    fail(f"{len(plain)} flops not swapped for scan flops, e.g. {plain[0]}")
+if not scan:
+    fail("no scan flop")
+
+# ---------------------------------------------------------------------------
+# Verdict
+# ---------------------------------------------------------------------------
+
+for message in failures[:50]:
+    print(f"check_floorplan: {message}")
+if failures:
+    sys.exit(f"check_floorplan: FAIL, {len(failures)} problems")
+print("check_floorplan: PASS")
