@@ -1,0 +1,25 @@
+// ===========================================================================
+// ICGx2_ASAP7_75t_L.sv : behavioural clock gate for local simulation
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module ICGx2_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Latch open while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

@@ -1,0 +1,1029 @@
+// ===========================================================================
+// kelowna_gmp_tb.sv : self-checking top-level testbench
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module kelowna_gmp_tb;
+
+  import kgmp_tb_pkg::*;
+
+  // -------------------------------------------------------------------------
+  // Register map
+  // -------------------------------------------------------------------------
+
+  localparam logic [11:0] REG_ID       = 12'h000;
+  localparam logic [11:0] REG_CONFIG   = 12'h004;
+  localparam logic [11:0] REG_SERVICE  = 12'h008;
+  localparam logic [11:0] REG_STATE    = 12'h00C;
+  localparam logic [11:0] REG_TSMAP    = 12'h100;
+  localparam logic [11:0] REG_DROPS    = 12'h200;
+  localparam logic [11:0] REG_FRAMES   = 12'h204;
+  localparam logic [11:0] REG_DISCARDS = 12'h208;
+  localparam logic [11:0] REG_CM       = 12'h20C;
+  localparam logic [11:0] REG_TTI      = 12'h400;
+
+  localparam int OKAY    = 0;
+  localparam int ERROR   = 1;
+  localparam int ABORTED = 2;
+
+  localparam logic [15:0] ALL_CLIENTS = 16'h03FF;
+
+  // -------------------------------------------------------------------------
+  // Clocks, resets and ports
+  // -------------------------------------------------------------------------
+
+  real    period_ns;
+  string  test;
+  int     run_seed;
+  real    watchdog_ns;
+
+  logic         clk_core = 1'b0;
+  logic         clk_cli  = 1'b0;
+  logic         hclk     = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_cli_n  = 1'b0;
+  logic         rst_ahb_n  = 1'b0;
+
+  logic         cli_valid;
+  logic [3:0]   cli_chan;
+  logic         cli_sop;
+  logic         cli_eop;
+  logic [4:0]   cli_mty;
+  logic         cli_err;
+  logic [255:0] cli_data;
+  logic         cli_credit_valid;
+  logic [3:0]   cli_credit_chan;
+
+  logic         line_req;
+  logic         line_frame_start;
+  logic [7:0]   line_mfas;
+  logic [127:0] line_data;
+  logic         line_valid;
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+
+  logic [15:0]  scan_out;
+
+  // A single slave, so the bus ready is its own
+  assign ahb_hready = ahb_hreadyout;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+  end
+
+  // The client and AHB clocks run 0.5% fast, so their phases drift
+  initial begin
+    #0.5;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #0.3;
+    forever #(period_ns * 1.99 / 2.0) clk_cli = ~clk_cli;
+  end
+
+  initial begin
+    #0.7;
+    forever #(period_ns * 3.98 / 2.0) hclk = ~hclk;
+  end
+
+  // -------------------------------------------------------------------------
+  // Design and models
+  // -------------------------------------------------------------------------
+
+  kelowna_gmp dut (
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .clk_cli          (clk_cli),
+    .rst_cli_n        (rst_cli_n),
+    .hclk             (hclk),
+    .rst_ahb_n        (rst_ahb_n),
+    .cli_valid        (cli_valid),
+    .cli_chan         (cli_chan),
+    .cli_sop          (cli_sop),
+    .cli_eop          (cli_eop),
+    .cli_mty          (cli_mty),
+    .cli_err          (cli_err),
+    .cli_data         (cli_data),
+    .cli_credit_valid (cli_credit_valid),
+    .cli_credit_chan  (cli_credit_chan),
+    .line_req         (line_req),
+    .line_frame_start (line_frame_start),
+    .line_mfas        (line_mfas),
+    .line_data        (line_data),
+    .line_valid       (line_valid),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hready       (ahb_hready),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hresp        (ahb_hresp),
+    .ahb_hrdata       (ahb_hrdata),
+    .scan_clk         (1'b0),
+    .scan_mode        (1'b0),
+    .scan_en          (1'b0),
+    .scan_in          (16'h0000),
+    .scan_out         (scan_out)
+  );
+
+  kgmp_tb_fabric u_fabric (
+    .clk              (clk_cli),
+    .rst_n            (rst_cli_n),
+    .core_rst_n       (rst_core_n),
+    .run_seed         (run_seed),
+    .cli_valid        (cli_valid),
+    .cli_chan         (cli_chan),
+    .cli_sop          (cli_sop),
+    .cli_eop          (cli_eop),
+    .cli_mty          (cli_mty),
+    .cli_err          (cli_err),
+    .cli_data         (cli_data),
+    .cli_credit_valid (cli_credit_valid),
+    .cli_credit_chan  (cli_credit_chan)
+  );
+
+  kgmp_tb_framer u_framer (
+    .clk              (clk_core),
+    .line_req         (line_req),
+    .line_frame_start (line_frame_start),
+    .line_mfas        (line_mfas)
+  );
+
+  kgmp_tb_ahb_master u_ahb (
+    .hclk          (hclk),
+    .rst_n         (rst_ahb_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
+  );
+
+  kgmp_tb_line_checker u_checker (
+    .clk              (clk_core),
+    .rst_n            (rst_core_n),
+    .line_req         (line_req),
+    .line_frame_start (line_frame_start),
+    .line_mfas        (line_mfas),
+    .line_data        (line_data),
+    .line_valid       (line_valid)
+  );
+
+  // -------------------------------------------------------------------------
+  // Time
+  // -------------------------------------------------------------------------
+
+  realtime framer_started;
+
+  function automatic realtime cycles(real count);
+    return count * period_ns;
+  endfunction
+
+  // Start of multiframe m counted from the first frame start
+  function automatic realtime multiframe_time(int m, realtime first);
+    return first + cycles(real'(m) * MULTIFRAME_WORDS);
+  endfunction
+
+  task automatic wait_until(realtime when);
+    if (when > $realtime) begin
+      #(when - $realtime);
+    end
+    @(negedge clk_core);
+  endtask
+
+  task automatic wait_ns(real duration);
+    wait_until($realtime + duration);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Registers
+  // -------------------------------------------------------------------------
+
+  task automatic check_register_basics();
+    logic [31:0] rdata;
+    int response;
+    u_ahb.read_expect(REG_ID, 32'hFFFFFFFF, 32'h4B474D50, "ID");
+    u_ahb.read_expect(REG_CONFIG, 32'hFFFFFFFF, CLIENTS, "CONFIG");
+    u_ahb.read_expect(REG_SERVICE, 32'hFFFFFFFF, 32'h0, "SERVICE after reset");
+    u_ahb.read_expect(REG_STATE, 32'hFFFFFFFF, 32'h0, "STATE after reset");
+    u_ahb.read_expect(REG_TSMAP, 32'hFFFFFFFF, 32'hFFFFFFFF, "TSMAP0 after reset");
+    u_ahb.write(12'h010, 32'h12345678);
+    u_ahb.read_expect(12'h010, 32'hFFFFFFFF, 32'h0, "unused address");
+    u_ahb.access(1'b0, REG_ID, 32'h0, 3'd1, 1'b0, rdata, response);
+    if (response != ERROR || u_ahb.waits != 1) begin
+      fail("halfword AHB read not refused with ERROR after one wait state");
+    end
+    u_ahb.access(1'b0, REG_ID + 12'h2, 32'h0, 3'd2, 1'b0, rdata, response);
+    if (response != ERROR || u_ahb.waits != 1) begin
+      fail("unaligned AHB read not refused with ERROR after one wait state");
+    end
+  endtask
+
+  task automatic program_trail_trace();
+    logic [31:0] value;
+    for (int k = 0; k < CLIENTS; k++) begin
+      for (int n = 0; n < 64; n++) begin
+        trail_trace[k][n] = trail_trace_byte(k, n, run_seed);
+      end
+      for (int w = 0; w < TRAIL_WORDS; w++) begin
+        value = {trail_trace[k][4 * w], trail_trace[k][4 * w + 1],
+                 trail_trace[k][4 * w + 2], trail_trace[k][4 * w + 3]};
+        u_ahb.write(REG_TTI + 12'(4 * (16 * k + w)), value);
+      end
+    end
+    u_ahb.read_expect(REG_TTI, 32'hFFFFFFFF, tti_word(0), "TTI word 0");
+    u_ahb.read_expect(REG_TTI + 12'(4 * 147), 32'hFFFFFFFF, tti_word(147), "TTI word 147");
+  endtask
+
+  function automatic logic [31:0] tti_word(int index);
+    int k;
+    int w;
+    k = index / 16;
+    w = index % 16;
+    return {trail_trace[k][4 * w], trail_trace[k][4 * w + 1],
+            trail_trace[k][4 * w + 2], trail_trace[k][4 * w + 3]};
+  endfunction
+
+  function automatic logic [31:0] map_word(int index);
+    logic [31:0] value;
+    for (int j = 0; j < 8; j++) begin
+      value[4 * j +: 4] = 4'(slot_owner[8 * index + j]);
+    end
+    return value;
+  endfunction
+
+  task automatic program_map(bit interleaved);
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_owner[s] = interleaved ? (s % 10) : (s / 8);
+    end
+    for (int i = 0; i < 10; i++) begin
+      u_ahb.write(REG_TSMAP + 12'(4 * i), map_word(i));
+    end
+    for (int i = 0; i < 10; i++) begin
+      u_ahb.read_expect(REG_TSMAP + 12'(4 * i), 32'hFFFFFFFF, map_word(i), "TSMAP");
+    end
+  endtask
+
+  task automatic set_service(logic [15:0] bits);
+    u_ahb.write(REG_SERVICE, {16'h0, bits});
+    set_service_bits(bits);
+  endtask
+
+  task automatic check_counters(string when);
+    for (int k = 0; k < CLIENTS; k++) begin
+      u_ahb.read_expect(REG_FRAMES + 12'(16 * k), 32'h0000FFFF, good_frames[k],
+                        $sformatf("FRAMES_%0d %s", k, when));
+      u_ahb.read_expect(REG_DISCARDS + 12'(16 * k), 32'h0000FFFF, bad_frames[k],
+                        $sformatf("DISCARDS_%0d %s", k, when));
+      u_ahb.read_expect(REG_DROPS + 12'(16 * k), 32'h0000FFFF, expected_drops[k],
+                        $sformatf("DROPS_%0d %s", k, when));
+    end
+  endtask
+
+  task automatic check_cm_registers();
+    for (int k = 0; k < CLIENTS; k++) begin
+      u_ahb.read_expect(REG_CM + 12'(16 * k), 32'h00003FFF, cm_in_effect[k],
+                        $sformatf("CM_%0d in effect", k));
+    end
+  endtask
+
+  // Rising edges of hclk are counted from a reset release, since the access
+  // taken at edge n after it has a defined outcome.
+  int hclk_edges;
+  int release_edge;
+
+  always @(posedge hclk) begin
+    hclk_edges++;
+  end
+
+  localparam int CORE = 0;
+  localparam int CLI  = 1;
+  localparam int AHB  = 2;
+
+  task automatic release_at_hclk(int domain);
+    @(negedge hclk);
+    case (domain)
+      CORE:    rst_core_n = 1'b1;
+      CLI:     rst_cli_n = 1'b1;
+      default: rst_ahb_n = 1'b1;
+    endcase
+    release_edge = hclk_edges;
+  endtask
+
+  // A far-domain read started at a falling edge of hclk, left pending
+  bit          pending_done;
+  int          pending_response;
+  logic [31:0] pending_data;
+
+  task automatic start_pending_read(logic [11:0] address);
+    @(negedge hclk);
+    pending_done = 1'b0;
+    fork
+      begin
+        u_ahb.access(1'b0, address, 32'h0, 3'd2, 1'b1, pending_data, pending_response);
+        pending_done = 1'b1;
+      end
+    join_none
+    @(posedge hclk);
+    #(1.0);
+  endtask
+
+  task automatic access_at_edge(int edge_number, bit write, logic [11:0] address, logic [31:0] wdata,
+                                output logic [31:0] rdata, output int response);
+    while (hclk_edges < release_edge + edge_number - 1) begin
+      @(negedge hclk);
+    end
+    if (hclk_edges != release_edge + edge_number - 1) begin
+      fail($sformatf("access meant for edge %0d after a release comes late", edge_number));
+    end
+    u_ahb.access(write, address, wdata, 3'd2, 1'b1, rdata, response);
+    $display("NOTE %0.3f ns: access at edge %0d after a release to 0x%03h ends with %0d after %0d wait states, %0d edges after the release",
+             $realtime, edge_number, address, response, u_ahb.waits, hclk_edges - release_edge);
+  endtask
+
+  // A far-domain access at edges 1 to 4 after its reset ends with ERROR,
+  // and from edge 5 it is served normally.
+  task automatic check_release(logic [11:0] address, logic [31:0] mask, logic [31:0] expected,
+                               string name);
+    logic [31:0] rdata;
+    int response;
+    access_at_edge(1, 1'b0, address, 32'h0, rdata, response);
+    if (response != ERROR) begin
+      fail($sformatf("read of %s at the first edge after its reset ends with %0d, not ERROR",
+                     name, response));
+    end
+    access_at_edge(5, 1'b0, address, 32'h0, rdata, response);
+    if (response != OKAY) begin
+      fail($sformatf("read of %s at the fifth edge after its reset ends with %0d, not OKAY",
+                     name, response));
+    end else if ((rdata & mask) !== (expected & mask)) begin
+      fail($sformatf("read of %s at the fifth edge after its reset is %08h, expected %08h", name,
+                     rdata & mask, expected & mask));
+    end
+  endtask
+
+  // A pending far-domain access ends with ERROR, which starts no later than
+  // the third rising edge of hclk after the reset asserts.
+  task automatic check_pending_error(int edge_asserted, string name);
+    wait (pending_done);
+    if (pending_response != ERROR) begin
+      fail($sformatf("%s pending over its reset ends with %0d, not ERROR", name, pending_response));
+    end
+    if (hclk_edges > edge_asserted + 4) begin
+      fail($sformatf("%s pending over its reset ends %0d edges after the reset", name,
+                     hclk_edges - edge_asserted));
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run steps
+  // -------------------------------------------------------------------------
+
+  task automatic release_resets();
+    wait_ns(20.0);
+    @(negedge hclk);
+    rst_ahb_n = 1'b1;
+    @(negedge clk_cli);
+    rst_cli_n = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_reset_end = $realtime;
+    wait_ns(60.0);
+  endtask
+
+  task automatic setup(bit interleaved, logic [15:0] service, bit trail);
+    for (int k = 0; k < CLIENTS; k++) begin
+      fabric_enable[k] = 1'b0;
+      fabric_pause[k] = 1'b0;
+      fabric_pattern[k] = PATTERN_MIXED;
+      fabric_budget[k] = -1;
+      optional_until[k] = -1.0;
+      service_bit[k] = 1'b0;
+      service_changed[k] = 0.0;
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_owner[s] = NO_OWNER;
+    end
+    fabric_bytes_per_ns = 1.25 / period_ns;
+    release_resets();
+    check_register_basics();
+    if (trail) begin
+      program_trail_trace();
+    end
+    program_map(interleaved);
+    if (service != 0) begin
+      set_service(service);
+    end
+  endtask
+
+  task automatic enable_traffic(logic [15:0] clients, int pattern);
+    for (int k = 0; k < CLIENTS; k++) begin
+      if (clients[k]) begin
+        fabric_pattern[k] = pattern;
+        fabric_enable[k] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic start_framer();
+    @(negedge clk_core);
+    framer_run = 1'b1;
+    framer_started = $realtime + period_ns;
+  endtask
+
+  task automatic stop_traffic();
+    for (int k = 0; k < CLIENTS; k++) begin
+      fabric_enable[k] = 1'b0;
+    end
+  endtask
+
+  // Share of full rate over a window: a frame starts as soon as the rate
+  // allows unless credits hold it back, so the lateness of the starts is
+  // the time lost.
+  task automatic check_rate(int k, realtime from, realtime to, real minimum);
+    real late;
+    real ratio;
+    late = 0.0;
+    for (int s = 0; s < sent_count[k]; s++) begin
+      if (sent[k][s].first_beat >= from && sent[k][s].first_beat < to) begin
+        late += sent[k][s].first_beat - ((sent[k][s].earliest > from) ? sent[k][s].earliest : from);
+      end
+    end
+    ratio = 1.0 - late / (to - from);
+    $display("NOTE client %0d sent at %0.3f of full rate", k, ratio);
+    if (ratio < minimum) begin
+      fail($sformatf("client %0d sent at %0.3f of full rate, below %0.2f", k, ratio, minimum));
+    end
+  endtask
+
+  task automatic check_received_after(int k, realtime from, int minimum);
+    int count;
+    count = 0;
+    for (int s = 0; s < sent_count[k]; s++) begin
+      if (sent[k][s].first_beat > from && sent[k][s].received) begin
+        count++;
+      end
+    end
+    if (count < minimum) begin
+      fail($sformatf("client %0d: %0d frames arrived that were sent after %0.1f ns, expected %0d or more",
+                     k, count, from, minimum));
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // End of run
+  // -------------------------------------------------------------------------
+
+  task automatic finish_run();
+    int missing;
+    for (int k = 0; k < CLIENTS; k++) begin
+      missing = 0;
+      for (int s = 0; s < sent_count[k]; s++) begin
+        if (sent[k][s].status == MUST && !sent[k][s].received) begin
+          missing++;
+          if (missing <= 3) begin
+            fail($sformatf("client %0d: frame %0d (%0d bytes, sent at %0.1f ns) never arrived",
+                           k, s, sent[k][s].length, sent[k][s].first_beat));
+          end
+        end
+      end
+      $display("NOTE client %0d: sent %0d, received %0d (%0d bytes), idles %0d, ODU2 frames %0d, BIP checks %0d, Cm announcements %0d",
+               k, sent_count[k], frames_received[k], frame_bytes_received[k], idles_received[k],
+               odu2_frames[k], bip_checked[k], announcements[k]);
+    end
+    $display("FIGURE cycles %0d", longint'($realtime / period_ns));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #1.0;
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s still going at %0.1f ns", test, $realtime));
+    $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  end
+
+  // -------------------------------------------------------------------------
+  // Runs
+  // -------------------------------------------------------------------------
+
+  // Full rate on every client, framer requesting every cycle
+  task automatic run_workload();
+    realtime window_start;
+    realtime window_end;
+    setup(1'b0, ALL_CLIENTS, 1'b1);
+    enable_traffic(ALL_CLIENTS, PATTERN_MIXED);
+    wait_ns(300.0);
+    start_framer();
+    window_start = multiframe_time(1, framer_started) + cycles(3000);
+    window_end = multiframe_time(1, framer_started) + cycles(27000);
+    wait_until(window_start);
+    window_open = 1'b1;
+    wait_until(window_end);
+    window_open = 1'b0;
+    stop_traffic();
+    for (int k = 0; k < CLIENTS; k++) begin
+      check_rate(k, window_start, window_end, 0.97);
+    end
+    check_cm_registers();
+    u_ahb.read_expect(REG_STATE, 32'hFFFFFFFF, 32'h03FF03FF, "STATE in service");
+    wait_ns(4000.0);
+    check_counters("after the workload");
+    $display("FIGURE line_bytes_per_cycle %0.3f", 16.0 * window_valid_words / window_cycles);
+    $display("FIGURE client_bytes_per_cycle %0.3f", real'(window_data_bytes) / window_cycles);
+  endtask
+
+  // Every client out of service: overhead and zeros only
+  task automatic run_idle();
+    logic [31:0] rdata;
+    int response;
+    setup(1'b0, 16'h0000, 1'b0);
+
+    // Map rules with every client OFF: no owner above N - 1, free changes
+    u_ahb.access(1'b1, REG_TSMAP, map_word(0) ^ 32'h0000_000C, 3'd2, 1'b0, rdata, response);
+    if (response != ERROR) begin
+      fail("TSMAP write of owner 12 not refused with ERROR");
+    end
+    for (int s = 72; s < SLOTS; s++) begin
+      slot_owner[s] = NO_OWNER;
+    end
+    u_ahb.write(REG_TSMAP + 12'h24, 32'hFFFFFFFF);
+    u_ahb.read_expect(REG_TSMAP, 32'hFFFFFFFF, map_word(0), "TSMAP0 after a refused write");
+    u_ahb.read_expect(REG_TSMAP + 12'h24, 32'hFFFFFFFF, 32'hFFFFFFFF, "TSMAP9 cleared");
+    enable_traffic(ALL_CLIENTS, PATTERN_MIXED);
+    wait_ns(500.0);
+    start_framer();
+    wait_until(framer_started + cycles(8 * FRAME_WORDS + 20));
+    u_ahb.read_expect(REG_STATE, 32'hFFFFFFFF, 32'h0, "STATE idle");
+    check_cm_registers();
+    for (int k = 0; k < CLIENTS; k++) begin
+      if (sent_count[k] != 0) begin
+        fail($sformatf("client %0d sent a frame without credits", k));
+      end
+    end
+  endtask
+
+  // rst_core_n alone under 64-byte traffic, with an access pending
+  task automatic run_reset_core();
+    realtime reset_start;
+    realtime released;
+    realtime restart;
+    int assert_edge;
+    setup(1'b0, ALL_CLIENTS, 1'b1);
+
+    // Clients 0 to 4 collect credits and hold them over the reset
+    for (int k = 0; k < 5; k++) begin
+      fabric_pause[k] = 1'b1;
+    end
+    enable_traffic(16'h001F, PATTERN_64);
+
+    // Client 9 leaves stale state behind before the core reset
+    fabric_budget[9] = 1;
+    enable_traffic(16'h0200, PATTERN_MIXED);
+    wait_ns(1500.0);
+    set_service(16'h01FF);
+    mark_unreceived(9, 1.0e12);
+    wait_ns(1000.0);
+    u_ahb.read_expect(REG_STATE, 32'h00000200, 32'h0, "STATE of client 9 after leaving");
+    start_framer();
+
+    // Clients 5 to 8 send while the core is reset during a pending read
+    wait_until(framer_started + cycles(3000));
+    enable_traffic(16'h01E0, PATTERN_64);
+    wait_ns(300.0);
+    start_pending_read(REG_CM);
+    rst_core_n = 1'b0;
+    reset_start = $realtime;
+    assert_edge = hclk_edges;
+    $display("NOTE %0.3f ns: rst_core_n asserted, fabric holds %0d %0d %0d %0d %0d credits for clients 0 to 4",
+             $realtime, credits_held[0], credits_held[1], credits_held[2], credits_held[3], credits_held[4]);
+    for (int k = 0; k < CLIENTS; k++) begin
+      mark_unreceived(k, 1.0e12);
+    end
+    check_pending_error(assert_edge, "CM_0 read");
+
+    // Release early in a frame, so that the next frame start is far off
+    wait_until(reset_start + 60.0);
+    while (framer_position < 8 || framer_position > 300) begin
+      @(negedge hclk);
+    end
+    release_at_hclk(CORE);
+    released = $realtime;
+    core_reset_end = released;
+    check_release(REG_TTI, 32'hFFFFFFFF, tti_word(0), "TTI word 0");
+
+    // The map and the trail trace must survive, and client 9 comes back
+    u_ahb.read_expect(REG_STATE, 32'h00000200, 32'h0, "STATE of client 9 after rst_core_n");
+    check_cm_registers();
+    for (int i = 0; i < 10; i++) begin
+      u_ahb.read_expect(REG_TSMAP + 12'(4 * i), 32'hFFFFFFFF, map_word(i), "TSMAP after rst_core_n");
+    end
+    // Frames begun from here on must all arrive, the held credits first
+    wait_until(released + 200.0);
+    for (int k = 0; k < CLIENTS; k++) begin
+      optional_until[k] = $realtime;
+    end
+    set_service(ALL_CLIENTS);
+    fabric_budget[9] = -1;
+    enable_traffic(16'h0200, PATTERN_MIXED);
+
+    // Beats on credits that client 9 held from before can reach the client
+    // side ahead of its new SERVICE bit, and are then dropped
+    optional_until[9] = $realtime + 100.0;
+    wait_ns(100.0);
+    for (int k = 0; k < 5; k++) begin
+      fabric_pause[k] = 1'b0;
+    end
+    while (u_checker.boundaries == 0) begin
+      @(negedge clk_core);
+    end
+    restart = multiframe_start;
+    wait_until(multiframe_time(1, restart) + cycles(10000));
+    stop_traffic();
+    wait_ns(4000.0);
+    for (int k = 0; k < CLIENTS; k++) begin
+      check_received_after(k, released + 200.0, 5);
+    end
+  endtask
+
+  // rst_cli_n alone with a drop-counter read pending
+  task automatic run_reset_cli();
+    realtime reset_start;
+    int assert_edge;
+    setup(1'b0, ALL_CLIENTS, 1'b1);
+    enable_traffic(ALL_CLIENTS, PATTERN_MIXED);
+    wait_ns(300.0);
+    start_framer();
+    wait_until(multiframe_time(1, framer_started) + cycles(3000));
+    start_pending_read(REG_DROPS + 12'h030);
+    rst_cli_n = 1'b0;
+    reset_start = $realtime;
+    assert_edge = hclk_edges;
+    for (int k = 0; k < CLIENTS; k++) begin
+      mark_frames(k, reset_start - 400.0, reset_start + 40.0 + 400.0, OPTIONAL);
+    end
+    check_pending_error(assert_edge, "DROPS_3 read");
+    wait_until(reset_start + 40.0);
+    release_at_hclk(CLI);
+    check_release(REG_DROPS + 12'h030, 32'h0000FFFF, 32'h0, "DROPS_3");
+    wait_until(multiframe_time(1, framer_started) + cycles(12000));
+    stop_traffic();
+    wait_ns(4000.0);
+    for (int k = 0; k < CLIENTS; k++) begin
+      u_ahb.read_expect(REG_DROPS + 12'(16 * k), 32'h0000FFFF, 32'h0, $sformatf("DROPS_%0d", k));
+      check_received_after(k, reset_start + 500.0, 5);
+    end
+  endtask
+
+  // rst_ahb_n alone with a trail-trace read pending; every client leaves
+  task automatic run_reset_ahb();
+    realtime reset_start;
+    logic [31:0] rdata;
+    int response;
+    setup(1'b0, ALL_CLIENTS, 1'b1);
+    enable_traffic(ALL_CLIENTS, PATTERN_MIXED);
+    wait_ns(300.0);
+    start_framer();
+    wait_until(framer_started + cycles(5000));
+    start_pending_read(REG_TTI + 12'(4 * 1));
+    rst_ahb_n = 1'b0;
+    reset_start = $realtime;
+    set_service_bits(16'h0000);
+    for (int k = 0; k < CLIENTS; k++) begin
+      mark_unreceived(k, 1.0e12);
+    end
+    wait_until(reset_start + 40.0);
+    release_at_hclk(AHB);
+
+    // Edges 1 and 2 are ignored with OKAY, edge 3 is served
+    access_at_edge(1, 1'b1, REG_SERVICE, 32'h3FF, rdata, response);
+    if (response != OKAY) begin
+      fail($sformatf("write at the first edge after rst_ahb_n ends with %0d, not OKAY", response));
+    end
+    access_at_edge(3, 1'b0, REG_TTI + 12'(4 * 33), 32'h0, rdata, response);
+    if (response != OKAY || rdata !== tti_word(33)) begin
+      fail($sformatf("read of TTI word 33 at the third edge after rst_ahb_n ends with %0d and %08h",
+                     response, rdata));
+    end
+    u_ahb.read_expect(REG_SERVICE, 32'hFFFFFFFF, 32'h0, "SERVICE after rst_ahb_n");
+    u_ahb.read_expect(REG_TSMAP + 12'h24, 32'hFFFFFFFF, map_word(9), "TSMAP9 after rst_ahb_n");
+    u_ahb.read_expect(REG_TTI + 12'(4 * 1), 32'hFFFFFFFF, tti_word(1), "TTI word 1");
+
+    // Leaving: Cm 0 announced at the next boundary while the old Cm runs
+    wait_until(multiframe_time(1, framer_started) + cycles(2000));
+    u_ahb.read_expect(REG_STATE, 32'hFFFFFFFF, 32'h000003FF, "STATE of leaving clients");
+    for (int k = 0; k < CLIENTS; k++) begin
+      u_ahb.read(REG_CM + 12'(16 * k), rdata);
+      if (rdata[29:16] != 0 || (rdata[13:0] != 14650 && rdata[13:0] != 14651)) begin
+        fail($sformatf("CM_%0d of a leaving client is %08h", k, rdata));
+      end
+    end
+
+    // Cm 0 is announced in multiframe 1 and takes effect in multiframe 2
+    wait_until(multiframe_time(2, framer_started) + cycles(2000));
+    u_ahb.read_expect(REG_STATE, 32'hFFFFFFFF, 32'h0, "STATE after every client left");
+    for (int k = 0; k < CLIENTS; k++) begin
+      u_ahb.read_expect(REG_CM + 12'(16 * k), 32'h3FFF3FFF, 32'h0, $sformatf("CM_%0d after leaving", k));
+    end
+    for (int k = 0; k < CLIENTS; k++) begin
+      if (cm_in_effect[k] != 0) begin
+        fail($sformatf("client %0d still has Cm %0d in effect after leaving", k, cm_in_effect[k]));
+      end
+    end
+    stop_traffic();
+  endtask
+
+  // Errored, runt, oversize and truncated frames among good ones
+  task automatic run_errors();
+    setup(1'b0, ALL_CLIENTS, 1'b1);
+    enable_traffic(ALL_CLIENTS, PATTERN_ERRORS);
+    wait_ns(300.0);
+    start_framer();
+    wait_until(multiframe_time(1, framer_started) + cycles(12000));
+    stop_traffic();
+    wait_ns(6000.0);
+    check_counters("after the error mix");
+    for (int k = 0; k < CLIENTS; k++) begin
+      $display("NOTE client %0d: %0d good, %0d discarded, %0d beats dropped",
+               k, good_frames[k], bad_frames[k], expected_drops[k]);
+    end
+  endtask
+
+  // Client 3 leaves and re-enters while nine run at full rate
+  task automatic run_service();
+    realtime entered;
+    logic [31:0] state;
+    setup(1'b0, ALL_CLIENTS, 1'b1);
+    enable_traffic(ALL_CLIENTS & ~16'h0008, PATTERN_MIXED);
+    enable_traffic(16'h0008, PATTERN_64);
+    wait_ns(300.0);
+    start_framer();
+
+    // Leave while the fabric holds credits for client 3
+    wait_until(framer_started + cycles(5000));
+    fabric_pause[3] = 1'b1;
+    wait_ns(500.0);
+    set_service(ALL_CLIENTS & ~16'h0008);
+    mark_unreceived(3, 1.0e12);
+    fabric_pause[3] = 1'b0;
+
+    // Cm 0 is announced in multiframe 1 and takes effect in multiframe 2
+    wait_until(multiframe_time(2, framer_started) + cycles(100));
+    state = 32'h8;
+    while (state[3] || state[19]) begin
+      u_ahb.read(REG_STATE, state);
+      if ($realtime > multiframe_time(2, framer_started) + cycles(5000)) begin
+        fail("client 3 does not return to OFF");
+        break;
+      end
+    end
+    if (credits_held[3] != 0) begin
+      fail($sformatf("fabric still holds %0d credits for client 3 out of service", credits_held[3]));
+    end
+    set_service(ALL_CLIENTS);
+    entered = $realtime;
+    optional_until[3] = entered + 1000.0;
+
+    // Its credits must come back: frames are stored again
+    wait_until(multiframe_time(2, framer_started) + cycles(8000));
+    stop_traffic();
+    u_ahb.read(REG_FRAMES + 12'h030, state);
+    if (state[15:0] == 0) begin
+      fail("client 3 stores no frame after re-entering service");
+    end
+    u_ahb.read_expect(REG_STATE, 32'h00080008, 32'h00000008, "STATE of client 3 filling");
+    wait_ns(4000.0);
+  endtask
+
+  // Interleaved map, and a refused map change
+  task automatic run_interleaved();
+    logic [31:0] rdata;
+    int response;
+    setup(1'b1, ALL_CLIENTS, 1'b1);
+    enable_traffic(ALL_CLIENTS, PATTERN_MIXED);
+    u_ahb.access(1'b1, REG_TSMAP, map_word(0) ^ 32'h0000_0011, 3'd2, 1'b0, rdata, response);
+    if (response != ERROR) begin
+      fail("TSMAP change of clients in service not refused with ERROR");
+    end
+    u_ahb.access(1'b1, REG_TSMAP + 12'h4, map_word(1), 3'd2, 1'b0, rdata, response);
+    if (response != OKAY) begin
+      fail("TSMAP write that changes no owner not accepted");
+    end
+    u_ahb.read_expect(REG_TSMAP, 32'hFFFFFFFF, map_word(0), "TSMAP0 after a refused write");
+    wait_ns(300.0);
+    start_framer();
+    wait_until(multiframe_time(1, framer_started) + cycles(10000));
+    stop_traffic();
+    wait_ns(4000.0);
+  endtask
+
+  // 65, 66, 81 and 97-byte frames back to back
+  task automatic run_short_frames();
+    realtime window_start;
+    realtime window_end;
+    setup(1'b0, ALL_CLIENTS, 1'b1);
+    enable_traffic(ALL_CLIENTS, PATTERN_SHORT);
+    wait_ns(300.0);
+    start_framer();
+    window_start = multiframe_time(1, framer_started) + cycles(2000);
+    window_end = multiframe_time(1, framer_started) + cycles(12000);
+    wait_until(window_end);
+    stop_traffic();
+    for (int k = 0; k < CLIENTS; k++) begin
+      check_rate(k, window_start, window_end, 0.97);
+    end
+    wait_ns(4000.0);
+  endtask
+
+  // Header bytes typed in from ITU-T G.7041
+  task automatic run_gfp_header();
+    logic [7:0] typed [12];
+    int index;
+    int idles;
+    $readmemh("tests/cases/gfp_header.hex", typed);
+    setup(1'b0, ALL_CLIENTS, 1'b1);
+    capture_client = 0;
+    fabric_budget[0] = 1;
+    fabric_budget[7] = 1;
+    enable_traffic(16'h0081, PATTERN_64);
+    wait_ns(300.0);
+    start_framer();
+    wait_until(multiframe_time(1, framer_started) + cycles(2000));
+
+    // Idles, the frame's two headers, 64 bytes, then idles again
+    index = 0;
+    idles = 0;
+    while (index + 4 <= capture.size() && {capture[index], capture[index + 1], capture[index + 2],
+           capture[index + 3]} == {typed[0], typed[1], typed[2], typed[3]}) begin
+      index += 4;
+      idles++;
+    end
+    $display("NOTE client 0 sent %0d idle frames before its frame", idles);
+    if (capture.size() < index + 8 + 64 + 16) begin
+      fail($sformatf("only %0d GFP bytes of client 0 seen", capture.size()));
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (capture[index + i] != typed[4 + i]) begin
+          fail($sformatf("GFP byte %0d of the 64-byte frame is %02h, typed-in value %02h",
+                         i, capture[index + i], typed[4 + i]));
+        end
+      end
+      index += 8 + 64;
+      for (int i = 0; i < 16; i++) begin
+        if (capture[index + i] != typed[i % 4]) begin
+          fail($sformatf("idle byte %0d after the frame is %02h, typed-in value %02h",
+                         i, capture[index + i], typed[i % 4]));
+        end
+      end
+    end
+    if (idles == 0 && capture.size() >= 4) begin
+      $display("NOTE client 0 frame began at its first GFP byte");
+    end
+  endtask
+
+  // Only client 9 sends; the others hold their credits
+  task automatic run_quiet_clients();
+    realtime window_start;
+    realtime window_end;
+    setup(1'b0, ALL_CLIENTS, 1'b1);
+    enable_traffic(16'h0200, PATTERN_MIXED);
+    wait_ns(300.0);
+    start_framer();
+    window_start = multiframe_time(1, framer_started) + cycles(2000);
+    window_end = multiframe_time(1, framer_started) + cycles(12000);
+    wait_until(window_end);
+    stop_traffic();
+    check_rate(9, window_start, window_end, 0.97);
+    wait_ns(4000.0);
+    check_received_after(9, window_start, 10);
+  endtask
+
+  // Beats on a closed gate, then rst_core_n alone with the gate closed
+  task automatic run_gate_closed();
+    int beats_before;
+    realtime entered;
+    setup(1'b0, 16'h0000, 1'b1);
+
+    // The fabric collects credits for client 2, which then leaves
+    set_service(16'h0004);
+    fabric_pause[2] = 1'b1;
+    enable_traffic(16'h0004, PATTERN_64);
+    wait_ns(1000.0);
+    if (credits_held[2] != MAX_CREDITS) begin
+      fail($sformatf("fabric holds %0d credits for client 2, expected %0d", credits_held[2], MAX_CREDITS));
+    end
+    set_service(16'h0000);
+    wait_ns(1500.0);
+    u_ahb.read_expect(REG_STATE, 32'hFFFFFFFF, 32'h0, "STATE with every client out");
+
+    // Its beats must be dropped, counted, and their credits spent
+    optional_until[2] = 1.0e12;
+    beats_before = beats_sent[2];
+    fabric_pause[2] = 1'b0;
+    wait_ns(300.0);
+    fabric_pause[2] = 1'b1;
+    if (beats_sent[2] - beats_before != MAX_CREDITS || credits_held[2] != 0) begin
+      fail($sformatf("fabric sent %0d beats and holds %0d credits for client 2 out of service",
+                     beats_sent[2] - beats_before, credits_held[2]));
+    end
+    expected_drops[2] = beats_sent[2] - beats_before;
+    u_ahb.read_expect(REG_DROPS + 12'h020, 32'h0000FFFF, expected_drops[2], "DROPS_2 with the gate closed");
+
+    // rst_core_n alone while the gate is closed
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    wait_ns(50.0);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_reset_end = $realtime;
+    wait_ns(300.0);
+
+    // Client 2 comes back with client 5
+    set_service(16'h0024);
+    entered = $realtime;
+    optional_until[2] = entered;
+    fabric_pause[2] = 1'b0;
+    enable_traffic(16'h0024, PATTERN_MIXED);
+    wait_ns(300.0);
+    start_framer();
+    wait_until(multiframe_time(1, framer_started) + cycles(10000));
+    stop_traffic();
+    wait_ns(4000.0);
+    u_ahb.read_expect(REG_DROPS + 12'h020, 32'h0000FFFF, expected_drops[2], "DROPS_2 at the end");
+    check_received_after(2, entered, 5);
+    check_received_after(5, entered, 5);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run selection
+  // -------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    case (test)
+      "workload":      begin run_seed = 1;  watchdog_ns = 140000.0; end
+      "idle":          begin run_seed = 2;  watchdog_ns = 30000.0;  end
+      "reset_core":    begin run_seed = 3;  watchdog_ns = 140000.0; end
+      "reset_cli":     begin run_seed = 4;  watchdog_ns = 140000.0; end
+      "reset_ahb":     begin run_seed = 5;  watchdog_ns = 200000.0; end
+      "errors":        begin run_seed = 6;  watchdog_ns = 140000.0; end
+      "service":       begin run_seed = 7;  watchdog_ns = 200000.0; end
+      "interleaved":   begin run_seed = 8;  watchdog_ns = 140000.0; end
+      "short_frames":  begin run_seed = 9;  watchdog_ns = 140000.0; end
+      "gfp_header":    begin run_seed = 10; watchdog_ns = 120000.0; end
+      "quiet_clients": begin run_seed = 11; watchdog_ns = 140000.0; end
+      "gate_closed":   begin run_seed = 12; watchdog_ns = 140000.0; end
+      default: begin
+        run_seed = 0;
+        watchdog_ns = 1000.0;
+        fail($sformatf("unknown run %s", test));
+      end
+    endcase
+    framer_mfas_start = ((run_seed - 1) * 37) % 256;
+    $display("NOTE run %s, clk_core period %0.3f ns", test, period_ns);
+    #0.1;
+    case (test)
+      "workload":      run_workload();
+      "idle":          run_idle();
+      "reset_core":    run_reset_core();
+      "reset_cli":     run_reset_cli();
+      "reset_ahb":     run_reset_ahb();
+      "errors":        run_errors();
+      "service":       run_service();
+      "interleaved":   run_interleaved();
+      "short_frames":  run_short_frames();
+      "gfp_header":    run_gfp_header();
+      "quiet_clients": run_quiet_clients();
+      "gate_closed":   run_gate_closed();
+      default:         ;
+    endcase
+    finish_run();
+  end
+
+endmodule
