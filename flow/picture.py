@@ -7,6 +7,7 @@ import os
 import pya
 
 build = os.environ["FLOW_BUILD"]
+width = int(os.environ.get("PICTURE_WIDTH", "1500"))
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = os.environ["CELL_LEFS"].split()
@@ -16,4 +17,4 @@ view = pya.LayoutView()
 view.load_layout(os.path.join(build, "place.def"), options, True)
 view.max_hier()
 view.zoom_fit()
-view.save_image(os.path.join(build, "place.png"), 1500, 1000)
+view.save_image(os.environ.get("PICTURE_FILE", os.path.join(build, "place.png")), width, width * 2 // 3)
