@@ -21,7 +21,10 @@ global_placement -skip_io -density $::env(PLACE_DENSITY)
 source $::env(FLOW_DIR)/stitch.tcl
 source $::env(FLOW_DIR)/pin_sides.tcl
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Timing-driven placement kept its resizer changes net by net and stalled
+# for over ten minutes at 100,000 cells, so placement is wirelength-driven and
+# timing is repaired after it.
+global_placement -density $::env(PLACE_DENSITY)
 
 # ---------------------------------------------------------------------------
 # Electrical repair and legalization

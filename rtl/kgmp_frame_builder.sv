@@ -65,7 +65,7 @@ module kgmp_frame_builder #(
     f1_client     <= pick_client;
     f1_overhead   <= ctx_overhead[pick_client];
     f1_row        <= ctx_row[pick_client];
-    f1_trace_byte <= ctx_mfas[pick_client][5:0];
+    f1_trace_byte <= 6'(ctx_mfas[pick_client]);
   end
 
   // ---------------------------------------------------------------------------

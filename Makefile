@@ -1,0 +1,56 @@
+# ===========================================================================
+# Makefile : build, test and sign-off targets of the mapper
+# ===========================================================================
+
+SIGNOFF_CONFIG = signoff/kelowna_gmp.toml
+SIGNOFF_CORES ?= 8
+SIGNOFF       ?= signoff
+
+include flow/flow.mk
+
+.DEFAULT_GOAL := help
+
+.PHONY: help ci model-test cases-check bench mutants early xcheck signoff-full
+
+help:
+	@echo "ci            what CI runs: model tests, bench, flow to placement and its checks"
+	@echo "model-test    reference model tests"
+	@echo "bench         sign-off of lock, design and the testbench"
+	@echo "mutants       the bench against drawn mutants"
+	@echo "xcheck        four-state Icarus run: every output known after reset"
+	@echo "synth place   synthesis and the own stages to placement"
+	@echo "place-report  placed timing at the slow corner"
+	@echo "early         sign-off's early checks on the placed database"
+	@echo "check-floorplan check-unconstrained   the flow's own checks"
+
+# ---------------------------------------------------------------------------
+# Model
+# ---------------------------------------------------------------------------
+
+model-test:
+	python3 -m pytest -q tests/model
+
+cases-check:
+	python3 -m model.kgmp_model cases --check
+
+# ---------------------------------------------------------------------------
+# Sign-off groups, each in its own folder
+# ---------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
+
+xcheck:
+	scripts/xcheck.sh
+
+early: $(FLOW_BUILD)/place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+ci: model-test cases-check xcheck bench place place-report check-unconstrained early check-floorplan
