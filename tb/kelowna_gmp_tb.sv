@@ -595,11 +595,12 @@ module kelowna_gmp_tb;
     int assert_edge;
     setup(1'b0, ALL_CLIENTS, 1'b1);
 
-    // Clients 0 to 4 collect credits and hold them over the reset
+    // Clients 0 to 4 collect credits and hold them over the reset, while
+    // clients 5 to 8 send
     for (int k = 0; k < 5; k++) begin
       fabric_pause[k] = 1'b1;
     end
-    enable_traffic(16'h001F, PATTERN_64);
+    enable_traffic(16'h01FF, PATTERN_64);
 
     // Client 9 leaves stale state behind before the core reset
     fabric_budget[9] = 1;
@@ -611,10 +612,8 @@ module kelowna_gmp_tb;
     u_ahb.read_expect(REG_STATE, 32'h00000200, 32'h0, "STATE of client 9 after leaving");
     start_framer();
 
-    // Clients 5 to 8 send while the core is reset during a pending read
-    wait_until(framer_started + cycles(3000));
-    enable_traffic(16'h01E0, PATTERN_64);
-    wait_ns(300.0);
+    // Reset the core in mid-traffic during a pending read
+    wait_until(multiframe_time(1, framer_started) + cycles(3000));
     start_pending_read(REG_CM);
     rst_core_n = 1'b0;
     reset_start = $realtime;
@@ -865,6 +864,12 @@ module kelowna_gmp_tb;
     int index;
     int idles;
     $readmemh("tests/cases/gfp_header.hex", typed);
+    for (int i = 0; i < 12; i++) begin
+      if ($isunknown(typed[i])) begin
+        fail("tests/cases/gfp_header.hex cannot be read");
+        finish_run();
+      end
+    end
     setup(1'b0, ALL_CLIENTS, 1'b1);
     capture_client = 0;
     fabric_budget[0] = 1;
@@ -989,7 +994,7 @@ module kelowna_gmp_tb;
     case (test)
       "workload":      begin run_seed = 1;  watchdog_ns = 140000.0; end
       "idle":          begin run_seed = 2;  watchdog_ns = 30000.0;  end
-      "reset_core":    begin run_seed = 3;  watchdog_ns = 140000.0; end
+      "reset_core":    begin run_seed = 3;  watchdog_ns = 220000.0; end
       "reset_cli":     begin run_seed = 4;  watchdog_ns = 140000.0; end
       "reset_ahb":     begin run_seed = 5;  watchdog_ns = 200000.0; end
       "errors":        begin run_seed = 6;  watchdog_ns = 140000.0; end
