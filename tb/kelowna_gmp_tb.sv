@@ -308,8 +308,8 @@ module kelowna_gmp_tb;
 
   // Rising edges of hclk are counted from a reset release, since the access
   // taken at edge n after it has a defined outcome.
-  int hclk_edges;
-  int release_edge;
+  int hclk_edges = 0;
+  int release_edge = 0;
 
   always @(posedge hclk) begin
     hclk_edges++;
@@ -330,8 +330,8 @@ module kelowna_gmp_tb;
   endtask
 
   // A far-domain read started at a falling edge of hclk, left pending
-  bit          pending_done;
-  int          pending_response;
+  bit          pending_done = 0;
+  int          pending_response = 0;
   logic [31:0] pending_data;
 
   task automatic start_pending_read(logic [11:0] address);

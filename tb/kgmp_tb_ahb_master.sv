@@ -27,9 +27,9 @@ module kgmp_tb_ahb_master (
 
   localparam int TIMEOUT_CYCLES = 400;
 
-  bit reset_seen;
-  bit reset_done;
-  int waits;
+  bit reset_seen = 0;
+  bit reset_done = 0;
+  int waits = 0;
 
   initial begin
     drive_idle();

@@ -22,20 +22,20 @@ module kgmp_tb_fabric (
 
   import kgmp_tb_pkg::*;
 
-  int          beat_index  [CLIENTS];
-  int          beat_count  [CLIENTS];
-  int          current_seq [CLIENTS];
-  int          length      [CLIENTS];
-  int          kind        [CLIENTS];
-  int          chosen      [CLIENTS];
-  bit          last_open   [CLIENTS];
-  realtime     next_start  [CLIENTS];
-  logic [31:0] random      [CLIENTS];
-  int          turn;
-  bit          cli_reset_seen;
-  bit          core_reset_seen;
-  bit          core_reset_seen_before;
-  bit          reset_done;
+  int          beat_index  [CLIENTS] = '{default: 0};
+  int          beat_count  [CLIENTS] = '{default: 0};
+  int          current_seq [CLIENTS] = '{default: 0};
+  int          length      [CLIENTS] = '{default: 0};
+  int          kind        [CLIENTS] = '{default: 0};
+  int          chosen      [CLIENTS] = '{default: 0};
+  bit          last_open   [CLIENTS] = '{default: 0};
+  realtime     next_start  [CLIENTS] = '{default: 0.0};
+  logic [31:0] random      [CLIENTS] = '{default: '0};
+  int          turn = 0;
+  bit          cli_reset_seen = 0;
+  bit          core_reset_seen = 0;
+  bit          core_reset_seen_before = 0;
+  bit          reset_done = 0;
 
   initial begin
     for (int k = 0; k < CLIENTS; k++) begin

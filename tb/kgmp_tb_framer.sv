@@ -13,8 +13,8 @@ module kgmp_tb_framer (
 
   import kgmp_tb_pkg::*;
 
-  int mfas;
-  bit started;
+  int mfas = 0;
+  bit started = 0;
 
   initial begin
     line_req = 1'b0;

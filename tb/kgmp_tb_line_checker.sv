@@ -23,55 +23,55 @@ module kgmp_tb_line_checker (
   // Requests in flight
   // -------------------------------------------------------------------------
 
-  bit       request_taken [LATENCY + 1];
-  bit       request_start [LATENCY + 1];
-  bit [7:0] request_mfas  [LATENCY + 1];
-  bit       before_start  [LATENCY + 1];
-  int       write_slot;
-  bit       started;
-  bit       armed;
-  int       skip;
+  bit       request_taken [LATENCY + 1] = '{default: 0};
+  bit       request_start [LATENCY + 1] = '{default: 0};
+  bit [7:0] request_mfas  [LATENCY + 1] = '{default: '0};
+  bit       before_start  [LATENCY + 1] = '{default: 0};
+  int       write_slot = 0;
+  bit       started = 0;
+  bit       armed = 0;
+  int       skip = 0;
 
   // -------------------------------------------------------------------------
   // OPU4 position and GMP state
   // -------------------------------------------------------------------------
 
-  bit       opu_started;
-  int       row;
-  int       word;
-  int       omfi;
-  int       frame_mfas;
-  int       boundaries;
-  int       jc_client;
-  bit [7:0] jc_bytes [3];
-  bit       owns_slot [CLIENTS];
+  bit       opu_started = 0;
+  int       row = 0;
+  int       word = 0;
+  int       omfi = 0;
+  int       frame_mfas = 0;
+  int       boundaries = 0;
+  int       jc_client = 0;
+  bit [7:0] jc_bytes [3] = '{default: '0};
+  bit       owns_slot [CLIENTS] = '{default: 0};
 
-  int       cm_effect      [CLIENTS];
-  int       cm_announced   [CLIENTS];
-  bit       announced      [CLIENTS];
-  int       cm_last        [CLIENTS];
-  int       fraction       [CLIENTS];
+  int       cm_effect      [CLIENTS] = '{default: 0};
+  int       cm_announced   [CLIENTS] = '{default: 0};
+  bit       announced      [CLIENTS] = '{default: 0};
+  int       cm_last        [CLIENTS] = '{default: 0};
+  int       fraction       [CLIENTS] = '{default: 0};
 
   // -------------------------------------------------------------------------
   // ODU2 and GFP state per client
   // -------------------------------------------------------------------------
 
-  bit          dead         [CLIENTS];
-  int          position     [CLIENTS];
-  int          odu_frame    [CLIENTS];
-  bit [7:0]    bip_sum      [CLIENTS];
-  bit [7:0]    bip_previous [CLIENTS];
-  bit [7:0]    bip_earlier  [CLIENTS];
-  bit          in_payload   [CLIENTS];
-  int          header_count [CLIENTS];
-  bit [31:0]   header       [CLIENTS];
-  int          payload_length [CLIENTS];
-  int          payload_index  [CLIENTS];
-  bit [31:0]   tag          [CLIENTS];
-  int          frame_number [CLIENTS];
-  bit          frame_good   [CLIENTS];
-  bit [42:0]   scrambler    [CLIENTS];
-  int          next_number  [CLIENTS];
+  bit          dead         [CLIENTS] = '{default: 0};
+  int          position     [CLIENTS] = '{default: 0};
+  int          odu_frame    [CLIENTS] = '{default: 0};
+  bit [7:0]    bip_sum      [CLIENTS] = '{default: '0};
+  bit [7:0]    bip_previous [CLIENTS] = '{default: '0};
+  bit [7:0]    bip_earlier  [CLIENTS] = '{default: '0};
+  bit          in_payload   [CLIENTS] = '{default: 0};
+  int          header_count [CLIENTS] = '{default: 0};
+  bit [31:0]   header       [CLIENTS] = '{default: '0};
+  int          payload_length [CLIENTS] = '{default: 0};
+  int          payload_index  [CLIENTS] = '{default: 0};
+  bit [31:0]   tag          [CLIENTS] = '{default: '0};
+  int          frame_number [CLIENTS] = '{default: 0};
+  bit          frame_good   [CLIENTS] = '{default: 0};
+  bit [42:0]   scrambler    [CLIENTS] = '{default: '0};
+  int          next_number  [CLIENTS] = '{default: 0};
 
   // -------------------------------------------------------------------------
   // Client restart and reset

@@ -58,7 +58,7 @@ package kgmp_tb_pkg;
 
   // The index equals the frame's sequence number
   frame_record_t sent       [CLIENTS][MAX_RECORDS];
-  int            sent_count [CLIENTS];
+  int            sent_count [CLIENTS] = '{default: 0};
 
   function automatic void set_status(int client, int number, int status);
     frame_record_t record;
@@ -91,51 +91,51 @@ package kgmp_tb_pkg;
   localparam int PATTERN_SHORT  = 2;
   localparam int PATTERN_ERRORS = 3;
 
-  bit      fabric_enable   [CLIENTS];
-  bit      fabric_pause    [CLIENTS];
-  int      fabric_pattern  [CLIENTS];
-  int      fabric_budget   [CLIENTS];
-  realtime optional_until  [CLIENTS];
+  bit      fabric_enable   [CLIENTS] = '{default: 0};
+  bit      fabric_pause    [CLIENTS] = '{default: 0};
+  int      fabric_pattern  [CLIENTS] = '{default: 0};
+  int      fabric_budget   [CLIENTS] = '{default: 0};
+  realtime optional_until  [CLIENTS] = '{default: 0.0};
   real     fabric_bytes_per_ns = 1.25;
 
-  int      credits_held    [CLIENTS];
-  int      beats_sent      [CLIENTS];
-  int      good_frames     [CLIENTS];
-  int      bad_frames      [CLIENTS];
-  int      expected_drops  [CLIENTS];
+  int      credits_held    [CLIENTS] = '{default: 0};
+  int      beats_sent      [CLIENTS] = '{default: 0};
+  int      good_frames     [CLIENTS] = '{default: 0};
+  int      bad_frames      [CLIENTS] = '{default: 0};
+  int      expected_drops  [CLIENTS] = '{default: 0};
 
   // -------------------------------------------------------------------------
   // Configuration seen by the checker
   // -------------------------------------------------------------------------
 
-  int      slot_owner      [SLOTS];
-  bit      service_bit     [CLIENTS];
-  realtime service_changed [CLIENTS];
-  realtime core_reset_end;
+  int      slot_owner      [SLOTS] = '{default: 0};
+  bit      service_bit     [CLIENTS] = '{default: 0};
+  realtime service_changed [CLIENTS] = '{default: 0.0};
+  realtime core_reset_end = 0.0;
   byte     trail_trace     [CLIENTS][64];
 
   // Framer state
-  bit      framer_run;
-  int      framer_position;
-  int      framer_mfas_start;
+  bit      framer_run = 0;
+  int      framer_position = 0;
+  int      framer_mfas_start = 0;
 
   // -------------------------------------------------------------------------
   // Checker results
   // -------------------------------------------------------------------------
 
-  int      frames_received [CLIENTS];
-  longint  frame_bytes_received [CLIENTS];
-  int      idles_received  [CLIENTS];
-  int      odu2_frames     [CLIENTS];
-  int      bip_checked     [CLIENTS];
-  int      announcements   [CLIENTS];
-  int      cm_in_effect    [CLIENTS];
-  int      multiframes_seen;
-  realtime multiframe_start;
-  bit      window_open;
-  longint  window_cycles;
-  longint  window_valid_words;
-  longint  window_data_bytes;
+  int      frames_received [CLIENTS] = '{default: 0};
+  longint  frame_bytes_received [CLIENTS] = '{default: 0};
+  int      idles_received  [CLIENTS] = '{default: 0};
+  int      odu2_frames     [CLIENTS] = '{default: 0};
+  int      bip_checked     [CLIENTS] = '{default: 0};
+  int      announcements   [CLIENTS] = '{default: 0};
+  int      cm_in_effect    [CLIENTS] = '{default: 0};
+  int      multiframes_seen = 0;
+  realtime multiframe_start = 0.0;
+  bit      window_open = 0;
+  longint  window_cycles = 0;
+  longint  window_valid_words = 0;
+  longint  window_data_bytes = 0;
 
   // Raw GFP stream of one client, for the typed-in header case
   int      capture_client = -1;
@@ -145,7 +145,7 @@ package kgmp_tb_pkg;
   // Error reporting
   // -------------------------------------------------------------------------
 
-  int error_count;
+  int error_count = 0;
 
   function automatic void fail(string message);
     error_count++;
