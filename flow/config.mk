@@ -11,7 +11,7 @@ KGMP_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export DESIGN_NAME     = kelowna_gmp
 export DESIGN_NICKNAME = kelowna_gmp
 export PLATFORM        = asap7
-export NUM_CLIENTS    ?= 10
+export NUM_CLIENTS    ?= 8
 
 # The package comes first because every unit imports it.
 export VERILOG_FILES      ?= $(KGMP_ROOT)/rtl/kgmp_pkg.sv \

@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
 set summary [open $report a]
 puts $summary "cells $total: LVT [dict get $counts L], RVT [dict get $counts R], SLVT [dict get $counts SL] ([format %.1f [expr {100.0 * [dict get $counts SL] / max($total, 1)}]]%)"
 puts $summary "flops $flops, scan flops $scan_flops, clock gates $gates"
-puts $summary "design area [format %.1f [expr {[sta::design_area] * 1e12}]] um2"
+puts $summary "design area [format %.1f [expr {[rsz::design_area] * 1e12}]] um2"
 close $summary
 
 # ---------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module kelowna_gmp #(
-  parameter int NUM_CLIENTS = 10
+  parameter int NUM_CLIENTS = 8
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

@@ -35,8 +35,7 @@ module kgmp_packet_buffers #(
   logic [N-1:0][127:0]   macro_rdata;
   logic [N-1:0]          read_issued;
   logic [N-1:0]          read_out;
-  logic [N-1:0]          read_select;
-  logic [N-1:0][127:0]   read_word;
+  logic [127:0]          return_word;
 
   // =========================================================================
   // Channel registers and macros
@@ -53,12 +52,10 @@ module kgmp_packet_buffers #(
         macro_we[k]    <= 1'b0;
         read_issued[k] <= 1'b0;
         read_out[k]    <= 1'b0;
-        read_select[k] <= 1'b0;
       end else begin
         macro_ce[k]    <= read_hit[k] || write_hit[k];
         read_issued[k] <= read_hit[k];
         read_out[k]    <= read_issued[k];
-        read_select[k] <= read_out[k];
         if (read_hit[k] || write_hit[k]) begin
           macro_we[k] <= write_hit[k];
         end
@@ -87,27 +84,34 @@ module kgmp_packet_buffers #(
       .wdata (macro_wdata[k]),
       .rdata (macro_rdata[k])
     );
-
-    always_ff @(posedge clk) begin
-      if (read_out[k]) begin
-        read_word[k] <= macro_rdata[k];
-      end
-    end
   end
 
   // =========================================================================
   // Read return
   // =========================================================================
 
-  // The read-word registers are the leaves of the AND-OR tree, so the tree
-  // output is valid in the cycle after they load, 3 cycles after rd_valid.
+  // The macro outputs are the leaves of the AND-OR tree and a single
+  // return register sits at its root, so the encapsulator's realignment
+  // starts from a register and not from the far end of the macro row.
   always_comb begin
-    rd_data = '0;
+    return_word = '0;
     for (int k = 0; k < N; k++) begin
-      rd_data = rd_data | ({128{read_select[k]}} & read_word[k]);
+      return_word = return_word | ({128{read_out[k]}} & macro_rdata[k]);
     end
   end
 
-  assign rd_data_valid = |read_select;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_data_valid <= 1'b0;
+    end else begin
+      rd_data_valid <= |read_out;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|read_out) begin
+      rd_data <= return_word;
+    end
+  end
 
 endmodule
