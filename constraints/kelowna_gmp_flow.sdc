@@ -42,7 +42,9 @@ set_timing_derate -late  1.05
 set macros [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x128 */fakeram7_64x28 */fakeram7_256x32}]
 set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late  1.10 -cell_delay $macros
-set_timing_derate -early 0.90 -cell_check $macros
+# Their setup and hold requirements grow by 10% at both ends of the
+# window, since a smaller check value would only help.
+set_timing_derate -early 1.10 -cell_check $macros
 set_timing_derate -late  1.10 -cell_check $macros
 
 source /opt/signoff/sdc.tcl
@@ -110,9 +112,15 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks hclk]     -to [get_clocks clk_cli]
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk_cli]  -to [get_clocks hclk]
 
+# No hold check from clk_cli to clk_core, which is asynchronous to it
 set_false_path -hold -from [get_clocks clk_cli]  -to [get_clocks clk_core]
+# No hold check from clk_core to clk_cli, which is asynchronous to it
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cli]
+# No hold check from hclk to clk_core, which is asynchronous to it
 set_false_path -hold -from [get_clocks hclk]     -to [get_clocks clk_core]
+# No hold check from clk_core to hclk, which is asynchronous to it
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+# No hold check from hclk to clk_cli, which is asynchronous to it
 set_false_path -hold -from [get_clocks hclk]     -to [get_clocks clk_cli]
+# No hold check from clk_cli to hclk, which is asynchronous to it
 set_false_path -hold -from [get_clocks clk_cli]  -to [get_clocks hclk]

@@ -45,7 +45,9 @@ set_timing_derate -late  1.05
 set macros [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x128 */fakeram7_64x28 */fakeram7_256x32}]
 set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late  1.10 -cell_delay $macros
-set_timing_derate -early 0.90 -cell_check $macros
+# Their setup and hold requirements grow by 10% at both ends of the
+# window, since a smaller check value would only help.
+set_timing_derate -early 1.10 -cell_check $macros
 set_timing_derate -late  1.10 -cell_check $macros
 
 source /opt/signoff/sdc.tcl
@@ -109,7 +111,9 @@ set_output_delay {*}$outside -min 0    $scan_outputs
 set functional [get_clocks {clk_core clk_cli hclk}]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_clk] -to $functional
 set_max_delay 10000 -ignore_clock_latency -from $functional -to [get_clocks scan_clk]
+# No hold check from scan_clk, which carries no data in this mode
 set_false_path -hold -from [get_clocks scan_clk] -to $functional
+# No hold check into scan_clk, whose outputs nothing reads in this mode
 set_false_path -hold -from $functional -to [get_clocks scan_clk]
 
 # ---------------------------------------------------------------------------
@@ -121,6 +125,7 @@ set_false_path -hold -from $functional -to [get_clocks scan_clk]
 # within one core period; hold has no meaning for an asynchronous input.
 set reset_ports [get_ports {rst_core_n rst_cli_n rst_ahb_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+# No hold check on the asynchronous reset ports
 set_false_path -hold -from $reset_ports
 
 # ---------------------------------------------------------------------------
@@ -139,9 +144,15 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks hclk]     -to [get_clocks clk_cli]
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk_cli]  -to [get_clocks hclk]
 
+# No hold check from clk_cli to clk_core, which is asynchronous to it
 set_false_path -hold -from [get_clocks clk_cli]  -to [get_clocks clk_core]
+# No hold check from clk_core to clk_cli, which is asynchronous to it
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cli]
+# No hold check from hclk to clk_core, which is asynchronous to it
 set_false_path -hold -from [get_clocks hclk]     -to [get_clocks clk_core]
+# No hold check from clk_core to hclk, which is asynchronous to it
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+# No hold check from hclk to clk_cli, which is asynchronous to it
 set_false_path -hold -from [get_clocks hclk]     -to [get_clocks clk_cli]
+# No hold check from clk_cli to hclk, which is asynchronous to it
 set_false_path -hold -from [get_clocks clk_cli]  -to [get_clocks hclk]

@@ -39,7 +39,9 @@ set_timing_derate -late  1.05
 set macros [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x128 */fakeram7_64x28 */fakeram7_256x32}]
 set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late  1.10 -cell_delay $macros
-set_timing_derate -early 0.90 -cell_check $macros
+# Their setup and hold requirements grow by 10% at both ends of the
+# window, since a smaller check value would only help.
+set_timing_derate -early 1.10 -cell_check $macros
 set_timing_derate -late  1.10 -cell_check $macros
 
 source /opt/signoff/sdc.tcl

@@ -50,8 +50,8 @@ SYNTH_SETTINGS = $(NUM_CLIENTS) $(KGMP_DONT_USE) $(VERILOG_FILES) $(SYNTH_GATED_
 STAGE_SETTINGS = $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) \
                  $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(TAP_DISTANCE)
 
-$(eval $(call stamp,synth,$(SYNTH_SETTINGS),$(VERILOG_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl $(SDC_FILE)))
-$(eval $(call stamp,floorplan,$(STAGE_SETTINGS),$(FLOW_BUILD)/synth.hash $(FLOW_DIR)/load.tcl $(FLOW_DIR)/floorplan.tcl))
+$(eval $(call stamp,synth,$(SYNTH_SETTINGS),$(VERILOG_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl))
+$(eval $(call stamp,floorplan,$(STAGE_SETTINGS),$(FLOW_BUILD)/synth.hash $(SDC_FILE) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/floorplan.tcl))
 $(eval $(call stamp,macros,$(STAGE_SETTINGS),$(FLOW_BUILD)/floorplan.hash $(FLOW_DIR)/macros.tcl))
 $(eval $(call stamp,pins,$(STAGE_SETTINGS),$(FLOW_BUILD)/macros.hash $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pin_sides.tcl))
 $(eval $(call stamp,grid,$(STAGE_SETTINGS),$(FLOW_BUILD)/pins.hash $(FLOW_DIR)/grid.tcl))
