@@ -93,8 +93,11 @@ keep_out = round(halo * block.getDbUnitsPerMicron())
 # Macros inside the core with their keep-out, unrotated
 macros = [i for i in block.getInsts() if i.getMaster().isBlock()]
 cells = [i for i in block.getInsts() if not i.getMaster().isBlock()]
-if len(macros) != 16:
-    fail(f"{len(macros)} macros, planned 16")
+# Four crossing-FIFO macros, one packet buffer a client, the descriptor RAM
+# and the trail-trace RAM
+clients = int(setting("NUM_CLIENTS"))
+if len(macros) != clients + 6:
+    fail(f"{len(macros)} macros, planned {clients + 6} for {clients} clients")
 zones = []
 for inst in macros:
     box = inst.getBBox()
