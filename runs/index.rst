@@ -1,0 +1,23 @@
+.. ===========================================================================
+.. index.rst : table of runs
+.. ===========================================================================
+
+==============
+Kelowna-GMP runs
+==============
+
+The runs that decided something are listed in the following table. Slack
+figures are for ``clk_core`` at SS with 5% derates; "not run" means that the
+run did not reach the stage that gives the figure.
+
+=====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
+Run    Clients    Stage      WNS (ps)    TNS (ns)  Hold      Overflow  DRC       Area (um2, cells and macros)
+=====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
+R01    10         synthesis  not run     not run   not run   not run   not run   27,862
+R01    8          synthesis  not run     not run   not run   not run   not run   23,187
+R02.1  8          placement  -236        -11.1     not run   not run   not run   25,021
+R02.2  8          placement  -164        -10.7     not run   not run   not run   24,652
+R02.3  8          placement  +25         0.0       not run   not run   not run   24,706
+=====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
+
+Records: ``r01_first_synthesis.rst`` and ``r02_placement.rst``.
