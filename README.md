@@ -52,9 +52,9 @@ Icarus Verilog, KLayout and Python 3 with pytest. Only SIGNOFF PASS from
 
 ## Test command
 
-    bash .ci/run
+    make ci
 
-It runs `make ci`: the reference-model tests, the four-state reset check,
+Continuous integration runs it through `.ci/run`. It covers the reference-model tests, the four-state reset check,
 `signoff run --only lock,design,bench`, synthesis and the flow through
 placement with its placed timing report, the check for unconstrained
 endpoints, empty constraints, illegal placement and open supplies, the
