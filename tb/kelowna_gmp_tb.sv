@@ -27,8 +27,6 @@ module kelowna_gmp_tb;
   localparam int ERROR   = 1;
   localparam int ABORTED = 2;
 
-  localparam logic [15:0] ALL_CLIENTS = 16'h03FF;
-
   // -------------------------------------------------------------------------
   // Clocks, resets and ports
   // -------------------------------------------------------------------------
@@ -228,6 +226,7 @@ module kelowna_gmp_tb;
     u_ahb.read_expect(REG_TSMAP, 32'hFFFFFFFF, 32'hFFFFFFFF, "TSMAP0 after reset");
     u_ahb.write(12'h010, 32'h12345678);
     u_ahb.read_expect(12'h010, 32'hFFFFFFFF, 32'h0, "unused address");
+    u_ahb.read_expect(REG_DROPS + 12'(16 * CLIENTS), 32'hFFFFFFFF, 32'h0, "unused address after the last client");
     u_ahb.access(1'b0, REG_ID, 32'h0, 3'd1, 1'b0, rdata, response);
     if (response != ERROR || u_ahb.waits != 1) begin
       fail("halfword AHB read not refused with ERROR after one wait state");
@@ -251,7 +250,14 @@ module kelowna_gmp_tb;
       end
     end
     u_ahb.read_expect(REG_TTI, 32'hFFFFFFFF, tti_word(0), "TTI word 0");
-    u_ahb.read_expect(REG_TTI + 12'(4 * 147), 32'hFFFFFFFF, tti_word(147), "TTI word 147");
+    u_ahb.read_expect(REG_TTI + 12'(4 * (16 * LAST_CLIENT + 3)), 32'hFFFFFFFF,
+                      tti_word(16 * LAST_CLIENT + 3), "TTI word 3 of the last client");
+
+    // Words above the last client are not read by the frame builder but
+    // still hold what is written
+    u_ahb.write(REG_TTI + 12'(4 * (16 * CLIENTS + 3)), 32'hC3A55A3C);
+    u_ahb.read_expect(REG_TTI + 12'(4 * (16 * CLIENTS + 3)), 32'hFFFFFFFF, 32'hC3A55A3C,
+                      "TTI word above the last client");
   endtask
 
   function automatic logic [31:0] tti_word(int index);
@@ -272,13 +278,15 @@ module kelowna_gmp_tb;
   endfunction
 
   task automatic program_map(bit interleaved);
+    int owner;
     for (int s = 0; s < SLOTS; s++) begin
-      slot_owner[s] = interleaved ? (s % 10) : (s / 8);
+      owner = interleaved ? (s % INTERLEAVE) : (s / SLOTS_PER_CLIENT);
+      slot_owner[s] = (owner < CLIENTS) ? owner : NO_OWNER;
     end
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < MAP_WORDS; i++) begin
       u_ahb.write(REG_TSMAP + 12'(4 * i), map_word(i));
     end
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < MAP_WORDS; i++) begin
       u_ahb.read_expect(REG_TSMAP + 12'(4 * i), 32'hFFFFFFFF, map_word(i), "TSMAP");
     end
   endtask
@@ -550,7 +558,7 @@ module kelowna_gmp_tb;
       check_rate(k, window_start, window_end, 0.97);
     end
     check_cm_registers();
-    u_ahb.read_expect(REG_STATE, 32'hFFFFFFFF, 32'h03FF03FF, "STATE in service");
+    u_ahb.read_expect(REG_STATE, 32'hFFFFFFFF, {ALL_CLIENTS, ALL_CLIENTS}, "STATE in service");
     wait_ns(4000.0);
     check_counters("after the workload");
     $display("FIGURE line_bytes_per_cycle %0.3f", 16.0 * window_valid_words / window_cycles);
@@ -568,12 +576,17 @@ module kelowna_gmp_tb;
     if (response != ERROR) begin
       fail("TSMAP write of owner 12 not refused with ERROR");
     end
-    for (int s = 72; s < SLOTS; s++) begin
+    u_ahb.access(1'b1, REG_TSMAP, (map_word(0) & 32'hFFFF_FFF0) | 32'(CLIENTS), 3'd2, 1'b0, rdata, response);
+    if (response != ERROR) begin
+      fail($sformatf("TSMAP write of owner %0d, one above the last client, not refused with ERROR", CLIENTS));
+    end
+    for (int s = SLOTS_PER_CLIENT * LAST_CLIENT; s < SLOTS_PER_CLIENT * CLIENTS; s++) begin
       slot_owner[s] = NO_OWNER;
     end
-    u_ahb.write(REG_TSMAP + 12'h24, 32'hFFFFFFFF);
+    u_ahb.write(REG_TSMAP + 12'(4 * LAST_CLIENT), 32'hFFFFFFFF);
     u_ahb.read_expect(REG_TSMAP, 32'hFFFFFFFF, map_word(0), "TSMAP0 after a refused write");
-    u_ahb.read_expect(REG_TSMAP + 12'h24, 32'hFFFFFFFF, 32'hFFFFFFFF, "TSMAP9 cleared");
+    u_ahb.read_expect(REG_TSMAP + 12'(4 * LAST_CLIENT), 32'hFFFFFFFF, 32'hFFFFFFFF,
+                      "TSMAP word of the last client cleared");
     enable_traffic(ALL_CLIENTS, PATTERN_MIXED);
     wait_ns(500.0);
     start_framer();
@@ -596,20 +609,20 @@ module kelowna_gmp_tb;
     setup(1'b0, ALL_CLIENTS, 1'b1);
 
     // Clients 0 to 4 collect credits and hold them over the reset, while
-    // clients 5 to 8 send
+    // the others up to the second-last client send
     for (int k = 0; k < 5; k++) begin
       fabric_pause[k] = 1'b1;
     end
-    enable_traffic(16'h01FF, PATTERN_64);
+    enable_traffic(ALL_CLIENTS & ~LAST_BIT, PATTERN_64);
 
-    // Client 9 leaves stale state behind before the core reset
-    fabric_budget[9] = 1;
-    enable_traffic(16'h0200, PATTERN_MIXED);
+    // The last client leaves stale state behind before the core reset
+    fabric_budget[LAST_CLIENT] = 1;
+    enable_traffic(LAST_BIT, PATTERN_MIXED);
     wait_ns(1500.0);
-    set_service(16'h01FF);
-    mark_unreceived(9, 1.0e12);
+    set_service(ALL_CLIENTS & ~LAST_BIT);
+    mark_unreceived(LAST_CLIENT, 1.0e12);
     wait_ns(1000.0);
-    u_ahb.read_expect(REG_STATE, 32'h00000200, 32'h0, "STATE of client 9 after leaving");
+    u_ahb.read_expect(REG_STATE, 32'(LAST_BIT), 32'h0, $sformatf("STATE of client %0d after leaving", LAST_CLIENT));
     start_framer();
 
     // Reset the core in mid-traffic during a pending read
@@ -635,10 +648,10 @@ module kelowna_gmp_tb;
     core_reset_end = released;
     check_release(REG_TTI, 32'hFFFFFFFF, tti_word(0), "TTI word 0");
 
-    // The map and the trail trace must survive, and client 9 comes back
-    u_ahb.read_expect(REG_STATE, 32'h00000200, 32'h0, "STATE of client 9 after rst_core_n");
+    // The map and the trail trace must survive, and the last client comes back
+    u_ahb.read_expect(REG_STATE, 32'(LAST_BIT), 32'h0, $sformatf("STATE of client %0d after rst_core_n", LAST_CLIENT));
     check_cm_registers();
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < MAP_WORDS; i++) begin
       u_ahb.read_expect(REG_TSMAP + 12'(4 * i), 32'hFFFFFFFF, map_word(i), "TSMAP after rst_core_n");
     end
     // Frames begun from here on must all arrive, the held credits first
@@ -647,12 +660,12 @@ module kelowna_gmp_tb;
       optional_until[k] = $realtime;
     end
     set_service(ALL_CLIENTS);
-    fabric_budget[9] = -1;
-    enable_traffic(16'h0200, PATTERN_MIXED);
+    fabric_budget[LAST_CLIENT] = -1;
+    enable_traffic(LAST_BIT, PATTERN_MIXED);
 
-    // Beats on credits that client 9 held from before can reach the client
-    // side ahead of its new SERVICE bit, and are then dropped
-    optional_until[9] = $realtime + 100.0;
+    // Beats on credits that the last client held from before can reach the
+    // client side ahead of its new SERVICE bit, and are then dropped
+    optional_until[LAST_CLIENT] = $realtime + 100.0;
     wait_ns(100.0);
     for (int k = 0; k < 5; k++) begin
       fabric_pause[k] = 1'b0;
@@ -719,7 +732,7 @@ module kelowna_gmp_tb;
     release_at_hclk(AHB);
 
     // Edges 1 and 2 are ignored with OKAY, edge 3 is served
-    access_at_edge(1, 1'b1, REG_SERVICE, 32'h3FF, rdata, response);
+    access_at_edge(1, 1'b1, REG_SERVICE, 32'(ALL_CLIENTS), rdata, response);
     if (response != OKAY) begin
       fail($sformatf("write at the first edge after rst_ahb_n ends with %0d, not OKAY", response));
     end
@@ -729,12 +742,13 @@ module kelowna_gmp_tb;
                      response, rdata));
     end
     u_ahb.read_expect(REG_SERVICE, 32'hFFFFFFFF, 32'h0, "SERVICE after rst_ahb_n");
-    u_ahb.read_expect(REG_TSMAP + 12'h24, 32'hFFFFFFFF, map_word(9), "TSMAP9 after rst_ahb_n");
+    u_ahb.read_expect(REG_TSMAP + 12'(4 * LAST_CLIENT), 32'hFFFFFFFF, map_word(LAST_CLIENT),
+                      "TSMAP word of the last client after rst_ahb_n");
     u_ahb.read_expect(REG_TTI + 12'(4 * 1), 32'hFFFFFFFF, tti_word(1), "TTI word 1");
 
     // Leaving: Cm 0 announced at the next boundary while the old Cm runs
     wait_until(multiframe_time(1, framer_started) + cycles(2000));
-    u_ahb.read_expect(REG_STATE, 32'hFFFFFFFF, 32'h000003FF, "STATE of leaving clients");
+    u_ahb.read_expect(REG_STATE, 32'hFFFFFFFF, 32'(ALL_CLIENTS), "STATE of leaving clients");
     for (int k = 0; k < CLIENTS; k++) begin
       u_ahb.read(REG_CM + 12'(16 * k), rdata);
       if (rdata[29:16] != 0 || (rdata[13:0] != 14650 && rdata[13:0] != 14651)) begin
@@ -772,7 +786,7 @@ module kelowna_gmp_tb;
     end
   endtask
 
-  // Client 3 leaves and re-enters while nine run at full rate
+  // Client 3 leaves and re-enters while the others run at full rate
   task automatic run_service();
     realtime entered;
     logic [31:0] state;
@@ -910,21 +924,23 @@ module kelowna_gmp_tb;
     end
   endtask
 
-  // Only client 9 sends; the others hold their credits
+  // Only the last client sends; the others hold their credits
   task automatic run_quiet_clients();
     realtime window_start;
     realtime window_end;
     setup(1'b0, ALL_CLIENTS, 1'b1);
-    enable_traffic(16'h0200, PATTERN_MIXED);
+    enable_traffic(LAST_BIT, PATTERN_MIXED);
     wait_ns(300.0);
     start_framer();
+
+    // The window is long enough for 10 frames of this client's mixed lengths
     window_start = multiframe_time(1, framer_started) + cycles(2000);
-    window_end = multiframe_time(1, framer_started) + cycles(12000);
+    window_end = multiframe_time(1, framer_started) + cycles(14000);
     wait_until(window_end);
     stop_traffic();
-    check_rate(9, window_start, window_end, 0.97);
+    check_rate(LAST_CLIENT, window_start, window_end, 0.97);
     wait_ns(4000.0);
-    check_received_after(9, window_start, 10);
+    check_received_after(LAST_CLIENT, window_start, 10);
   endtask
 
   // Beats on a closed gate, then rst_core_n alone with the gate closed

@@ -10,8 +10,12 @@ package kgmp_tb_pkg;
   // Sizes
   // -------------------------------------------------------------------------
 
-  localparam int CLIENTS          = 10;
+  localparam int CLIENTS          = 8;
+  localparam int LAST_CLIENT      = CLIENTS - 1;
   localparam int SLOTS            = 80;
+  localparam int SLOTS_PER_CLIENT = 8;
+  localparam int MAP_WORDS        = SLOTS / 8;
+  localparam int INTERLEAVE       = SLOTS / SLOTS_PER_CLIENT;
   localparam int NO_OWNER         = 15;
   localparam int ROW_WORDS        = 239;
   localparam int FRAME_WORDS      = 4 * ROW_WORDS;
@@ -27,6 +31,10 @@ package kgmp_tb_pkg;
   localparam int MIN_FRAME        = 64;
   localparam int TRAIL_WORDS      = 4;
   localparam int MAX_RECORDS      = 4096;
+
+  // Client masks
+  localparam logic [15:0] ALL_CLIENTS = 16'((32'd1 << CLIENTS) - 1);
+  localparam logic [15:0] LAST_BIT    = 16'(32'd1 << LAST_CLIENT);
 
   // Core-header scrambling word of ITU-T G.7041
   localparam logic [31:0] CORE_HEADER_XOR = 32'hB6AB31E0;
