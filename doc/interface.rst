@@ -18,7 +18,7 @@ the block through a 32-bit AHB-Lite slave.
 The mapping itself (GFP-F stream, ODU2 overhead, GMP and the OPU4
 overhead) is specified in the Kelowna-GMP transmit mapper datasheet,
 sections 6 to 8, and is not repeated here. ``NUM_CLIENTS`` (8 to 10,
-default 10) is written N below, and client numbers run from 0 to N - 1.
+default 8) is written N below, and client numbers run from 0 to N - 1.
 
 2. Clocks, resets and modes
 ===========================

@@ -15,10 +15,12 @@ GFP-F, carried in one ODU2 per client and mapped by GMP into eight of the 80
 tributary slots of the OPU4. The line framer pulls the OPU4 one 16-byte word
 per request and receives each word exactly 7 core cycles after its request.
 
-The block is one level, ``kelowna_gmp``, implemented flat in ASAP7 with 16
-SRAM macros. The number of client contexts is the top-level parameter
-``NUM_CLIENTS`` (8 to 10, default 10). Every statement below about ten clients
-scales with it. Client numbers run from 0 to ``NUM_CLIENTS`` - 1.
+The block is one level, ``kelowna_gmp``, implemented flat in ASAP7 with
+``NUM_CLIENTS`` + 6 SRAM macros. The number of client contexts is the
+top-level parameter ``NUM_CLIENTS`` (8 to 10). Its default is 8, the count
+nearest the planned cell count at the first synthesis, which gives 14
+macros. Every statement below about ten clients scales with it. Client
+numbers run from 0 to ``NUM_CLIENTS`` - 1.
 
 Byte order is the transmission order throughout. On every bus the first
 byte is the most significant byte, so byte 0 of ``cli_data`` is

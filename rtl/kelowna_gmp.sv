@@ -1,5 +1,5 @@
 // ===========================================================================
-// kelowna_gmp.sv : ten-client 10GbE to OPU4 transmit mapper
+// kelowna_gmp.sv : multi-client 10GbE to OPU4 transmit mapper
 // ===========================================================================
 
 module kelowna_gmp #(
