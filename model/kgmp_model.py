@@ -12,6 +12,10 @@ from . import gfp
 from . import gmp
 from . import odu2
 
+# Client contexts of the design as built (NUM_CLIENTS)
+DESIGN_CLIENTS = 8
+
+
 FRAME_WORDS = gmp.ROWS * gmp.ROW_WORDS
 LINE_COLUMNS = odu2.COLUMNS
 PAYLOAD_COLUMNS = slice(16, 16 + gmp.ROW_PAYLOAD)
@@ -222,10 +226,12 @@ def case_files():
         "words of an OPU4 frame; 0 for overhead and fixed stuff.",
         128, [int.from_bytes(bytes(row.tolist()), "big") for row in slots]))
 
-    for name, owners in (("contiguous", gmp.contiguous_map()), ("interleaved", gmp.interleaved_map())):
+    maps = (("contiguous", gmp.contiguous_map(DESIGN_CLIENTS)),
+            ("interleaved", gmp.interleaved_map(DESIGN_CLIENTS)))
+    for name, owners in maps:
         files.append(_hex_file(
             "tsmap_%s.hex" % name,
-            "TSMAP0 to TSMAP9 register values of the %s slot map of ten clients." % name,
+            "TSMAP0 to TSMAP9 register values of the %s slot map of %d clients." % (name, DESIGN_CLIENTS),
             32, gmp.tsmap_registers(owners)))
         files.append(_hex_file(
             "opu4_psi_%s.hex" % name,
@@ -276,7 +282,7 @@ def main(argv=None):
     demap = commands.add_parser("demap", help="demap a capture of line_data words")
     demap.add_argument("capture")
     demap.add_argument("--map", choices=sorted(SLOT_MAPS), default="contiguous")
-    demap.add_argument("--clients", type=int, default=10)
+    demap.add_argument("--clients", type=int, default=DESIGN_CLIENTS)
     demap.add_argument("--mfas", type=int, help="MFAS of the first frame, to check PSI")
 
     args = parser.parse_args(argv)

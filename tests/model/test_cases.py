@@ -47,22 +47,23 @@ def _capture(path, words):
 
 def test_demap_command(tmp_path, capsys):
     from model import gfp, gmp, odu2
-    owners = gmp.contiguous_map()
+    clients = kgmp_model.DESIGN_CLIENTS
+    owners = gmp.contiguous_map(clients)
     sources = {}
-    for client in range(10):
+    for client in range(clients):
         stream = gfp.ClientStream()
         for _ in range(20):
             stream.push(bytes(range(64)) + bytes([client]) * 36)
         sources[client] = odu2.Odu2Builder(stream)
     mapper = kgmp_model.LineMapper(owners, sources)
-    mapper.announce = {k: 14650 for k in range(10)}
+    mapper.announce = {k: 14650 for k in range(clients)}
     words = [word for mfas in range(92) for word in kgmp_model.frame_words(mapper.frame(mfas))]
 
     good = tmp_path / "good.hex"
     _capture(good, words)
     arguments = ["demap", str(good), "--map", "contiguous", "--mfas", "0"]
     assert kgmp_model.main(arguments) == 0
-    assert capsys.readouterr().out.count("frames     20") == 10
+    assert capsys.readouterr().out.count("frames     20") == clients
 
     words[81 * 956 + 238] = bytes(8) + bytes([1]) * 8
     bad = tmp_path / "bad.hex"
