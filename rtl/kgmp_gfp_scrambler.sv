@@ -30,6 +30,22 @@ module kgmp_gfp_scrambler (
   // Next state, the last 43 bits after byte_count bytes
   // ---------------------------------------------------------------------------
 
-  assign state_out = history[8*byte_count +: 43];
+  // One candidate for each byte count, each with constant bounds. A
+  // variable part-select of the ascending history is read differently by
+  // the synthesis front end, so it is not used here.
+  logic [16:0][42:0] candidate;
+
+  for (genvar b = 0; b <= 16; b++) begin : g_candidate
+    assign candidate[b] = history[8*b : 8*b+42];
+  end
+
+  always_comb begin
+    state_out = candidate[0];
+    for (int b = 1; b <= 16; b++) begin
+      if (byte_count == 5'(b)) begin
+        state_out = candidate[b];
+      end
+    end
+  end
 
 endmodule
