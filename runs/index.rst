@@ -18,6 +18,9 @@ R01    8          synthesis  not run     not run   not run   not run   not run  
 R02.1  8          placement  -236        -11.1     not run   not run   not run   25,021
 R02.2  8          placement  -164        -10.7     not run   not run   not run   24,652
 R02.3  8          placement  +25         0.0       not run   not run   not run   24,706
+R03    8          RTL bench  not run     not run   not run   not run   not run   not run
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
-Records: ``r01_first_synthesis.rst`` and ``r02_placement.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_placement.rst`` and
+``r03_yosys_reading.rst``. R03 ran the bench on the RTL as synthesis reads
+it and found the scrambler state fault that R01 and R02 carry.
