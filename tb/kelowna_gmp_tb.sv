@@ -70,10 +70,18 @@ module kelowna_gmp_tb;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
 
+  logic         scan_clk  = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic         scan_en   = 1'b0;
   logic [15:0]  scan_out;
+  logic         ahb_clk;
+  bit           scan_clock_on = 1'b0;
 
   // A single slave, so the bus ready is its own
   assign ahb_hready = ahb_hreadyout;
+
+  // In the scan modes the AHB domain runs on scan_clk, and so does the master
+  assign ahb_clk = scan_mode ? scan_clk : hclk;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -95,6 +103,15 @@ module kelowna_gmp_tb;
   initial begin
     #0.7;
     forever #(period_ns * 3.98 / 2.0) hclk = ~hclk;
+  end
+
+  // Test clock at 100 MHz, running only in the scan phase
+  initial begin
+    forever begin
+      wait (scan_clock_on);
+      #(period_ns * 10.0 / 2.0) scan_clk = 1'b1;
+      #(period_ns * 10.0 / 2.0) scan_clk = 1'b0;
+    end
   end
 
   // -------------------------------------------------------------------------
@@ -132,9 +149,9 @@ module kelowna_gmp_tb;
     .ahb_hreadyout    (ahb_hreadyout),
     .ahb_hresp        (ahb_hresp),
     .ahb_hrdata       (ahb_hrdata),
-    .scan_clk         (1'b0),
-    .scan_mode        (1'b0),
-    .scan_en          (1'b0),
+    .scan_clk         (scan_clk),
+    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
     .scan_in          (16'h0000),
     .scan_out         (scan_out)
   );
@@ -163,7 +180,7 @@ module kelowna_gmp_tb;
   );
 
   kgmp_tb_ahb_master u_ahb (
-    .hclk          (hclk),
+    .hclk          (ahb_clk),
     .rst_n         (rst_ahb_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
@@ -277,10 +294,16 @@ module kelowna_gmp_tb;
     return value;
   endfunction
 
-  task automatic program_map(bit interleaved);
+  // Pairs: client k owns slots 2k + 2 and 2k + 3 of each group of 20, so
+  // its entity starts on an odd lane with its next slot in the lane above.
+  task automatic program_map(int layout);
     int owner;
     for (int s = 0; s < SLOTS; s++) begin
-      owner = interleaved ? (s % INTERLEAVE) : (s / SLOTS_PER_CLIENT);
+      case (layout)
+        MAP_INTERLEAVED: owner = s % INTERLEAVE;
+        MAP_PAIRS:       owner = ((s + SLOTS - 1) % PAIR_GROUP) / 2;
+        default:         owner = s / SLOTS_PER_CLIENT;
+      endcase
       slot_owner[s] = (owner < CLIENTS) ? owner : NO_OWNER;
     end
     for (int i = 0; i < MAP_WORDS; i++) begin
@@ -403,6 +426,67 @@ module kelowna_gmp_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Scan capture
+  // -------------------------------------------------------------------------
+
+  // The STATE poll of a client that enters or leaves in scan capture
+  task automatic wait_state_scan(logic [31:0] expected, string name);
+    logic [31:0] rdata;
+    int response;
+    int polls;
+    polls = 0;
+    rdata = ~expected;
+    while (polls < 20 && rdata !== expected) begin
+      u_ahb.access(1'b0, REG_STATE, 32'h0, 3'd2, 1'b0, rdata, response);
+      if (response != OKAY) begin
+        fail($sformatf("STATE read in scan capture ends with %0d", response));
+      end
+      polls++;
+    end
+    if (rdata !== expected) begin
+      fail($sformatf("STATE %s in scan capture is %08h, expected %08h", name, rdata, expected));
+    end
+  endtask
+
+  // Every register runs on scan_clk with scan_en 0. The mode changes only
+  // while all three resets are asserted, and the client side stays in
+  // reset, so that no credit reaches the fabric on the wrong clock.
+  task automatic check_scan_capture();
+    wait_ns(100.0);
+    rst_core_n = 1'b0;
+    rst_cli_n = 1'b0;
+    rst_ahb_n = 1'b0;
+    wait_ns(30.0);
+    scan_en = 1'b0;
+    scan_mode = 1'b1;
+    scan_clock_on = 1'b1;
+    repeat (4) @(negedge scan_clk);
+    rst_ahb_n = 1'b1;
+    @(negedge scan_clk);
+    rst_core_n = 1'b1;
+    core_reset_end = $realtime;
+    repeat (2) @(negedge scan_clk);
+
+    u_ahb.read_expect(REG_ID, 32'hFFFFFFFF, 32'h4B474D50, "ID in scan capture");
+    u_ahb.read_expect(REG_CONFIG, 32'hFFFFFFFF, CLIENTS, "CONFIG in scan capture");
+    u_ahb.write(REG_SERVICE, 32'h0000_0005);
+    u_ahb.read_expect(REG_SERVICE, 32'hFFFFFFFF, 32'h0000_0005, "SERVICE in scan capture");
+    wait_state_scan(32'h0000_0005, "of clients 0 and 2 entering");
+    u_ahb.write(REG_SERVICE, 32'h0000_0000);
+    u_ahb.read_expect(REG_SERVICE, 32'hFFFFFFFF, 32'h0, "SERVICE cleared in scan capture");
+    wait_state_scan(32'h0000_0000, "after clients 0 and 2 left");
+
+    // Back to the functional mode
+    rst_core_n = 1'b0;
+    rst_ahb_n = 1'b0;
+    repeat (2) @(negedge scan_clk);
+    scan_mode = 1'b0;
+    scan_clock_on = 1'b0;
+    release_resets();
+    check_register_basics();
+  endtask
+
+  // -------------------------------------------------------------------------
   // Run steps
   // -------------------------------------------------------------------------
 
@@ -418,7 +502,7 @@ module kelowna_gmp_tb;
     wait_ns(60.0);
   endtask
 
-  task automatic setup(bit interleaved, logic [15:0] service, bit trail);
+  task automatic setup(int layout, logic [15:0] service, bit trail);
     for (int k = 0; k < CLIENTS; k++) begin
       fabric_enable[k] = 1'b0;
       fabric_pause[k] = 1'b0;
@@ -437,7 +521,7 @@ module kelowna_gmp_tb;
     if (trail) begin
       program_trail_trace();
     end
-    program_map(interleaved);
+    program_map(layout);
     if (service != 0) begin
       set_service(service);
     end
@@ -543,7 +627,7 @@ module kelowna_gmp_tb;
   task automatic run_workload();
     realtime window_start;
     realtime window_end;
-    setup(1'b0, ALL_CLIENTS, 1'b1);
+    setup(MAP_CONTIGUOUS, ALL_CLIENTS, 1'b1);
     enable_traffic(ALL_CLIENTS, PATTERN_MIXED);
     wait_ns(300.0);
     start_framer();
@@ -569,7 +653,7 @@ module kelowna_gmp_tb;
   task automatic run_idle();
     logic [31:0] rdata;
     int response;
-    setup(1'b0, 16'h0000, 1'b0);
+    setup(MAP_CONTIGUOUS, 16'h0000, 1'b0);
 
     // Map rules with every client OFF: no owner above N - 1, free changes
     u_ahb.access(1'b1, REG_TSMAP, map_word(0) ^ 32'h0000_000C, 3'd2, 1'b0, rdata, response);
@@ -598,6 +682,9 @@ module kelowna_gmp_tb;
         fail($sformatf("client %0d sent a frame without credits", k));
       end
     end
+    framer_run = 1'b0;
+    stop_traffic();
+    check_scan_capture();
   endtask
 
   // rst_core_n alone under 64-byte traffic, with an access pending
@@ -606,7 +693,7 @@ module kelowna_gmp_tb;
     realtime released;
     realtime restart;
     int assert_edge;
-    setup(1'b0, ALL_CLIENTS, 1'b1);
+    setup(MAP_CONTIGUOUS, ALL_CLIENTS, 1'b1);
 
     // Clients 0 to 4 collect credits and hold them over the reset, while
     // the others up to the second-last client send
@@ -686,7 +773,7 @@ module kelowna_gmp_tb;
   task automatic run_reset_cli();
     realtime reset_start;
     int assert_edge;
-    setup(1'b0, ALL_CLIENTS, 1'b1);
+    setup(MAP_CONTIGUOUS, ALL_CLIENTS, 1'b1);
     enable_traffic(ALL_CLIENTS, PATTERN_MIXED);
     wait_ns(300.0);
     start_framer();
@@ -716,7 +803,7 @@ module kelowna_gmp_tb;
     realtime reset_start;
     logic [31:0] rdata;
     int response;
-    setup(1'b0, ALL_CLIENTS, 1'b1);
+    setup(MAP_CONTIGUOUS, ALL_CLIENTS, 1'b1);
     enable_traffic(ALL_CLIENTS, PATTERN_MIXED);
     wait_ns(300.0);
     start_framer();
@@ -770,9 +857,9 @@ module kelowna_gmp_tb;
     stop_traffic();
   endtask
 
-  // Errored, runt, oversize and truncated frames among good ones
+  // Errored, runt, oversize and truncated frames among good ones, on slot pairs
   task automatic run_errors();
-    setup(1'b0, ALL_CLIENTS, 1'b1);
+    setup(MAP_PAIRS, ALL_CLIENTS, 1'b1);
     enable_traffic(ALL_CLIENTS, PATTERN_ERRORS);
     wait_ns(300.0);
     start_framer();
@@ -786,11 +873,13 @@ module kelowna_gmp_tb;
     end
   endtask
 
-  // Client 3 leaves and re-enters while the others run at full rate
+  // Client 3 leaves, makes short visits and re-enters while the others run
+  // at full rate
   task automatic run_service();
+    localparam int VISITS = 24;
     realtime entered;
     logic [31:0] state;
-    setup(1'b0, ALL_CLIENTS, 1'b1);
+    setup(MAP_CONTIGUOUS, ALL_CLIENTS, 1'b1);
     enable_traffic(ALL_CLIENTS & ~16'h0008, PATTERN_MIXED);
     enable_traffic(16'h0008, PATTERN_64);
     wait_ns(300.0);
@@ -817,12 +906,28 @@ module kelowna_gmp_tb;
     if (credits_held[3] != 0) begin
       fail($sformatf("fabric still holds %0d credits for client 3 out of service", credits_held[3]));
     end
+
+    // Short visits: each CLEAR of client 3 meets entries of client 2 in flight
+    for (int i = 0; i < VISITS; i++) begin
+      set_service(ALL_CLIENTS);
+      wait_ns(20.0 + 7.0 * i);
+      set_service(ALL_CLIENTS & ~16'h0008);
+      state = 32'h8;
+      while (state[3]) begin
+        u_ahb.read(REG_STATE, state);
+        if ($realtime > multiframe_time(2, framer_started) + cycles(20000)) begin
+          fail("client 3 does not return to OFF after a short visit");
+          break;
+        end
+      end
+      wait_ns(11.0 * (i % 5));
+    end
     set_service(ALL_CLIENTS);
     entered = $realtime;
     optional_until[3] = entered + 1000.0;
 
     // Its credits must come back: frames are stored again
-    wait_until(multiframe_time(2, framer_started) + cycles(8000));
+    wait_until(multiframe_time(2, framer_started) + cycles(12000));
     stop_traffic();
     u_ahb.read(REG_FRAMES + 12'h030, state);
     if (state[15:0] == 0) begin
@@ -836,7 +941,7 @@ module kelowna_gmp_tb;
   task automatic run_interleaved();
     logic [31:0] rdata;
     int response;
-    setup(1'b1, ALL_CLIENTS, 1'b1);
+    setup(MAP_INTERLEAVED, ALL_CLIENTS, 1'b1);
     enable_traffic(ALL_CLIENTS, PATTERN_MIXED);
     u_ahb.access(1'b1, REG_TSMAP, map_word(0) ^ 32'h0000_0011, 3'd2, 1'b0, rdata, response);
     if (response != ERROR) begin
@@ -854,22 +959,30 @@ module kelowna_gmp_tb;
     wait_ns(4000.0);
   endtask
 
-  // 65, 66, 81 and 97-byte frames back to back
+  // 65, 66, 81 and 97-byte frames back to back, then the frame counters
   task automatic run_short_frames();
     realtime window_start;
     realtime window_end;
-    setup(1'b0, ALL_CLIENTS, 1'b1);
+    setup(MAP_CONTIGUOUS, ALL_CLIENTS, 1'b1);
     enable_traffic(ALL_CLIENTS, PATTERN_SHORT);
     wait_ns(300.0);
     start_framer();
     window_start = multiframe_time(1, framer_started) + cycles(2000);
-    window_end = multiframe_time(1, framer_started) + cycles(12000);
+    window_end = multiframe_time(1, framer_started) + cycles(22000);
     wait_until(window_end);
     stop_traffic();
     for (int k = 0; k < CLIENTS; k++) begin
       check_rate(k, window_start, window_end, 0.97);
     end
     wait_ns(4000.0);
+
+    // Over 256 frames each, so the counters carry into their upper byte
+    for (int k = 0; k < CLIENTS; k++) begin
+      if (good_frames[k] <= 256) begin
+        fail($sformatf("client %0d stored only %0d short frames", k, good_frames[k]));
+      end
+    end
+    check_counters("after the short frames");
   endtask
 
   // Header bytes typed in from ITU-T G.7041
@@ -884,7 +997,7 @@ module kelowna_gmp_tb;
         finish_run();
       end
     end
-    setup(1'b0, ALL_CLIENTS, 1'b1);
+    setup(MAP_CONTIGUOUS, ALL_CLIENTS, 1'b1);
     capture_client = 0;
     fabric_budget[0] = 1;
     fabric_budget[7] = 1;
@@ -928,7 +1041,7 @@ module kelowna_gmp_tb;
   task automatic run_quiet_clients();
     realtime window_start;
     realtime window_end;
-    setup(1'b0, ALL_CLIENTS, 1'b1);
+    setup(MAP_CONTIGUOUS, ALL_CLIENTS, 1'b1);
     enable_traffic(LAST_BIT, PATTERN_MIXED);
     wait_ns(300.0);
     start_framer();
@@ -947,7 +1060,7 @@ module kelowna_gmp_tb;
   task automatic run_gate_closed();
     int beats_before;
     realtime entered;
-    setup(1'b0, 16'h0000, 1'b1);
+    setup(MAP_CONTIGUOUS, 16'h0000, 1'b1);
 
     // The fabric collects credits for client 2, which then leaves
     set_service(16'h0004);

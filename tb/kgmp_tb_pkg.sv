@@ -16,6 +16,7 @@ package kgmp_tb_pkg;
   localparam int SLOTS_PER_CLIENT = 8;
   localparam int MAP_WORDS        = SLOTS / 8;
   localparam int INTERLEAVE       = SLOTS / SLOTS_PER_CLIENT;
+  localparam int PAIR_GROUP       = 20;
   localparam int NO_OWNER         = 15;
   localparam int ROW_WORDS        = 239;
   localparam int FRAME_WORDS      = 4 * ROW_WORDS;
@@ -31,6 +32,11 @@ package kgmp_tb_pkg;
   localparam int MIN_FRAME        = 64;
   localparam int TRAIL_WORDS      = 4;
   localparam int MAX_RECORDS      = 4096;
+
+  // Slot map layouts
+  localparam int MAP_CONTIGUOUS  = 0;
+  localparam int MAP_INTERLEAVED = 1;
+  localparam int MAP_PAIRS       = 2;
 
   // Client masks
   localparam logic [15:0] ALL_CLIENTS = 16'((32'd1 << CLIENTS) - 1);
