@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF       ?= signoff
 
 include flow/flow.mk
+include scripts/scan.mk
 
 .DEFAULT_GOAL := help
 
@@ -22,6 +23,7 @@ help:
 	@echo "place-report  placed timing at the slow corner"
 	@echo "early         sign-off's early checks on the placed database"
 	@echo "check-floorplan check-unconstrained   the flow's own checks"
+	@echo "scan-flush    shift a pattern through every scan chain of the placed netlist"
 
 # ---------------------------------------------------------------------------
 # Model

@@ -75,6 +75,7 @@ early sign-off run on the placed database and the floorplan check.
 | `make check-floorplan` | utilization, aspect, macros, pin edges, layers, scan flops |
 | `make check-unconstrained` | endpoints, constraint queries, placement and supplies |
 | `make early` | `signoff run --early` on the placed database |
+| `make scan-flush` | shift simulation of every scan chain of the placed netlist |
 
 Each flow stage saves its database under `build/flow/` and is redone when
 the content of its inputs changes.
