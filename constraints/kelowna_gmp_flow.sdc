@@ -23,6 +23,13 @@ set_clock_groups -logically_exclusive \
   -group [get_clocks scan_clk] \
   -group [get_clocks {clk_core clk_cli hclk}]
 
+# The timer infers a clock-gating check on scan_mode where it meets a clock
+# in the test muxes. scan_mode changes only while every reset is asserted,
+# so the check is taken off; hold repair would otherwise pad the select by
+# half a scan_clk period.
+set test_muxes [get_cells -of_objects [get_pins -of_objects [get_nets {clk_core clk_cli hclk scan_clk}] -filter "direction == input"]]
+set_disable_inferred_clock_gating $test_muxes
+
 # ---------------------------------------------------------------------------
 # Boundary
 # ---------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ===========================================================================
-# flow.mk : synthesis and placement targets of the mapper
+# flow.mk : flow targets of the mapper, synthesis to GDS
 # ===========================================================================
 
 FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -24,11 +24,17 @@ SLOW_LIBS = $(foreach t,$(VT_TAGS), \
               $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(t)VT_SS_nldm_220123.lib \
               $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(t)VT_SS_nldm_211120.lib.gz) \
             $(ADDITIONAL_LIBS)
+
+# Typical and fast corners, for hold repair and the clock-tree figures. The
+# macros have their typical view only, which serves every corner.
+TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
+FAST_LIBS    = $(subst _SS_,_FF_,$(SLOW_LIBS))
+
 CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
             $(foreach t,$(VT_TAGS),$(ASAP7)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef) \
             $(ADDITIONAL_LEFS)
 
-export FLOW_DIR FLOW_BUILD KGMP_ROOT SLOW_LIBS CELL_LEFS NUM_CORES KGMP_DONT_USE
+export FLOW_DIR FLOW_BUILD KGMP_ROOT SLOW_LIBS TYPICAL_LIBS FAST_LIBS CELL_LEFS NUM_CORES KGMP_DONT_USE
 export PLATFORM_DIR = $(ASAP7)
 
 # ---------------------------------------------------------------------------
@@ -58,6 +64,10 @@ $(eval $(call stamp,grid,$(STAGE_SETTINGS),$(FLOW_BUILD)/pins.hash $(FLOW_DIR)/g
 $(eval $(call stamp,scan,$(STAGE_SETTINGS),$(FLOW_BUILD)/grid.hash $(FLOW_DIR)/scan.tcl))
 $(eval $(call stamp,place,$(STAGE_SETTINGS),$(FLOW_BUILD)/scan.hash $(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/pin_sides.tcl))
 $(eval $(call stamp,place_report,,$(FLOW_BUILD)/place.hash $(FLOW_DIR)/place_report.tcl))
+$(eval $(call stamp,cts,,$(FLOW_BUILD)/place.hash $(SDC_FILE) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/hold_stages.tcl))
+$(eval $(call stamp,hold,,$(FLOW_BUILD)/cts.hash $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/hold.tcl))
+$(eval $(call stamp,route,$(NUM_CORES),$(FLOW_BUILD)/hold.hash $(FLOW_DIR)/route.tcl))
+$(eval $(call stamp,final,$(GDS_ALLOW_EMPTY),$(FLOW_BUILD)/route.hash $(FLOW_DIR)/final.tcl))
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -111,6 +121,41 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.hash $(FLOW_BUILD)/scan.odb
 $(FLOW_BUILD)/place_timing.rpt: $(FLOW_BUILD)/place_report.hash $(FLOW_BUILD)/place.odb
 	$(call run_stage,place_report)
 
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.hash $(FLOW_BUILD)/place.odb
+	$(call run_stage,cts)
+
+$(FLOW_BUILD)/hold.odb: $(FLOW_BUILD)/hold.hash $(FLOW_BUILD)/cts.odb
+	$(call run_stage,hold)
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash $(FLOW_BUILD)/hold.odb
+	$(call run_stage,route)
+
+# Database, DEF and netlist of the routed design, then the GDS merged by
+# KLayout from the DEF and the cell layouts. The KLayout technology names
+# its LEFs relative to the DEF's folder, else the streamed vias are lost.
+# The SRAM views ship no layout and stay empty cells (GDS_ALLOW_EMPTY).
+FINAL_GDS_FILES = $(foreach t,$(VT_TAGS),$(ASAP7)/gds/asap7sc7p5t_28_$(t)_220121a.gds)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/route.odb
+	$(call run_stage,final)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(FLOW_BUILD)
+	cd $(FLOW_BUILD) && klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(FINAL_GDS_FILES)" -rd seal_file= \
+	  -rd out_file=$@.new -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/final_gds.log 2>&1 || { tail -30 $(FLOW_BUILD)/final_gds.log; false; }
+	mv $@.new $@
+
+# Clock-tree figures at SS, TT and FF, and hold-buffer area by stage, on
+# the latest database of the flow (CLOCK_REPORT_DB)
+CLOCK_REPORT_DB ?= $(FLOW_BUILD)/hold.odb
+
+clock-report: $(CLOCK_REPORT_DB)
+	cd $(KGMP_ROOT) && KGMP_CHECK_DB=$(CLOCK_REPORT_DB) $(OPENROAD) -no_init -no_splash -exit \
+	  -threads $(NUM_CORES) scripts/clock_tree_report.tcl
+	cd $(KGMP_ROOT) && $(OPENROAD) -no_init -no_splash -exit -python \
+	  scripts/hold_buffers.py $(CLOCK_REPORT_DB) $(FLOW_BUILD)/hold_buffers.txt
+
 # Picture of the placed layout, drawn by KLayout from a DEF
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/picture.py
 	$(call run_stage,picture)
@@ -122,7 +167,7 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/picture.tcl $(FLOW_
 # ---------------------------------------------------------------------------
 
 .PHONY: synth synth-units floorplan macros pins grid scan place place-report \
-        check-floorplan check-unconstrained FORCE
+        cts hold route final clock-report check-floorplan check-unconstrained FORCE
 
 synth:        $(FLOW_BUILD)/1_synth.v
 synth-units:  $(FLOW_BUILD)/units/synth_stat.txt
@@ -133,6 +178,10 @@ grid:         $(FLOW_BUILD)/grid.odb
 scan:         $(FLOW_BUILD)/scan.odb
 place:        $(FLOW_BUILD)/place.odb
 place-report: $(FLOW_BUILD)/place_timing.rpt $(FLOW_BUILD)/place.png
+cts:          $(FLOW_BUILD)/cts.odb
+hold:         $(FLOW_BUILD)/hold.odb
+route:        $(FLOW_BUILD)/route.odb
+final:        $(FLOW_BUILD)/6_final.gds
 
 check-floorplan: $(FLOW_BUILD)/place.odb
 	cd $(KGMP_ROOT) && $(OPENROAD) -no_init -no_splash -exit -python \
