@@ -18,6 +18,7 @@ R01    8          synthesis  not run     not run   not run   not run   not run  
 R02.1  8          placement  -236        -11.1     not run   not run   not run   25,021
 R02.2  8          placement  -164        -10.7     not run   not run   not run   24,652
 R02.3  8          placement  +25         0.0       not run   not run   not run   24,706
+R02.4  8          placement  +5.4        0.0       not run   not run   not run   24,737
 R03    8          RTL bench  not run     not run   not run   not run   not run   not run
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 

@@ -31,6 +31,8 @@ Pass  Change before the pass                           WNS (ps)  TNS (ns)   Fail
       tree of the packet buffers
 3     residue select one stage ahead in the            +25       0.0        0
       encapsulator; setup repair before legalization
+4     scrambler next state by constant selects (R03),  +5.4      0.0        0
+      from a clean clone through ``make ci``
 ====  ===============================================  ========  =========  =========
 
 The worst path of pass 1 started at a packet buffer's read register and
@@ -61,7 +63,12 @@ residue multiplexer, into the header shift:
 The residue is now read in stage 2 into its own register. Only four
 endpoints then failed before repair, and setup repair cleared them.
 
-The worst slack per clock of pass 3 is given in the following table.
+The worst slack per clock of pass 3 is given in the following table. Pass
+4 placed the netlist with the scrambler fix of run R03 from a clean clone
+(commit d4de16c): ``clk_core`` +5.4 ps at the lane select into
+``line_data``, ``clk_cli`` +778.7 ps, ``hclk`` +1,388.0 ps, 84,964 cells,
+15.4% SLVT and 52.01% utilization at the floorplan. The README quotes pass
+4.
 
 ==========  ============  ===============================================
 Clock       Setup (ps)    Worst endpoint

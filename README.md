@@ -24,16 +24,16 @@ it.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 3% uncertainty | 1.000 ns | +25 ps slack, placed, ideal clocks | R02 pass 3 |
-| clk_cli setup | 2.000 ns | +772 ps slack, placed | R02 pass 3 |
-| hclk setup | 4.000 ns | +1,385 ps slack, placed | R02 pass 3 |
+| clk_core setup at SS, 5% OCV, 3% uncertainty | 1.000 ns | +5.4 ps slack, placed, ideal clocks | R02 pass 4 |
+| clk_cli setup | 2.000 ns | +779 ps slack, placed | R02 pass 4 |
+| hclk setup | 4.000 ns | +1,388 ps slack, placed | R02 pass 4 |
 | Hold at SS, TT and FF | 10 ps uncertainty | not repaired or measured | none |
 | Output on request | 16 bytes per cycle | 16.000 bytes per requested cycle | bench `test=workload` |
 | Request-to-data latency | at most 7 cycles | 7 cycles, checked on every word | every bench run |
 | Port budgets | per interface | met in the early sign-off run | `make early` |
-| Starting utilization | 52% | 51.99% | `make check-floorplan` |
-| Aspect ratio | about 1.5:1 | 1.500 (258.7 x 172.5 um core) | `make check-floorplan` |
-| SLVT share | at most 28% | 14.2% of cells, placed | R02 pass 3 |
+| Starting utilization | 52% | 52.01% | `make check-floorplan`, R02 pass 4 |
+| Aspect ratio | about 1.5:1 | 1.500 (258.9 x 172.5 um core) | `make check-floorplan`, R02 pass 4 |
+| SLVT share | at most 28% | 15.4% of cells, placed | R02 pass 4 |
 | Cell count | about 50,000 | 84,821 synthesized (99,328 with ten clients) | R01 |
 | Clock skew and insertion | 80 ps, 350 ps | no clock tree yet | none |
 | Hold-buffer area | under 10% | not measured | none |
