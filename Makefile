@@ -55,4 +55,4 @@ early: $(FLOW_BUILD)/place.odb
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-ci: model-test cases-check xcheck bench place place-report check-unconstrained early check-floorplan
+ci: model-test cases-check xcheck mutants place place-report check-unconstrained early check-floorplan
