@@ -20,8 +20,11 @@ R02.2  8          placement  -164        -10.7     not run   not run   not run  
 R02.3  8          placement  +25         0.0       not run   not run   not run   24,706
 R02.4  8          placement  +5.4        0.0       not run   not run   not run   24,737
 R03    8          RTL bench  not run     not run   not run   not run   not run   not run
+R04    8          tree       +0.4        0.0       +1.3 FF   not run   not run   25,911
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
-Records: ``r01_first_synthesis.rst``, ``r02_placement.rst`` and
-``r03_yosys_reading.rst``. R03 ran the bench on the RTL as synthesis reads
-it and found the scrambler state fault that R01 and R02 carry.
+Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
+``r03_yosys_reading.rst`` and ``r04_clock_tree_hold.rst``. R03 ran the bench
+on the RTL as synthesis reads it and found the scrambler state fault that
+R01 and R02 carry. R04 built the clock trees and repaired hold on the
+database of R02.3; its hold figure is the worst at FF.

@@ -1,0 +1,37 @@
+# ===========================================================================
+# final.tcl : final database, DEF, netlist and extracted timing
+# ===========================================================================
+
+set ::clock_tree_built 1
+set previous route
+set corners {slow fast}
+source $::env(FLOW_DIR)/corners.tcl
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so the views are written first.
+write_db      $::env(FLOW_BUILD)/6_final.odb
+write_def     $::env(FLOW_BUILD)/6_final.def
+write_verilog $::env(FLOW_BUILD)/6_final.v
+
+# ---------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ---------------------------------------------------------------------------
+
+# The M8 and M9 figures are the extraction rules'; the platform leaves
+# them without resistance.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+set report $::env(FLOW_BUILD)/final_timing.rpt
+file delete $report
+foreach corner $corners {
+  foreach side {max min} {
+    report_checks -path_delay $side -scenes $corner -format end -group_path_count 1 >> $report
+  }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
