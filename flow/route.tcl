@@ -36,6 +36,36 @@ estimate_parasitics -global_routing
 report_stage "global route"
 
 # ---------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ---------------------------------------------------------------------------
+
+# The routed estimate of the long encapsulator paths and of the clock nets
+# differs from the placement one (setup -240 ps, hold -62 ps at first), so
+# setup and then hold by mode are repaired once more. The new buffers join
+# the record under the stage names *_global_route. The moved cells are then
+# legalized and their nets routed again.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+source $::env(FLOW_DIR)/hold_stages.tcl
+
+repair_timing -setup -setup_margin 0 -repair_tns 100
+
+set file [open $::env(FLOW_BUILD)/hold_buffers.txt]
+set earlier [lsearch -all -inline -regexp [split [read $file] \n] {^(#|\S+_(slow|fast) )}]
+close $file
+set record [open $::env(FLOW_BUILD)/hold_buffers.txt w]
+puts $record [join $earlier \n]
+foreach mode {func scan_shift scan_capture} {
+  repair_hold_in_mode $mode global_route $record
+}
+close $record
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage "repaired at global route"
+
+# ---------------------------------------------------------------------------
 # Antennas
 # ---------------------------------------------------------------------------
 
@@ -54,8 +84,15 @@ if {[catch {repair_antennas -iterations 5 -ratio_margin 30} message]} {
 
 # Fill and decap go in before detailed routing, which then routes around
 # them; decap added over finished wires can break their spacing.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold voltage has its own implant, so every flavour gets fill
+# of its own.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${kind}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement
 

@@ -20,7 +20,7 @@ R02.2  8          placement  -164        -10.7     not run   not run   not run  
 R02.3  8          placement  +25         0.0       not run   not run   not run   24,706
 R02.4  8          placement  +5.4        0.0       not run   not run   not run   24,737
 R03    8          RTL bench  not run     not run   not run   not run   not run   not run
-R04    8          tree       +0.4        0.0       +1.3 FF   not run   not run   25,911
+R04    8          tree       +0.4        0.0       +1.3 FF   0         not run   25,911
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,

@@ -23,7 +23,8 @@ Stage       Run time    Content
 ==========  ==========  ===============================================
 cts         11.8 min    trees, matching, setup repair, hold at SS
 hold        7.8 min     hold at FF, legalization
-route       running     global and detailed route, fill
+route       13.8 min    first pass, stopped at fill (section 5)
+route       running     second pass, with repair at global route
 ==========  ==========  ===============================================
 
 2. Clock trees
@@ -135,7 +136,47 @@ SS is the first stage of the ``clk_cli`` to ``hclk`` synchronizer; it was
 met in the ``scan_capture`` stage with ``scan_mode`` held at 1 and shows
 only with ``scan_mode`` free.
 
-5. Open problems
+5. Routing
+==========
+
+The first pass of the route stage routed globally without overflow in
+9.4 minutes, after extra iterations, as the router's report shows:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              874540        381982           43.68%             0 /  0 /  0
+   M5             1000529        189332           18.92%             0 /  0 /  0
+   Total          5477386       1581321           28.87%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1088062 um
+
+On global-route parasitics the timing fell back, as given in the
+following table (worst slack in ps).
+
+==========  ============  ==========  ==========
+Clock       Setup at SS   Hold at SS  Hold at FF
+==========  ============  ==========  ==========
+clk_core    -239.8        -34.3       -62.2
+clk_cli     +671.5        -12.7       -34.7
+hclk        +1,042.6      +27.0       +5.8
+scan_clk    +3,373.7      -61.5       -62.2
+==========  ============  ==========  ==========
+
+The worst setup path again ends in the encapsulator's realignment register
+(``s5_res_data``). The antenna check found no violation, and no diode
+exists in the kit. The pass then stopped at the fill:
+
+::
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+Fill was given for LVT only, while each threshold voltage has its own
+implant. The second pass fills with all three flavours and repairs setup
+and then hold by mode on global-route parasitics before the detailed route.
+It was still running when this record was written, so detailed-route
+violations, extracted timing and the GDS are not known.
+
+6. Open problems
 ================
 
 * Insertion and skew of ``clk_core`` are over their limits. The next step
@@ -143,4 +184,9 @@ only with ``scan_mode`` free.
   instead of a tree of their own, and a root with fewer levels.
 * ``clk_cli`` is held below its limit by the matching, so the crossings in
   the scan modes see about 37 ps between ``clk_cli`` and ``clk_core``.
-* Routing, extraction and the final views are not finished in this run.
+* Setup of ``clk_core`` at global route is 240 ps short before repair.
+* The slew on the D input of the first stage of the ``clk_cli`` to
+  ``clk_core`` reset synchronizer is 1.47 ns against 320 ps, as at
+  placement.
+* Detailed routing, extraction and the final views are not finished in
+  this run.
