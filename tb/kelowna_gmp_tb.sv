@@ -873,50 +873,60 @@ module kelowna_gmp_tb;
     end
   endtask
 
-  // Client 3 leaves, makes short visits and re-enters while the others run
-  // at full rate
+  // The odd clients leave, make short visits and re-enter while the even
+  // clients run at full rate
   task automatic run_service();
-    localparam int VISITS = 24;
+    localparam int          VISITS   = 24;
+    localparam logic [15:0] VISITORS = ALL_CLIENTS & 16'hAAAA;
     realtime entered;
     logic [31:0] state;
     setup(MAP_CONTIGUOUS, ALL_CLIENTS, 1'b1);
-    enable_traffic(ALL_CLIENTS & ~16'h0008, PATTERN_MIXED);
-    enable_traffic(16'h0008, PATTERN_64);
+    enable_traffic(ALL_CLIENTS & ~VISITORS, PATTERN_MIXED);
+    enable_traffic(VISITORS, PATTERN_64);
     wait_ns(300.0);
     start_framer();
 
-    // Leave while the fabric holds credits for client 3
+    // Leave while the fabric holds credits for the visitors
     wait_until(framer_started + cycles(5000));
-    fabric_pause[3] = 1'b1;
+    for (int k = 0; k < CLIENTS; k++) begin
+      fabric_pause[k] = VISITORS[k];
+    end
     wait_ns(500.0);
-    set_service(ALL_CLIENTS & ~16'h0008);
-    mark_unreceived(3, 1.0e12);
-    fabric_pause[3] = 1'b0;
+    set_service(ALL_CLIENTS & ~VISITORS);
+    for (int k = 0; k < CLIENTS; k++) begin
+      if (VISITORS[k]) begin
+        mark_unreceived(k, 1.0e12);
+        fabric_pause[k] = 1'b0;
+      end
+    end
 
     // Cm 0 is announced in multiframe 1 and takes effect in multiframe 2
     wait_until(multiframe_time(2, framer_started) + cycles(100));
-    state = 32'h8;
-    while (state[3] || state[19]) begin
+    state = {16'h0, VISITORS};
+    while ((state[15:0] & VISITORS) != 0 || (state[31:16] & VISITORS) != 0) begin
       u_ahb.read(REG_STATE, state);
       if ($realtime > multiframe_time(2, framer_started) + cycles(5000)) begin
-        fail("client 3 does not return to OFF");
+        fail($sformatf("visitors do not return to OFF, STATE %08h", state));
         break;
       end
     end
-    if (credits_held[3] != 0) begin
-      fail($sformatf("fabric still holds %0d credits for client 3 out of service", credits_held[3]));
+    for (int k = 0; k < CLIENTS; k++) begin
+      if (VISITORS[k] && credits_held[k] != 0) begin
+        fail($sformatf("fabric still holds %0d credits for client %0d out of service", credits_held[k], k));
+      end
     end
 
-    // Short visits: each CLEAR of client 3 meets entries of client 2 in flight
+    // Short visits: each CLEAR of an odd client k meets entries of its even
+    // neighbour k - 1 in flight, whose frames must all arrive intact
     for (int i = 0; i < VISITS; i++) begin
       set_service(ALL_CLIENTS);
       wait_ns(20.0 + 7.0 * i);
-      set_service(ALL_CLIENTS & ~16'h0008);
-      state = 32'h8;
-      while (state[3]) begin
+      set_service(ALL_CLIENTS & ~VISITORS);
+      state = {16'h0, VISITORS};
+      while ((state[15:0] & VISITORS) != 0) begin
         u_ahb.read(REG_STATE, state);
         if ($realtime > multiframe_time(2, framer_started) + cycles(20000)) begin
-          fail("client 3 does not return to OFF after a short visit");
+          fail("visitors do not return to OFF after a short visit");
           break;
         end
       end
@@ -924,16 +934,24 @@ module kelowna_gmp_tb;
     end
     set_service(ALL_CLIENTS);
     entered = $realtime;
-    optional_until[3] = entered + 1000.0;
+    for (int k = 0; k < CLIENTS; k++) begin
+      if (VISITORS[k]) begin
+        optional_until[k] = entered + 1000.0;
+      end
+    end
 
-    // Its credits must come back: frames are stored again
+    // Their credits must come back: frames are stored again
     wait_until(multiframe_time(2, framer_started) + cycles(12000));
     stop_traffic();
-    u_ahb.read(REG_FRAMES + 12'h030, state);
-    if (state[15:0] == 0) begin
-      fail("client 3 stores no frame after re-entering service");
+    for (int k = 0; k < CLIENTS; k++) begin
+      if (VISITORS[k]) begin
+        u_ahb.read(REG_FRAMES + 12'(16 * k), state);
+        if (state[15:0] == 0) begin
+          fail($sformatf("client %0d stores no frame after re-entering service", k));
+        end
+      end
     end
-    u_ahb.read_expect(REG_STATE, 32'h00080008, 32'h00000008, "STATE of client 3 filling");
+    u_ahb.read_expect(REG_STATE, {VISITORS, VISITORS}, {16'h0, VISITORS}, "STATE of the visitors filling");
     wait_ns(4000.0);
   endtask
 
