@@ -173,8 +173,13 @@ exists in the kit. The pass then stopped at the fill:
 Fill was given for LVT only, while each threshold voltage has its own
 implant. The second pass fills with all three flavours and repairs setup
 and then hold by mode on global-route parasitics before the detailed route.
-It was still running when this record was written, so detailed-route
-violations, extracted timing and the GDS are not known.
+In the second pass global routing again ended without overflow (6.3
+minutes, 1,088,062 um), and setup repair on its parasitics brought
+``clk_core`` from -239.8 to +0.3 ps at SS with 80 cells resized (75 of them
+to a faster threshold voltage) and 14 buffers. Hold repair found 1,299
+endpoints in ``func``. The pass was still running when this record was
+written, so the hold buffers of that stage, detailed-route violations,
+extracted timing and the GDS are not known.
 
 6. Open problems
 ================
