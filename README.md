@@ -17,8 +17,10 @@ trail-trace RAMs above the middle of the row (run R02).
 
 ## Targets and results
 
-The design is **not signed off**. It is placed; clock trees, routing and
-the full sign-off run are not done yet. The following table gives each
+The design is **not signed off**. It is placed, and a first pass has built
+the clock trees and repaired hold (run R04, on a database from before the
+scrambler fix of run R03); routing, the GDS and the full sign-off run are
+not done yet. The following table gives each
 target of the specification with the measured figure and the run that gave
 it.
 
@@ -27,7 +29,7 @@ it.
 | clk_core setup at SS, 5% OCV, 3% uncertainty | 1.000 ns | +5.4 ps slack, placed, ideal clocks | R02 pass 4 |
 | clk_cli setup | 2.000 ns | +779 ps slack, placed | R02 pass 4 |
 | hclk setup | 4.000 ns | +1,388 ps slack, placed | R02 pass 4 |
-| Hold at SS, TT and FF | 10 ps uncertainty | not repaired or measured | none |
+| Hold at SS, TT and FF | 10 ps uncertainty | +1.3 ps at FF, -9.0 ps on scan_clk at SS, after the tree, placement parasitics | R04 |
 | Output on request | 16 bytes per cycle | 16.000 bytes per requested cycle | bench `test=workload` |
 | Request-to-data latency | at most 7 cycles | 7 cycles, checked on every word | every bench run |
 | Port budgets | per interface | met in the early sign-off run | `make early` |
@@ -35,8 +37,8 @@ it.
 | Aspect ratio | about 1.5:1 | 1.500 (258.9 x 172.5 um core) | `make check-floorplan`, R02 pass 4 |
 | SLVT share | at most 28% | 15.4% of cells, placed | R02 pass 4 |
 | Cell count | about 50,000 | 84,821 synthesized (99,328 with ten clients) | R01 |
-| Clock skew and insertion | 80 ps, 350 ps | no clock tree yet | none |
-| Hold-buffer area | under 10% | not measured | none |
+| Clock skew and insertion | 80 ps, 350 ps | clk_core 207 ps skew and 512 ps insertion at SS: **missed** | R04 |
+| Hold-buffer area | under 10% | 4.67% of cell area (func 4.63%, scan 0.05%), before routing | R04 |
 | Idle power against full load | at most 20% | not measured | none |
 | Static IR drop | 3% per rail | not measured | none |
 
@@ -75,6 +77,8 @@ early sign-off run on the placed database and the floorplan check.
 | `make check-floorplan` | utilization, aspect, macros, pin edges, layers, scan flops |
 | `make check-unconstrained` | endpoints, constraint queries, placement and supplies |
 | `make early` | `signoff run --early` on the placed database |
+| `make cts hold route final` | clock trees, hold repair by mode and corner, routing, final views |
+| `make clock-report` | skew and insertion at SS, TT and FF |
 | `make scan-flush` | shift simulation of every scan chain of the placed netlist |
 
 Each flow stage saves its database under `build/flow/` and is redone when
