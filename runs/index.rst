@@ -24,7 +24,8 @@ R04    8          tree       +0.4        0.0       +1.3 FF   0         not run  
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
-``r03_yosys_reading.rst`` and ``r04_clock_tree_hold.rst``. R03 ran the bench
+``r03_yosys_reading.rst``, ``r04_clock_tree_hold.rst`` and
+``r05_mutants.rst`` (25 of 30 mutants caught, bar 26). R03 ran the bench
 on the RTL as synthesis reads it and found the scrambler state fault that
 R01 and R02 carry. R04 built the clock trees and repaired hold on the
 database of R02.3; its hold figure is the worst at FF.
