@@ -595,8 +595,8 @@ State        Behaviour
 ``LEAVE``    Still scheduled while the announced nonzero Cm is in effect.
              At the next multiframe boundary Cm 0 takes effect and the state
              becomes ``DRAIN``.
-``DRAIN``    Not scheduled. When no pick of the client is in flight, the
-             state becomes ``OFF``.
+``DRAIN``    Not scheduled. After at least 8 cycles, and when no pick of the
+             client is in flight, the state becomes ``OFF``.
 ===========  ==================================================================
 
 New frames are started only while ``SERVICE`` (core copy) is 1, so a leaving
