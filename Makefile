@@ -11,13 +11,14 @@ include scripts/scan.mk
 
 .DEFAULT_GOAL := help
 
-.PHONY: help ci model-test cases-check bench mutants early xcheck signoff-full
+.PHONY: help ci model-test cases-check bench mutants coverage early xcheck signoff-full
 
 help:
 	@echo "ci            what CI runs: model tests, bench, flow to placement and its checks"
 	@echo "model-test    reference model tests"
 	@echo "bench         sign-off of lock, design and the testbench"
 	@echo "mutants       the bench against drawn mutants"
+	@echo "coverage      line and branch coverage of the bench runs"
 	@echo "xcheck        four-state Icarus run: every output known after reset"
 	@echo "synth place   synthesis and the own stages to placement"
 	@echo "place-report  placed timing at the slow corner"
@@ -45,6 +46,9 @@ bench:
 mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
 
+coverage:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage
+
 xcheck:
 	scripts/xcheck.sh
 
@@ -55,4 +59,4 @@ early: $(FLOW_BUILD)/place.odb
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-ci: model-test cases-check xcheck mutants place place-report check-unconstrained early check-floorplan
+ci: model-test cases-check xcheck mutants coverage place place-report check-unconstrained early check-floorplan
