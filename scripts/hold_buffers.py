@@ -1,5 +1,5 @@
 # ===========================================================================
-# hold_buffers.py : hold-buffer area by repair stage
+# hold_buffers.py : hold-buffer area by mode and corner
 # ===========================================================================
 
 import collections
@@ -9,9 +9,10 @@ import sys
 import odb
 
 LIMIT_PCT = 10.0
+MODES = ("func", "scan_shift", "scan_capture")
 
 # Kinds that are not standard cells of the logic
-NOT_LOGIC = ("TAPCELL", "FILLER", "DECAP")
+NOT_LOGIC = ("CORE_WELLTAP", "CORE_SPACER")
 
 
 def stop(message):
@@ -44,7 +45,7 @@ def area(master):
 cell_area = 0.0
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.isBlock() or master.getName().startswith(NOT_LOGIC):
+    if master.isBlock() or master.getType() in NOT_LOGIC:
         continue
     cell_area += area(master)
 if cell_area <= 0:
@@ -54,14 +55,17 @@ if cell_area <= 0:
 # Buffers by stage
 # ---------------------------------------------------------------------------
 
-# Each line of the record is "stage instance master". An instance that a
-# later step removed is counted as gone; one whose master changed since is
-# counted at its present size.
+# Each line of the record is "stage instance master", the stage being the
+# mode and then the corner or step of the repair (func_slow,
+# scan_capture_global_route). An instance that a later step removed is
+# counted as gone; one whose master changed since is counted at its
+# present size.
 stage_order = []
 counts = collections.Counter()
 areas = collections.Counter()
+seen = set()
 gone = 0
-lines = 0
+resized = 0
 with open(record_path) as record:
     for number, line in enumerate(record, 1):
         if not line.strip() or line.startswith("#"):
@@ -69,33 +73,50 @@ with open(record_path) as record:
         fields = line.split()
         if len(fields) != 3:
             stop(f"{record_path}:{number}: expected stage, instance and master")
-        stage, name, _ = fields
-        lines += 1
+        stage, name, recorded_master = fields
+        mode = next((m for m in MODES if stage.startswith(m + "_")), None)
+        if mode is None or stage == mode + "_":
+            stop(f"{record_path}:{number}: stage {stage} names no mode and corner")
+        if name in seen:
+            stop(f"{record_path}:{number}: {name} is recorded twice")
+        seen.add(name)
         if stage not in stage_order:
             stage_order.append(stage)
         inst = block.findInst(name)
         if inst is None:
             gone += 1
             continue
+        if inst.getMaster().getName() != recorded_master:
+            resized += 1
         counts[stage] += 1
         areas[stage] += area(inst.getMaster())
-if lines == 0:
-    stop(f"{record_path} records no stage")
+if not seen:
+    stop(f"{record_path} records no buffer")
+if not counts:
+    stop(f"none of the {len(seen)} recorded buffers is in {database_path}")
 
 # ---------------------------------------------------------------------------
 # Report
 # ---------------------------------------------------------------------------
 
 total = sum(areas.values())
+share = 100 * total / cell_area
 print(f"standard-cell area {cell_area:.1f} um2, limit {LIMIT_PCT:.0f}% = {cell_area * LIMIT_PCT / 100:.1f} um2")
-print(f"{'stage':<20} {'buffers':>8} {'area um2':>10} {'share':>7}")
+print(f"{'mode':<14} {'corner':<14} {'buffers':>8} {'area um2':>10} {'share':>7}")
 for stage in stage_order:
-    print(f"{stage:<20} {counts[stage]:>8} {areas[stage]:>10.1f} {100 * areas[stage] / cell_area:>6.2f}%")
-print(f"{'total':<20} {sum(counts.values()):>8} {total:>10.1f} {100 * total / cell_area:>6.2f}%")
+    mode = next(m for m in MODES if stage.startswith(m + "_"))
+    corner = stage[len(mode) + 1:]
+    print(f"{mode:<14} {corner:<14} {counts[stage]:>8} {areas[stage]:>10.1f} "
+          f"{100 * areas[stage] / cell_area:>6.2f}%")
+print(f"{'total':<29} {sum(counts.values()):>8} {total:>10.1f} {share:>6.2f}%")
 if gone:
     print(f"{gone} recorded instances are no longer in the database")
+if resized:
+    print(f"{resized} recorded instances have another master now")
 
-share = 100 * total / cell_area
+split = ", ".join(f"{stage} {100 * areas[stage] / cell_area:.2f}%" for stage in stage_order)
+figure = (f"hold buffers {total:.1f} um2, {share:.2f}% of {cell_area:.1f} um2 standard cells "
+          f"(limit under {LIMIT_PCT:.0f}%); {split}")
 if share >= LIMIT_PCT:
-    stop(f"hold buffers take {share:.2f}% of the standard-cell area, limit {LIMIT_PCT:.0f}%")
-print("hold_buffers: PASS")
+    stop(figure)
+print(f"hold_buffers: PASS, {figure}")
