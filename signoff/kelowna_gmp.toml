@@ -64,3 +64,17 @@ reason = "scan flops are swapped and stitched after synthesis; the RTL ties the 
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# ---------------------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "kgmp_ahb_regs"
+text   = ["default: begin"]
+reason = "the bus state takes only its five encoded values from reset on, so the default of its full case is never entered"
+
+[[coverage.exclude]]
+module = "kgmp_gmp_engine"
+text   = ["default: begin"]
+reason = "the service state takes only its six encoded values from reset on, so the default of its full case is never entered"

@@ -296,12 +296,15 @@ module kelowna_gmp_tb;
 
   // Pairs: client k owns slots 2k + 2 and 2k + 3 of each group of 20, so
   // its entity starts on an odd lane with its next slot in the lane above.
+  // High: the contiguous map moved up, so the last client owns slot 80.
   task automatic program_map(int layout);
+    localparam int HIGH_BASE = SLOTS - SLOTS_PER_CLIENT * CLIENTS;
     int owner;
     for (int s = 0; s < SLOTS; s++) begin
       case (layout)
         MAP_INTERLEAVED: owner = s % INTERLEAVE;
         MAP_PAIRS:       owner = ((s + SLOTS - 1) % PAIR_GROUP) / 2;
+        MAP_HIGH:        owner = (s < HIGH_BASE) ? NO_OWNER : (s - HIGH_BASE) / SLOTS_PER_CLIENT;
         default:         owner = s / SLOTS_PER_CLIENT;
       endcase
       slot_owner[s] = (owner < CLIENTS) ? owner : NO_OWNER;
@@ -955,7 +958,8 @@ module kelowna_gmp_tb;
     wait_ns(4000.0);
   endtask
 
-  // Interleaved map, and a refused map change
+  // Interleaved map, a refused map change, and one frame start withheld at
+  // the second multiframe boundary, over which the position must run on
   task automatic run_interleaved();
     logic [31:0] rdata;
     int response;
@@ -971,10 +975,16 @@ module kelowna_gmp_tb;
     end
     u_ahb.read_expect(REG_TSMAP, 32'hFFFFFFFF, map_word(0), "TSMAP0 after a refused write");
     wait_ns(300.0);
+    framer_skip_frame = MULTIFRAME;
     start_framer();
     wait_until(multiframe_time(1, framer_started) + cycles(10000));
     stop_traffic();
     wait_ns(4000.0);
+    if (u_checker.frames_run_on != 1 || u_checker.boundaries != 2) begin
+      fail($sformatf("%0d frames entered without a frame start and %0d multiframe boundaries, expected 1 and 2",
+                     u_checker.frames_run_on, u_checker.boundaries));
+    end
+    check_cm_registers();
   endtask
 
   // 65, 66, 81 and 97-byte frames back to back, then the frame counters
@@ -1055,11 +1065,12 @@ module kelowna_gmp_tb;
     end
   endtask
 
-  // Only the last client sends; the others hold their credits
+  // Only the last client sends; the others hold their credits. The last
+  // client owns slot 80, so its JC bytes come in the frame with OMFI 79.
   task automatic run_quiet_clients();
     realtime window_start;
     realtime window_end;
-    setup(MAP_CONTIGUOUS, ALL_CLIENTS, 1'b1);
+    setup(MAP_HIGH, ALL_CLIENTS, 1'b1);
     enable_traffic(LAST_BIT, PATTERN_MIXED);
     wait_ns(300.0);
     start_framer();

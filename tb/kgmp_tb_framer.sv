@@ -14,6 +14,7 @@ module kgmp_tb_framer (
   import kgmp_tb_pkg::*;
 
   int mfas = 0;
+  int frames = 0;
   bit started = 0;
 
   initial begin
@@ -23,6 +24,7 @@ module kgmp_tb_framer (
   end
 
   // One request per cycle once running, row 1 word 0 opening each frame
+  // except the frame numbered framer_skip_frame, whose start is withheld
   always @(negedge clk) begin
     if (framer_run) begin
       if (!started) begin
@@ -30,11 +32,12 @@ module kgmp_tb_framer (
         started = 1'b1;
       end
       line_req = 1'b1;
-      line_frame_start = (framer_position == 0);
+      line_frame_start = (framer_position == 0) && (frames != framer_skip_frame);
       line_mfas = mfas[7:0];
       framer_position++;
       if (framer_position == FRAME_WORDS) begin
         framer_position = 0;
+        frames++;
         mfas = (mfas + 1) % 256;
       end
     end else begin

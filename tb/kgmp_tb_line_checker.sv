@@ -42,6 +42,7 @@ module kgmp_tb_line_checker (
   int       omfi = 0;
   int       frame_mfas = 0;
   int       boundaries = 0;
+  int       frames_run_on = 0;
   int       jc_client = 0;
   bit [7:0] jc_bytes [3] = '{default: '0};
   bit       owns_slot [CLIENTS] = '{default: 0};
@@ -417,7 +418,7 @@ module kgmp_tb_line_checker (
     psi = data[15:8];
     jc = data[7:0];
     if (row == 3) begin
-      if (psi != psi_byte(frame_mfas)) begin
+      if (frame_mfas >= 0 && psi != psi_byte(frame_mfas)) begin
         fail($sformatf("PSI[%0d] is %02h, expected %02h", frame_mfas, psi, psi_byte(frame_mfas)));
       end
       if (jc != 8'(omfi)) begin
@@ -485,6 +486,8 @@ module kgmp_tb_line_checker (
     end
   endfunction
 
+  // Without a frame start the position runs on into the next frame, whose
+  // MFAS is not given, so its PSI byte is not checked.
   function automatic void advance(bit frame_begin, int mfas);
     if (frame_begin) begin
       frame_start(mfas);
@@ -494,8 +497,8 @@ module kgmp_tb_line_checker (
         word = 0;
         row++;
         if (row == 4) begin
-          row = 0;
-          fail("four rows passed without a frame start");
+          frames_run_on++;
+          frame_start(-1);
         end
       end
     end

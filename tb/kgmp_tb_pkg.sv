@@ -37,6 +37,7 @@ package kgmp_tb_pkg;
   localparam int MAP_CONTIGUOUS  = 0;
   localparam int MAP_INTERLEAVED = 1;
   localparam int MAP_PAIRS       = 2;
+  localparam int MAP_HIGH        = 3;
 
   // Client masks
   localparam logic [15:0] ALL_CLIENTS = 16'((32'd1 << CLIENTS) - 1);
@@ -132,6 +133,7 @@ package kgmp_tb_pkg;
   bit      framer_run = 0;
   int      framer_position = 0;
   int      framer_mfas_start = 0;
+  int      framer_skip_frame = -1;
 
   // -------------------------------------------------------------------------
   // Checker results
