@@ -6,23 +6,22 @@
 # Plan
 # ---------------------------------------------------------------------------
 
-# Each functional root passes its test mux, and each mux drives one root
-# buffer of its tree. The clk_cli root gate and the eight client gates of
-# clk_core head their own subtrees; the builder balances them against the
-# ungated sinks of the same root.
-#
-# The three trees are matched to the insertion delay of clk_core, near
-# 300 ps at SS, so that the crossings in the scan modes, where scan_clk
-# drives all three, need few hold buffers. The smaller trees get delay
-# buffers after their mux.
+# Each functional root passes its test mux. The mux is copied, so that one
+# copy drives the root's clock gates and the other its ungated registers,
+# and every gate output gets a tree of its own. A gate stands at the first
+# level of its root instead of below a full tree. Gates of more than 400
+# registers are cloned by location. The branches are then matched by delay
+# buffers to the latest one, and clk_cli and hclk are matched to clk_core,
+# so that the crossings in the scan modes, where scan_clk drives all three
+# trees, need few hold buffers.
 #
 # The SRAM clock pins are taken off before the tree and joined afterwards to
 # the leaf net of the ungated registers that drive their inputs, so that a
 # macro input sees the clock of its own register.
 #
 # Clock wires are estimated on M5 and routed on M4 to M6 at twice the
-# minimum spacing of each layer. Tree cells are SLVT, because a tree with a
-# gate in series reaches the 350 ps limit at SS even so.
+# minimum spacing of each layer. Tree cells are SLVT, because the gate in
+# series costs about 45 ps at SS.
 
 set previous place
 source $::env(FLOW_DIR)/load.tcl
@@ -76,6 +75,178 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off: [llength $sram_clocks]"
 
 # ---------------------------------------------------------------------------
+# Root split
+# ---------------------------------------------------------------------------
+
+# Left to itself, the builder hangs every gate at the leaf level of its
+# root's tree and builds the gated subtree below that, so a gated register
+# sees two trees in series. Each mux output instead drives one buffer for
+# its gates and one for its ungated registers, and each of those nets, and
+# each gate's output, gets a tree of its own. The branches are matched by
+# delay buffers further down.
+proc clock_loads {net} {
+  set gates {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  list $gates $others
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The builder skips a net that a buffer drives, so each group gets a test
+# mux of its own, a copy of the synthesized one.
+proc split_root {mux pins name} {
+  global block
+  set copy [odb::dbInst_create $block [$mux getMaster] ${name}_mux]
+  set net  [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm [$mux getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm isOutputSignal]} {
+      continue
+    }
+    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  }
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [$mux getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+}
+
+set tree_nets {}
+set root_nets {}
+foreach port {clk_core clk_cli hclk} {
+  set mux [lindex [lmap iterm [[$block findNet $port] getITerms] {$iterm getInst}] 0]
+  set root_net [lindex [lmap iterm [$mux getITerms] {
+    expr {[$iterm isOutputSignal] ? [[$iterm getNet] getName] : [continue]}}] 0]
+  dict set root_nets $port $root_net
+  lassign [clock_loads [$block findNet $root_net]] gates others
+  foreach {group pins} [list gates $gates registers $others] {
+    if {![llength $pins]} {
+      continue
+    }
+    split_root $mux $pins ${port}_${group}
+    lappend tree_nets ${port}_${group}
+    puts "root split $port: [llength $pins] $group"
+  }
+  odb::dbInst_destroy $mux
+  odb::dbNet_destroy [$block findNet $root_net]
+}
+
+# The SRAM clock pins return to the ungated tree of their old root.
+set sram_clocks [lmap entry $sram_clocks {
+  lassign $entry iterm old_net
+  dict for {port root_net} $root_nets {
+    if {$old_net eq $root_net} {
+      set old_net ${port}_registers
+    }
+  }
+  list $iterm $old_net
+}]
+
+# ---------------------------------------------------------------------------
+# Gate clones
+# ---------------------------------------------------------------------------
+
+# A client gate clocks about 800 registers spread over the whole core, and
+# its tree below the gate then costs 200 ps at SS. Gates with more than 400
+# registers are cloned, one clone for each group of at most 150 registers
+# found by halving the sinks along their longer side, and each clone is
+# placed at the centre of its group. The clones share the gate's clock,
+# enable and test enable.
+proc halve {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set middle [expr {[llength $sorted] / 2}]
+  concat [halve [lrange $sorted 0 [expr {$middle - 1}]] $limit] [halve [lrange $sorted $middle end] $limit]
+}
+
+set clone_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] <= 400} {
+    continue
+  }
+  set groups [halve $sinks 150]
+  set number 0
+  foreach group [lrange $groups 1 end] {
+    incr number
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone_$number"]
+    set net   [odb::dbNet_create $block "[$output getName]_clone_$number"]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    foreach sink $group {
+      lassign $sink iterm sink_x sink_y
+      $iterm disconnect
+      $iterm connect $net
+      incr x $sink_x
+      incr y $sink_y
+    }
+    $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+    incr clone_count
+  }
+  set x 0
+  set y 0
+  foreach sink [lindex $groups 0] {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  $inst setLocation [expr {$x / [llength [lindex $groups 0]]}] [expr {$y / [llength [lindex $groups 0]]}]
+  puts "gate [$inst getName]: [llength $sinks] registers in [llength $groups] groups"
+}
+puts "gate clones: $clone_count"
+
+set gate_outputs {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    lappend tree_nets [$net getName]
+    dict set gate_outputs [$net getName] $inst
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------------------
 
@@ -85,6 +256,7 @@ create_ndr -name clock_spacing \
 
 estimate_parasitics -placement
 clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
@@ -103,18 +275,22 @@ estimate_parasitics -placement
 # A leaf net qualifies when the tree above it reaches the pin's old net
 # through buffers and inverters only, so that no register gate stands
 # between. Of the qualifying nets that clock the macro's input registers,
-# the one whose driver is nearest the clock pin is taken. Where every input
+# the one whose driver is nearest the clock pin is taken, and a leaf
+# already taken by another macro only where no other qualifies, since the
+# four crossing-FIFO macros share their read registers. A gate's clones
+# count as the gate. Where every input
 # register stands behind a gate of its own, the nearest qualifying leaf net
 # of the same root serves.
 proc root_of {net} {
   while {1} {
     set driver [$net getFirstOutput]
+    set name [regsub {_clone_\d+$} [$net getName] {}]
     if {$driver eq "NULL"} {
-      return [$net getName]
+      return $name
     }
     set master [[$driver getInst] getMaster]
     if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-      return [$net getName]
+      return $name
     }
     set input [lindex [lmap iterm [[$driver getInst] getITerms] {
       expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
@@ -134,6 +310,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+set used_leaves {}
 foreach entry $sram_clocks {
   lassign $entry clock_pin old_net
   set macro [$clock_pin getInst]
@@ -170,6 +347,10 @@ foreach entry $sram_clocks {
     set candidates [lmap {candidate root} $leaf_root {expr {$root eq $old_net ? $candidate : [continue]}}]
     set how "nearest leaf"
   }
+  set free [lmap candidate $candidates {expr {$candidate in $used_leaves ? [continue] : $candidate}}]
+  if {[llength $free]} {
+    set candidates $free
+  }
   foreach candidate $candidates {
     set driver [[$block findNet $candidate] getFirstOutput]
     if {$driver eq "NULL"} {
@@ -183,68 +364,242 @@ foreach entry $sram_clocks {
     }
   }
   $clock_pin connect [$block findNet $leaf]
+  lappend used_leaves $leaf
   puts "SRAM [$macro getName] [[$clock_pin getMTerm] getName]: $old_net -> $leaf ($how)"
 }
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
-# Matched insertion delay
+# Branch arrivals
 # ---------------------------------------------------------------------------
 
-# clk_cli and hclk get delay buffers after their mux until their mean
-# arrival at SS is within 15 ps of that of clk_core, clk_cli at most up to
-# 340 ps, below its insertion limit. The mean is taken over every sixteenth
-# register, since tracing all 13,000 takes a minute a pass. A buffer adds
-# about 17 ps at SS, so each round adds one for every 20 ps still missing.
+# A branch is a gate's output tree or the ungated tree of a root. Arrivals
+# are the timer's, at SS with the functional clocks selected, averaged over
+# up to 48 register clock pins a branch spread over its sinks. The SRAM
+# clock pins are left out, because the timer reads the rising edge at the
+# crossing-FIFO macros' rclk several nanoseconds late.
 set ::clock_tree_built 1
+set branch_nets [concat [dict keys $gate_outputs] \
+  [lmap net $tree_nets {expr {[string match *_registers $net] ? $net : [continue]}}]]
 
-proc mean_arrivals {} {
-  sta::worst_slack_cmd max
-  set times {}
-  set index 0
-  foreach pin [sta::all_registers -clock_pins] {
-    if {[incr index] % 16} {
+proc branch_of {net} {
+  global branch_nets branch_memo
+  set start [$net getName]
+  if {[info exists branch_memo($start)]} {
+    return $branch_memo($start)
+  }
+  set branch ""
+  while {1} {
+    if {[$net getName] in $branch_nets} {
+      set branch [$net getName]
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set branch_memo($start) $branch
+  return $branch
+}
+
+proc branch_samples {} {
+  global block
+  set pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]] || [$master isBlock]} {
       continue
     }
-    dict for {clock by_corner} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-      dict for {name seconds} $by_corner {
-        dict lappend times $clock [expr {$seconds * 1e12}]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" ||
+          ![regexp {^(CLK|clk|rclk|wclk)$} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set branch [branch_of [$iterm getNet]]
+      if {$branch ne ""} {
+        dict lappend pins $branch "[$inst getName]/[[$iterm getMTerm] getName]"
       }
     }
   }
-  dict map {clock values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}
+  dict map {branch names} $pins {
+    set step [expr {max(1, [llength $names] / 48)}]
+    lmap {index} [lsearch -all $names *] {expr {$index % $step ? [continue] : [lindex $names $index]}}
+  }
 }
 
-set before [mean_arrivals]
-set means  $before
-set targets [dict create \
-  clk_cli [expr {min([dict get $before clk_core], 340.0)}] \
-  hclk    [dict get $before clk_core]]
+proc branch_means {samples} {
+  set_case_analysis 0 [get_ports scan_mode]
+  sta::worst_slack_cmd max
+  set means {}
+  dict for {branch names} $samples {
+    set times {}
+    foreach name $names {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $name] vertices] 0] rise max]
+      if {$path ne "NULL" && $path ne ""} {
+        lappend times [expr {[$path arrival] * 1e12}]
+      }
+    }
+    if {[llength $times]} {
+      dict set means $branch [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  unset_case_analysis [get_ports scan_mode]
+  return $means
+}
+
+proc branch_clock {branch} {
+  global gate_outputs block root_nets
+  if {[regexp {^(clk_core|clk_cli|hclk)_registers$} $branch -> port]} {
+    return $port
+  }
+  set net [[[dict get $gate_outputs $branch] findITerm CLK] getNet]
+  while {1} {
+    dict for {port root} $root_nets {
+      if {[$net getName] in [list ${port}_gates ${port}_registers $root]} {
+        return $port
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "no root above branch $branch"
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      set input [[$driver getInst] findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+}
+
+# A delay goes in front of a gate's clock pin, or after the mux of a root
+# net, where it drives the net's loads.
+proc add_delay {target count label} {
+  global block dbu delay_count
+  if {[string match */CLK $target]} {
+    set inst [[$block findITerm $target] getInst]
+  } else {
+    set inst [[[$block findNet $target] getFirstOutput] getInst]
+  }
+  lassign [$inst getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  for {set index 0} {$index < $count} {incr index} {
+    set number [incr delay_count]
+    if {[string match */CLK $target]} {
+      insert_buffer -load_pins $target -buffer_cell BUFx2_ASAP7_75t_SL -location $location \
+        -buffer_name clock_delay_$number -net_name clock_delay_net_$number
+    } else {
+      insert_buffer -net $target -buffer_cell BUFx2_ASAP7_75t_SL -location $location \
+        -buffer_name clock_delay_$number -net_name clock_delay_net_$number
+    }
+  }
+  puts "delay buffers: $count after $target ($label)"
+}
+
+# ---------------------------------------------------------------------------
+# Matched branches
+# ---------------------------------------------------------------------------
+
+# Every branch of a clock is brought to within 10 ps of the latest branch
+# mean before matching. A gate's branch is delayed at the gate's clock pin
+# and the ungated branch after its mux. A buffer adds 20 to 25 ps at SS, so
+# a round adds one for every 25 ps still missing and the rounds close in
+# from below.
+set samples [branch_samples]
+set means [branch_means $samples]
+set first_means $means
+set latest {}
+dict for {branch mean} $means {
+  set clock [branch_clock $branch]
+  puts [format "branch mean at SS before matching: %-40s %-9s %6.1f ps" $branch $clock $mean]
+  if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} {
+    dict set latest $clock $mean
+  }
+}
 for {set round 1} {$round <= 4} {incr round} {
   set added 0
-  foreach {clock root_net} {clk_cli cli_clk hclk ahb_clk} {
-    set missing [expr {[dict get $targets $clock] - [dict get $means $clock]}]
-    if {$missing <= 15} {
+  dict for {branch mean} $means {
+    set missing [expr {[dict get $latest [branch_clock $branch]] - $mean}]
+    if {$missing <= 10} {
       continue
     }
-    for {set index 0} {$index < max(1, int($missing / 20))} {incr index} {
-      set driver [[$block findNet $root_net] getFirstOutput]
-      lassign [[$driver getInst] getLocation] x y
-      set number [incr delay_buffers($clock)]
-      insert_buffer -net $root_net -buffer_cell BUFx2_ASAP7_75t_L \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name ${clock}_delay_$number -net_name ${clock}_delay_net_$number
-      incr added
+    if {$missing > 250} {
+      error "branch $branch [format %.1f $missing] ps early: the tree is not as planned"
     }
+    set count [expr {max(1, int($missing / 25.0))}]
+    if {[dict exists $gate_outputs $branch]} {
+      set gate [dict get $gate_outputs $branch]
+      add_delay "[$gate getName]/CLK" $count "$branch [format %.1f $missing] ps early"
+    } else {
+      add_delay $branch $count "$branch [format %.1f $missing] ps early"
+    }
+    incr added
   }
   if {!$added} {
     break
   }
   estimate_parasitics -placement
-  set means [mean_arrivals]
+  set means [branch_means $samples]
 }
-dict for {clock mean} $means {
-  puts [format "mean insertion at SS, sampled: %-9s %.1f ps (before matching %.1f ps)" $clock $mean [dict get $before $clock]]
+dict for {branch mean} $means {
+  puts [format "branch mean at SS: %-40s %-9s %6.1f ps (before %6.1f ps, %d pins sampled)" \
+    $branch [branch_clock $branch] $mean [dict get $first_means $branch] [llength [dict get $samples $branch]]]
+}
+
+# ---------------------------------------------------------------------------
+# Matched clocks
+# ---------------------------------------------------------------------------
+
+# clk_cli and hclk get delay buffers after their mux until their mean
+# arrival at SS is within 15 ps of that of clk_core, clk_cli at most up to
+# 330 ps, below its insertion limit, so that the crossings in the scan
+# modes need few hold buffers. The delays go after each mux of the clock.
+proc clock_means {samples} {
+  set by_clock {}
+  set means [branch_means $samples]
+  dict for {branch mean} $means {
+    dict lappend by_clock [branch_clock $branch] [list $mean [llength [dict get $samples $branch]]]
+  }
+  dict map {clock entries} $by_clock {
+    set total 0.0
+    set count 0
+    foreach entry $entries {
+      lassign $entry mean pins
+      set total [expr {$total + $mean * $pins}]
+      incr count $pins
+    }
+    expr {$total / $count}
+  }
+}
+
+set before [clock_means $samples]
+set clock_targets [dict create \
+  clk_cli [expr {min([dict get $before clk_core], 330.0)}] \
+  hclk    [dict get $before clk_core]]
+set current $before
+for {set round 1} {$round <= 4} {incr round} {
+  set added 0
+  foreach clock {clk_cli hclk} {
+    set missing [expr {[dict get $clock_targets $clock] - [dict get $current $clock]}]
+    if {$missing <= 15} {
+      continue
+    }
+    foreach net [list ${clock}_gates ${clock}_registers] {
+      if {$net in $tree_nets} {
+        add_delay $net [expr {max(1, int($missing / 25.0))}] "$clock [format %.1f $missing] ps early"
+      }
+    }
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+  set current [clock_means $samples]
+}
+dict for {clock mean} $current {
+  puts [format "clock mean at SS: %-9s %.1f ps (before matching %.1f ps)" $clock $mean [dict get $before $clock]]
 }
 
 # ---------------------------------------------------------------------------

@@ -66,7 +66,8 @@ $(eval $(call stamp,place,$(STAGE_SETTINGS),$(FLOW_BUILD)/scan.hash $(FLOW_DIR)/
 $(eval $(call stamp,place_report,,$(FLOW_BUILD)/place.hash $(FLOW_DIR)/place_report.tcl))
 $(eval $(call stamp,cts,,$(FLOW_BUILD)/place.hash $(SDC_FILE) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/hold_stages.tcl))
 $(eval $(call stamp,hold,,$(FLOW_BUILD)/cts.hash $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/hold.tcl))
-$(eval $(call stamp,route,$(NUM_CORES),$(FLOW_BUILD)/hold.hash $(FLOW_DIR)/route.tcl))
+$(eval $(call stamp,groute,$(NUM_CORES),$(FLOW_BUILD)/hold.hash $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/hold_stages.tcl))
+$(eval $(call stamp,route,$(NUM_CORES),$(FLOW_BUILD)/groute.hash $(FLOW_DIR)/route.tcl))
 $(eval $(call stamp,final,$(GDS_ALLOW_EMPTY),$(FLOW_BUILD)/route.hash $(FLOW_DIR)/final.tcl))
 
 # ---------------------------------------------------------------------------
@@ -127,7 +128,10 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.hash $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/hold.odb: $(FLOW_BUILD)/hold.hash $(FLOW_BUILD)/cts.odb
 	$(call run_stage,hold)
 
-$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash $(FLOW_BUILD)/hold.odb
+$(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.hash $(FLOW_BUILD)/hold.odb
+	$(call run_stage,groute)
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash $(FLOW_BUILD)/groute.odb
 	$(call run_stage,route)
 
 # Database, DEF and netlist of the routed design, then the GDS merged by
@@ -167,7 +171,7 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/picture.tcl $(FLOW_
 # ---------------------------------------------------------------------------
 
 .PHONY: synth synth-units floorplan macros pins grid scan place place-report \
-        cts hold route final clock-report check-floorplan check-unconstrained FORCE
+        cts hold groute route final clock-report check-floorplan check-unconstrained FORCE
 
 synth:        $(FLOW_BUILD)/1_synth.v
 synth-units:  $(FLOW_BUILD)/units/synth_stat.txt
@@ -180,6 +184,7 @@ place:        $(FLOW_BUILD)/place.odb
 place-report: $(FLOW_BUILD)/place_timing.rpt $(FLOW_BUILD)/place.png
 cts:          $(FLOW_BUILD)/cts.odb
 hold:         $(FLOW_BUILD)/hold.odb
+groute:       $(FLOW_BUILD)/groute.odb
 route:        $(FLOW_BUILD)/route.odb
 final:        $(FLOW_BUILD)/6_final.gds
 

@@ -1,0 +1,99 @@
+# ===========================================================================
+# groute.tcl : global route, repair, antennas and fill
+# ===========================================================================
+
+set ::clock_tree_built 1
+set previous hold
+set corners {slow fast}
+source $::env(FLOW_DIR)/corners.tcl
+set_propagated_clock [all_clocks]
+
+proc report_stage {stage} {
+  foreach corner $::corners {
+    foreach side {max min} {
+      puts "$stage, $corner, $side"
+      report_checks -path_delay $side -scenes $corner -format end -group_path_count 1
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+# Clock nets stay on M4 to M6 with the spacing rule of the tree stage.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M6
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+# Without -allow_congestion the router stops with an error when overflow
+# remains, and the stage fails with the congestion report beside its log.
+global_route \
+  -congestion_iterations 50 \
+  -congestion_report_file $::env(FLOW_BUILD)/route_congestion.rpt \
+  -verbose
+
+estimate_parasitics -global_routing
+report_stage "global route"
+
+# ---------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ---------------------------------------------------------------------------
+
+# The routed estimate of the long encapsulator paths and of the clock nets
+# differs from the placement one (setup -240 ps, hold -62 ps at first), so
+# setup and then hold by mode are repaired once more. The new buffers join
+# the record under the stage names *_global_route. The moved cells are then
+# legalized and their nets routed again.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+source $::env(FLOW_DIR)/hold_stages.tcl
+
+repair_timing -setup -setup_margin 0 -repair_tns 100
+
+set file [open $::env(FLOW_BUILD)/hold_buffers.txt]
+set earlier [lsearch -all -inline -regexp [split [read $file] \n] {^(#|\S+_(slow|fast) )}]
+close $file
+set record [open $::env(FLOW_BUILD)/hold_buffers.txt w]
+puts $record [join $earlier \n]
+foreach mode {func scan_shift scan_capture} {
+  repair_hold_in_mode $mode global_route $record
+}
+close $record
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage "repaired at global route"
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+
+# The kit's technology LEF carries no antenna rules and its libraries no
+# diode, so the check is expected to find nothing. A repair that stops for
+# want of a diode is reported and the stage goes on to the detailed route,
+# whose own check follows.
+check_antennas
+if {[catch {repair_antennas -iterations 5 -ratio_margin 30} message]} {
+  puts "antenna repair stopped: $message"
+}
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+
+# Fill and decap go in before detailed routing, which then routes around
+# them; decap added over finished wires can break their spacing.
+# Each threshold voltage has its own implant, so every flavour gets fill
+# of its own.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${kind}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $::env(FLOW_BUILD)/groute.odb
