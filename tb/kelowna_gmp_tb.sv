@@ -655,6 +655,7 @@ module kelowna_gmp_tb;
   // Every client out of service: overhead and zeros only
   task automatic run_idle();
     logic [31:0] rdata;
+    logic [31:0] wdata;
     int response;
     setup(MAP_CONTIGUOUS, 16'h0000, 1'b0);
 
@@ -674,6 +675,19 @@ module kelowna_gmp_tb;
     u_ahb.read_expect(REG_TSMAP, 32'hFFFFFFFF, map_word(0), "TSMAP0 after a refused write");
     u_ahb.read_expect(REG_TSMAP + 12'(4 * LAST_CLIENT), 32'hFFFFFFFF, 32'hFFFFFFFF,
                       "TSMAP word of the last client cleared");
+
+    // An owner from N to 14 in any word is refused and changes nothing
+    for (int i = 0; i < MAP_WORDS; i++) begin
+      wdata = map_word(i);
+      wdata[3:0] = 4'(CLIENTS + i % (NO_OWNER - CLIENTS));
+      u_ahb.access(1'b1, REG_TSMAP + 12'(4 * i), wdata, 3'd2, 1'b0, rdata, response);
+      if (response != ERROR) begin
+        fail($sformatf("TSMAP%0d write of owner %0d not refused with ERROR", i, wdata[3:0]));
+      end
+    end
+    for (int i = 0; i < MAP_WORDS; i++) begin
+      u_ahb.read_expect(REG_TSMAP + 12'(4 * i), 32'hFFFFFFFF, map_word(i), "TSMAP after refused writes");
+    end
     enable_traffic(ALL_CLIENTS, PATTERN_MIXED);
     wait_ns(500.0);
     start_framer();
@@ -825,6 +839,10 @@ module kelowna_gmp_tb;
     access_at_edge(1, 1'b1, REG_SERVICE, 32'(ALL_CLIENTS), rdata, response);
     if (response != OKAY) begin
       fail($sformatf("write at the first edge after rst_ahb_n ends with %0d, not OKAY", response));
+    end
+    access_at_edge(2, 1'b1, REG_SERVICE, 32'(ALL_CLIENTS), rdata, response);
+    if (response != OKAY) begin
+      fail($sformatf("write at the second edge after rst_ahb_n ends with %0d, not OKAY", response));
     end
     access_at_edge(3, 1'b0, REG_TTI + 12'(4 * 33), 32'h0, rdata, response);
     if (response != OKAY || rdata !== tti_word(33)) begin
@@ -1070,6 +1088,7 @@ module kelowna_gmp_tb;
   task automatic run_quiet_clients();
     realtime window_start;
     realtime window_end;
+    int beats_before;
     setup(MAP_HIGH, ALL_CLIENTS, 1'b1);
     enable_traffic(LAST_BIT, PATTERN_MIXED);
     wait_ns(300.0);
@@ -1083,10 +1102,31 @@ module kelowna_gmp_tb;
     check_rate(LAST_CLIENT, window_start, window_end, 0.97);
     wait_ns(4000.0);
     check_received_after(LAST_CLIENT, window_start, 10);
+
+    // Client 0 leaves and spends the credits it holds. Its beats must be
+    // dropped and counted while the other clients stay in service.
+    if (credits_held[0] != MAX_CREDITS) begin
+      fail($sformatf("fabric holds %0d credits for client 0, expected %0d", credits_held[0], MAX_CREDITS));
+    end
+    set_service(ALL_CLIENTS & ~16'h0001);
+    wait_ns(200.0);
+    optional_until[0] = 1.0e12;
+    beats_before = beats_sent[0];
+    enable_traffic(16'h0001, PATTERN_64);
+    wait_ns(300.0);
+    stop_traffic();
+    if (beats_sent[0] - beats_before != MAX_CREDITS || credits_held[0] != 0) begin
+      fail($sformatf("fabric sent %0d beats and holds %0d credits for client 0 out of service",
+                     beats_sent[0] - beats_before, credits_held[0]));
+    end
+    expected_drops[0] = beats_sent[0] - beats_before;
+    u_ahb.read_expect(REG_DROPS, 32'h0000FFFF, expected_drops[0], "DROPS_0 beside clients in service");
   endtask
 
   // Beats on a closed gate, then rst_core_n alone with the gate closed
   task automatic run_gate_closed();
+    logic [31:0] rdata;
+    int response;
     int beats_before;
     realtime entered;
     setup(MAP_CONTIGUOUS, 16'h0000, 1'b1);
@@ -1116,13 +1156,17 @@ module kelowna_gmp_tb;
     expected_drops[2] = beats_sent[2] - beats_before;
     u_ahb.read_expect(REG_DROPS + 12'h020, 32'h0000FFFF, expected_drops[2], "DROPS_2 with the gate closed");
 
-    // rst_core_n alone while the gate is closed
+    // rst_core_n alone while the gate is closed. The fourth edge of hclk
+    // after the release is the last at which a core access ends with ERROR.
     @(negedge clk_core);
     rst_core_n = 1'b0;
     wait_ns(50.0);
-    @(negedge clk_core);
-    rst_core_n = 1'b1;
+    release_at_hclk(CORE);
     core_reset_end = $realtime;
+    access_at_edge(4, 1'b0, REG_STATE, 32'h0, rdata, response);
+    if (response != ERROR) begin
+      fail($sformatf("read of STATE at the fourth edge after rst_core_n ends with %0d, not ERROR", response));
+    end
     wait_ns(300.0);
 
     // Client 2 comes back with client 5
