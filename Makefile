@@ -8,6 +8,7 @@ SIGNOFF       ?= signoff
 
 include flow/flow.mk
 include scripts/scan.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := help
 
