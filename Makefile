@@ -12,7 +12,7 @@ include scripts/checks.mk
 
 .DEFAULT_GOAL := help
 
-.PHONY: help ci model-test cases-check bench mutants coverage early xcheck signoff-full
+.PHONY: help ci model-test cases-check bench mutants coverage early xcheck signoff
 
 help:
 	@echo "ci            what CI runs: model tests, bench, flow to placement and its checks"
@@ -26,6 +26,7 @@ help:
 	@echo "early         sign-off's early checks on the placed database"
 	@echo "check-floorplan check-unconstrained   the flow's own checks"
 	@echo "scan-flush    shift a pattern through every scan chain of the placed netlist"
+	@echo "signoff       the flow to GDS, the sign-off command in every mode, clock and scan reports, own checks"
 
 # ---------------------------------------------------------------------------
 # Model
@@ -55,6 +56,23 @@ xcheck:
 
 early: $(FLOW_BUILD)/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# ---------------------------------------------------------------------------
+# Full sign-off
+# ---------------------------------------------------------------------------
+
+# The flow to GDS, the command in every mode at every corner, then the own
+# checks on the final database. Each part runs even when one before it
+# failed, and the target fails if any did.
+FINAL_DB = $(FLOW_BUILD)/6_final.odb
+
+signoff: final final-picture
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DB=$(FINAL_DB) || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Continuous integration

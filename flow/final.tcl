@@ -3,7 +3,7 @@
 # ===========================================================================
 
 set ::clock_tree_built 1
-set previous route
+set previous eco
 set corners {slow fast}
 source $::env(FLOW_DIR)/corners.tcl
 set_propagated_clock [all_clocks]

@@ -68,7 +68,8 @@ $(eval $(call stamp,cts,,$(FLOW_BUILD)/place.hash $(SDC_FILE) $(FLOW_DIR)/cts.tc
 $(eval $(call stamp,hold,,$(FLOW_BUILD)/cts.hash $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/hold.tcl))
 $(eval $(call stamp,groute,$(NUM_CORES),$(FLOW_BUILD)/hold.hash $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/hold_stages.tcl))
 $(eval $(call stamp,route,$(NUM_CORES),$(FLOW_BUILD)/groute.hash $(FLOW_DIR)/route.tcl))
-$(eval $(call stamp,final,$(GDS_ALLOW_EMPTY),$(FLOW_BUILD)/route.hash $(FLOW_DIR)/final.tcl))
+$(eval $(call stamp,eco,$(NUM_CORES),$(FLOW_BUILD)/route.hash $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_stages.tcl))
+$(eval $(call stamp,final,$(GDS_ALLOW_EMPTY),$(FLOW_BUILD)/eco.hash $(FLOW_DIR)/final.tcl))
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -134,13 +135,17 @@ $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.hash $(FLOW_BUILD)/hold.odb
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash $(FLOW_BUILD)/groute.odb
 	$(call run_stage,route)
 
+# Timing repair on extracted parasitics, with the touched nets routed again
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/route.odb
+	$(call run_stage,eco)
+
 # Database, DEF and netlist of the routed design, then the GDS merged by
 # KLayout from the DEF and the cell layouts. The KLayout technology names
 # its LEFs relative to the DEF's folder, else the streamed vias are lost.
 # The SRAM views ship no layout and stay empty cells (GDS_ALLOW_EMPTY).
 FINAL_GDS_FILES = $(foreach t,$(VT_TAGS),$(ASAP7)/gds/asap7sc7p5t_28_$(t)_220121a.gds)
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/eco.odb
 	$(call run_stage,final)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(FLOW_BUILD)
@@ -166,12 +171,18 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/picture.tcl $(FLOW_
 	klayout -zz -r $(FLOW_DIR)/picture.py > $(FLOW_BUILD)/picture_draw.log 2>&1 || { tail -30 $(FLOW_BUILD)/picture_draw.log; false; }
 	test -s $@
 
+# Picture of the final layout, from the DEF that the final stage writes
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/6_final.gds $(FLOW_DIR)/picture.py
+	PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE_FILE=$@ \
+	  klayout -zz -r $(FLOW_DIR)/picture.py > $(FLOW_BUILD)/picture_final.log 2>&1 || { tail -30 $(FLOW_BUILD)/picture_final.log; false; }
+	test -s $@
+
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
 
 .PHONY: synth synth-units floorplan macros pins grid scan place place-report \
-        cts hold groute route final clock-report check-floorplan check-unconstrained FORCE
+        cts hold groute route eco final final-picture clock-report check-floorplan check-unconstrained FORCE
 
 synth:        $(FLOW_BUILD)/1_synth.v
 synth-units:  $(FLOW_BUILD)/units/synth_stat.txt
@@ -186,6 +197,8 @@ cts:          $(FLOW_BUILD)/cts.odb
 hold:         $(FLOW_BUILD)/hold.odb
 groute:       $(FLOW_BUILD)/groute.odb
 route:        $(FLOW_BUILD)/route.odb
+eco:          $(FLOW_BUILD)/eco.odb
+final-picture: $(FLOW_BUILD)/final.png
 final:        $(FLOW_BUILD)/6_final.gds
 
 check-floorplan: $(FLOW_BUILD)/place.odb

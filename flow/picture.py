@@ -1,5 +1,5 @@
 # ===========================================================================
-# picture.py : placed layout drawn by KLayout
+# picture.py : layout drawn by KLayout from a DEF
 # ===========================================================================
 
 import os
@@ -14,7 +14,7 @@ options.lefdef_config.lef_files = os.environ["CELL_LEFS"].split()
 options.lefdef_config.macro_resolution_mode = 1
 
 view = pya.LayoutView()
-view.load_layout(os.path.join(build, "place.def"), options, True)
+view.load_layout(os.environ.get("PICTURE_DEF", os.path.join(build, "place.def")), options, True)
 view.max_hier()
 view.zoom_fit()
 view.save_image(os.environ.get("PICTURE_FILE", os.path.join(build, "place.png")), width, width * 2 // 3)
