@@ -1013,8 +1013,23 @@ flop, and the shift simulation expects the parity of each chain's length.
 In the scan modes the three functional trees carry ``scan_clk`` and act as
 one clock, so the crossing macros, the synchronizers and the Gray pointers
 become hold paths between trees. The trees are therefore built to a matching
-insertion delay of about 300 ps at SS, at most 350 ps on ``clk_core`` and
-``clk_cli``, with a skew of at most 80 ps within each domain.
+insertion delay, at most 350 ps on ``clk_core`` and ``clk_cli`` at every
+corner, with a skew of at most 80 ps within each domain.
+
+The tree stage copies the test mux of each root. One copy drives the clock
+gates of the root and the other its ungated registers, and every gate output
+gets a tree of its own. A gated register then sees its gate after one short
+tree instead of below the full tree of the root. A gate of more than 400
+registers (each client branch gate and the ``clk_cli`` root gate) is cloned,
+one clone for each group of at most 150 registers, found by halving the
+registers along the longer side of their extent, and each clone stands at
+the centre of its group. Delay buffers then bring each branch to within
+about 10 ps of the latest branch mean of its clock, and the means of
+``clk_cli`` and ``hclk`` up to that of ``clk_core`` (``clk_cli`` at most to
+330 ps). The SRAM clock pins are joined to a leaf net of the registers that
+drive their inputs, a separate leaf for each macro where one qualifies.
+Tree cells are SLVT, and clock nets are routed on M4 to M6 at twice the
+minimum width and spacing.
 
 Hold buffers must stay under 10% of the standard-cell area. The budget is
 shared as given in the following table.
