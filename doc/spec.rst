@@ -495,7 +495,10 @@ sent as 0. The framer never requests the FEC columns.
 on each ``line_frame_start`` and otherwise advances by one word per request.
 After ``rst_core_n`` the position is unknown, so ``line_valid`` stays 0 and
 ``line_data`` stays zero until the first ``line_frame_start``. After it,
-``line_valid`` is 1 exactly 7 cycles after each request.
+``line_valid`` is 1 exactly 7 cycles after each request. Where the framer
+omits ``line_frame_start`` at the end of a frame, the position counter
+wraps into the next frame and its MFAS is the previous MFAS plus one
+(modulo 256).
 
 8.2 Tributary slots
 -------------------
