@@ -3,7 +3,8 @@
 # ===========================================================================
 
 set ::clock_tree_built 1
-set previous eco
+# The views come from the ECO stage unless FINAL_FROM names another.
+set previous $::env(FINAL_FROM)
 set corners {slow fast}
 source $::env(FLOW_DIR)/corners.tcl
 set_propagated_clock [all_clocks]

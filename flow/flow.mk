@@ -34,7 +34,10 @@ CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
             $(foreach t,$(VT_TAGS),$(ASAP7)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef) \
             $(ADDITIONAL_LEFS)
 
-export FLOW_DIR FLOW_BUILD KGMP_ROOT SLOW_LIBS TYPICAL_LIBS FAST_LIBS CELL_LEFS NUM_CORES KGMP_DONT_USE
+# The final views are written from the ECO stage; FINAL_FROM=route skips it.
+FINAL_FROM ?= eco
+
+export FLOW_DIR FLOW_BUILD KGMP_ROOT FINAL_FROM SLOW_LIBS TYPICAL_LIBS FAST_LIBS CELL_LEFS NUM_CORES KGMP_DONT_USE
 export PLATFORM_DIR = $(ASAP7)
 
 # ---------------------------------------------------------------------------
@@ -69,7 +72,7 @@ $(eval $(call stamp,hold,,$(FLOW_BUILD)/cts.hash $(FLOW_DIR)/corners.tcl $(FLOW_
 $(eval $(call stamp,groute,$(NUM_CORES),$(FLOW_BUILD)/hold.hash $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/hold_stages.tcl))
 $(eval $(call stamp,route,$(NUM_CORES),$(FLOW_BUILD)/groute.hash $(FLOW_DIR)/route.tcl))
 $(eval $(call stamp,eco,$(NUM_CORES),$(FLOW_BUILD)/route.hash $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_stages.tcl))
-$(eval $(call stamp,final,$(GDS_ALLOW_EMPTY),$(FLOW_BUILD)/eco.hash $(FLOW_DIR)/final.tcl))
+$(eval $(call stamp,final,$(GDS_ALLOW_EMPTY) $(FINAL_FROM),$(FLOW_BUILD)/$(FINAL_FROM).hash $(FLOW_DIR)/final.tcl))
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -145,7 +148,7 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/route.odb
 # The SRAM views ship no layout and stay empty cells (GDS_ALLOW_EMPTY).
 FINAL_GDS_FILES = $(foreach t,$(VT_TAGS),$(ASAP7)/gds/asap7sc7p5t_28_$(t)_220121a.gds)
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/eco.odb
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/$(FINAL_FROM).odb
 	$(call run_stage,final)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(FLOW_BUILD)
