@@ -131,15 +131,16 @@ checks-selftest: $(CASE_DB) $(CROWDED_DB)
 	exit $$status
 
 # Idle activity equal to full load gives 100%. An idle run whose window
-# never closed, a simulation that lacks a flop and a missing database give
-# no figure.
+# never closed, a simulation that lacks a flop, a net too slow to carry its
+# activity and a missing database give no figure.
 case-idle-power: $(CASE_DB)
 	@status=0; \
-	for item in power_equal:$(CASE_DB):100.0% power_no_window:$(CASE_DB):POWER.WINDOW \
-	            power_unmapped:$(CASE_DB):flops.found power_equal:$(CASE_OUT)/none.odb:no.database; do \
-	  activity=$${item%%:*}; rest=$${item#*:}; database=$${rest%%:*}; symptom=$${rest#*:}; \
-	  out=$(CASE_OUT)/idle_power/$$activity-$$(basename $$database .odb); \
-	  KGMP_CHECK_DB=$$database KGMP_POWER_DIR=$$out KGMP_POWER_SDC=$(CASES)/kgmp_check_case.sdc \
+	for item in power_equal:roomy:case:100.0% power_no_window:roomy:case:POWER.WINDOW \
+	            power_unmapped:roomy:case:flops.found power_equal:roomy:case_slow:cut.the.activity \
+	            power_equal:none:case:no.database; do \
+	  set -- $$(echo $$item | tr : ' '); activity=$$1; database=$$2; sdc=$$3; symptom=$$4; \
+	  out=$(CASE_OUT)/idle_power/$$activity-$$database-$$sdc; database=$(CASE_OUT)/$$database.odb; \
+	  KGMP_CHECK_DB=$$database KGMP_POWER_DIR=$$out KGMP_POWER_SDC=$(CASES)/kgmp_check_$$sdc.sdc \
 	  KGMP_POWER_CORNER=typical KGMP_POWER_LIBS="$(TYPICAL_LIBS)" \
 	  $(RUN_CHECK) idle_power $$out sh -c "\
 	    $(OPENROAD_PYTHON) scripts/power_activity.py $$database $(CASES)/$$activity $$out && \

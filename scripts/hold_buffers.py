@@ -114,6 +114,12 @@ if gone:
 if resized:
     print(f"{resized} recorded instances have another master now")
 
+# Delay cells that no stage recorded point to a record older than the
+# database.
+unrecorded = sum(1 for inst in block.getInsts()
+                 if inst.getMaster().getName().startswith("HB") and inst.getName() not in seen)
+print(f"{unrecorded} delay cells (HB) in the database are not in the record")
+
 split = ", ".join(f"{stage} {100 * areas[stage] / cell_area:.2f}%" for stage in stage_order)
 figure = (f"hold buffers {total:.1f} um2, {share:.2f}% of {cell_area:.1f} um2 standard cells "
           f"(limit under {LIMIT_PCT:.0f}%); {split}")

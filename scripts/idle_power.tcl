@@ -78,12 +78,40 @@ proc cell_power {run} {
   set lines [split [string trim [read $file]] \n]
   close $file
   set expected 0
+  set cut 0
+  set example ""
+  set set_pins {}
   foreach line $lines {
-    if {[regexp {^set_power_activity -input_ports \[get_ports \{(\S+)\}\]} $line -> port] && $port in $clock_ports} {
+    if {![regexp {^set_power_activity (-pins|-input_ports) \[(get_pins|get_ports) \{(\S+)\}\] -density (\S+) -duty (\S+)$} \
+            $line -> option getter name density duty]} {
+      error "unreadable line in ${run}_activity.tcl: $line"
+    }
+    if {$option eq "-input_ports" && $name in $clock_ports} {
       continue
     }
-    eval $line
+    set objects [$getter $name]
+    set_power_activity $option $objects -density $density -duty $duty
     incr expected
+    if {$option eq "-pins" && $density > 0} {
+      lappend set_pins $objects $density
+    }
+  }
+
+  # The timer caps the activity of a pin by its slew, which before the
+  # clock trees are built holds the clock nets far below their rate. The
+  # densities are per picosecond, the library time unit.
+  foreach {objects density} $set_pins {
+    set seen [lindex [get_property $objects activity] 0]
+    if {$seen < 0.99 * $density * 1e12} {
+      incr cut
+      if {$example eq ""} {
+        set example [format "%s %.3g/s set, %.3g/s used, slew %.0f ps" [get_full_name $objects] \
+                       [expr {$density * 1e12}] $seen [get_property $objects slew_max]]
+      }
+    }
+  }
+  if {$cut} {
+    error "the timer cut the activity of $cut pins of the $run run, e.g. $example"
   }
 
   # Every remaining line must have reached its pin.
@@ -97,7 +125,7 @@ proc cell_power {run} {
   }
 
   set listing $activity_dir/${run}_$::env(KGMP_POWER_CORNER)_power.rpt
-  report_power > $listing
+  report_power -digits 6 > $listing
   set file [open $listing]
   set text [read $file]
   close $file

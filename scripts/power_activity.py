@@ -164,7 +164,11 @@ for inst in block.getInsts():
         inverted = iterm.getMTerm().getName() == "QN"
         targets[pin_name(inst, iterm)] = ("pins", signal, inverted)
 
+# The timer keeps no activity on a macro output (the views have no output
+# function), so those nets are left to it; their loads are mostly flops
+# whose outputs are annotated.
 nets_mapped = 0
+macro_outputs = 0
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND"):
         continue
@@ -174,6 +178,9 @@ for net in block.getNets():
     drivers = [iterm for iterm in net.getITerms() if iterm.getIoType() == "OUTPUT"]
     ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
     if len(drivers) + len(ports) != 1:
+        continue
+    if drivers and drivers[0].getInst().getMaster().isBlock():
+        macro_outputs += 1
         continue
     nets_mapped += 1
     if ports:
@@ -186,7 +193,7 @@ if not flops:
     stop("no flop in the database")
 flop_pct = 100.0 * flops_mapped / len(flops)
 print(f"flops with simulated activity: {flops_mapped} of {len(flops)} ({flop_pct:.1f}%)")
-print(f"named nets with simulated activity: {nets_mapped}")
+print(f"named nets with simulated activity: {nets_mapped}, macro outputs left to the timer: {macro_outputs}")
 if flop_pct < MINIMUM_FLOP_PCT:
     unmapped = [i.getName() for i in flops
                 if CELL_SUFFIX.sub("", rtl_name(i.getName())) not in runs["workload"]][:5]
