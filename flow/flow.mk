@@ -154,9 +154,9 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/$(FINAL_FROM).
 	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(FLOW_BUILD)
 	cd $(FLOW_BUILD) && klayout -zz -rd design_name=$(DESIGN_NAME) \
 	  -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(FINAL_GDS_FILES)" -rd seal_file= \
-	  -rd out_file=$@.new -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
+	  -rd out_file=$(FLOW_BUILD)/6_final.new.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/final_gds.log 2>&1 || { tail -30 $(FLOW_BUILD)/final_gds.log; false; }
-	mv $@.new $@
+	mv $(FLOW_BUILD)/6_final.new.gds $@
 
 # Clock-tree figures at SS, TT and FF, and hold-buffer area by stage, on
 # the latest database of the flow (CLOCK_REPORT_DB)
