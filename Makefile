@@ -78,4 +78,4 @@ signoff: final final-picture
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-ci: model-test cases-check xcheck mutants coverage place place-report check-unconstrained early check-floorplan
+ci: model-test cases-check xcheck checks-selftest mutants coverage place place-report check-unconstrained early check-floorplan
