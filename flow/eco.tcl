@@ -9,10 +9,12 @@ source $::env(FLOW_DIR)/corners.tcl
 set_propagated_clock [all_clocks]
 
 proc report_stage {stage} {
+  puts "$stage"
+  report_worst_slack -max
+  report_worst_slack -min
   foreach corner $::corners {
     foreach side {max min} {
       puts "$stage, $corner, $side"
-      report_worst_slack -$side -scenes $corner
       report_checks -path_delay $side -scenes $corner -format end -group_path_count 1
     }
   }
