@@ -7,7 +7,7 @@ each of an OPU4, which the line framer pulls 16 bytes per core cycle. The
 block is one flat level, `kelowna_gmp`, in ASAP7 at 1.0 GHz, with three
 asynchronous clocks and a register file behind a 32-bit AHB-Lite slave. It
 is built with eight client contexts (`NUM_CLIENTS` = 8, within the accepted
-8 to 10), which gives 84,821 cells and 14 SRAM macros.
+8 to 10), which gives 83,854 cells and 14 SRAM macros.
 
 <img src="runs/place.png" width="450" alt="placed layout">
 
@@ -17,33 +17,39 @@ trail-trace RAMs above the middle of the row (run R02).
 
 ## Targets and results
 
-The design is **not signed off**. It is placed, and a first pass has built
-the clock trees and repaired hold (run R04, on a database from before the
-scrambler fix of run R03); routing, the GDS and the full sign-off run are
-not done yet. The following table gives each
-target of the specification with the measured figure and the run that gave
-it.
+The design is **not signed off**. The flow has run from a clean build folder
+through clock trees, staged hold repair and global routing (run R07); the
+detailed route of that run had not converged when this state was recorded,
+so no routed database, GDS or full sign-off run exists yet. RTL freeze is
+not declared, because the idle-power miss calls for an RTL change. The
+following table gives each target of the specification with the measured
+figure and the run that gave it. The flow figures come from commit
+`786b39f` and its tree stage (R07 build 1).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 3% uncertainty | 1.000 ns | +5.4 ps slack, placed, ideal clocks | R02 pass 4 |
-| clk_cli setup | 2.000 ns | +779 ps slack, placed | R02 pass 4 |
-| hclk setup | 4.000 ns | +1,388 ps slack, placed | R02 pass 4 |
-| Hold at SS, TT and FF | 10 ps uncertainty | +1.3 ps at FF, -9.0 ps on scan_clk at SS, after the tree, placement parasitics | R04 |
+| clk_core setup at SS, 5% OCV, 3% uncertainty | 1.000 ns | +1.1 ps after the trees and hold repair (placement parasitics); **-437 ps** at global route, a FIFO macro input that took hold buffers | R07 |
+| clk_cli setup | 2.000 ns | +726 ps after the trees; met at global route | R07 |
+| hclk setup | 4.000 ns | +1,082 ps after the trees; met at global route | R07 |
+| Hold at SS and FF | 10 ps uncertainty | met after the trees; **-13.8 ps** at FF at global route | R07 |
 | Output on request | 16 bytes per cycle | 16.000 bytes per requested cycle | bench `test=workload` |
 | Request-to-data latency | at most 7 cycles | 7 cycles, checked on every word | every bench run |
+| Gate-level simulation | every bench run | 24 of 24 items pass on the synthesized and the global-routed netlists | R07, section 6 |
+| Coverage | 90% of lines and branches | 100% and 100%, two exclusions | R06 |
+| Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 17 of 20 | R05 |
 | Port budgets | per interface | met in the early sign-off run | `make early` |
-| Starting utilization | 52% | 52.01% | `make check-floorplan`, R02 pass 4 |
-| Aspect ratio | about 1.5:1 | 1.500 (258.9 x 172.5 um core) | `make check-floorplan`, R02 pass 4 |
-| SLVT share | at most 28% | 15.4% of cells, placed | R02 pass 4 |
-| Cell count | about 50,000 | 84,821 synthesized (99,328 with ten clients) | R01 |
-| Clock skew and insertion | 80 ps, 350 ps | clk_core 207 ps skew and 512 ps insertion at SS: **missed** | R04 |
-| Hold-buffer area | under 10% | 4.67% of cell area (func 4.63%, scan 0.05%), before routing | R04 |
-| Idle power against full load | at most 20% | not measured | none |
-| Static IR drop | 3% per rail | not measured | none |
+| Starting utilization | 52% | 52.01% | `make check-floorplan` |
+| Aspect ratio | about 1.5:1 | 1.500 (258.9 x 172.5 um core) | `make check-floorplan` |
+| SLVT share | at most 28% | 16.85% of cells at global route | R07 |
+| Cell count | about 50,000 | 83,854 synthesized (99,328 with ten clients in R01) | R01, R07 |
+| Clock skew | 80 ps | clk_cli 70 ps, hclk 65 ps; clk_core registers 104 ps and **253 ps** with the FIFO macro clock pins, at SS | R07 |
+| Insertion delay | 350 ps | clk_cli 339 ps; **clk_core 565 ps** (registers 464 ps) at SS | R07 |
+| Hold-buffer area | under 10% | 5.44% of standard-cell area at global route | R07 |
+| Idle power against full load | at most 20% | **24.6%** at TT (71% of flops behind gates) | R07 |
+| Static IR drop | 3% per rail | not measured, no final database | none |
 
-Figures from placement rest on placement parasitics and on the typical-only
-SRAM views, so they are estimates.
+Figures before detailed routing rest on placement or global-route
+parasitics and on the typical-only SRAM views, so they are estimates.
 
 ## Tools
 
@@ -56,11 +62,15 @@ Icarus Verilog, KLayout and Python 3 with pytest. Only SIGNOFF PASS from
 
     make ci
 
-Continuous integration runs it through `.ci/run`. It covers the reference-model tests, the four-state reset check,
-`signoff run --only lock,design,bench`, synthesis and the flow through
-placement with its placed timing report, the check for unconstrained
-endpoints, empty constraints, illegal placement and open supplies, the
-early sign-off run on the placed database and the floorplan check.
+Continuous integration runs it through `.ci/run`. It covers the
+reference-model tests, the generated vectors, the four-state reset check,
+the failing-input cases of the own checks, `signoff run --only
+lock,design,bench,mutants` and `--only lock,design,bench,coverage`,
+synthesis and the flow through placement with its placed timing report,
+the check for unconstrained endpoints, empty constraints, illegal placement
+and open supplies, the early sign-off run on the placed database and the
+floorplan check. The mutants item is on the pending list, so its run ends
+SIGNOFF OPEN.
 
 ## Make targets
 
@@ -77,9 +87,15 @@ early sign-off run on the placed database and the floorplan check.
 | `make check-floorplan` | utilization, aspect, macros, pin edges, layers, scan flops |
 | `make check-unconstrained` | endpoints, constraint queries, placement and supplies |
 | `make early` | `signoff run --early` on the placed database |
-| `make cts hold route final` | clock trees, hold repair by mode and corner, routing, final views |
+| `make coverage` | sign-off's coverage of the RTL by the testbench |
+| `make cts hold` | clock trees, hold repair by mode at SS and then at FF |
+| `make groute route` | global route with repair by mode, antennas and fill; detailed route |
+| `make eco final` | repair on extracted parasitics with the touched nets routed again; final database, DEF, netlist and GDS (`FINAL_FROM=route` skips the ECO) |
 | `make clock-report` | skew and insertion at SS, TT and FF |
-| `make scan-flush` | shift simulation of every scan chain of the placed netlist |
+| `make scan-flush` | shift simulation of every scan chain of the placed netlist (`SCAN_DB` for another) |
+| `make checks` | own checks on a database (`CHECK_DB`, default the final one): utilization, SLVT share, hold buffers by mode and corner, idle power, four-state reset |
+| `make checks-selftest` | each own check on bad inputs, which must fail |
+| `make signoff` | the flow to GDS, `signoff run` in every mode, the clock and scan reports and the own checks on the final database |
 
 Each flow stage saves its database under `build/flow/` and is redone when
 the content of its inputs changes.
