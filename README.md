@@ -13,7 +13,8 @@ is built with eight client contexts (`NUM_CLIENTS` = 8, within the accepted
 
 The placed layout: eight packet buffers along the south edge in mirrored
 pairs, the crossing-FIFO macros in the northwest, the descriptor and
-trail-trace RAMs above the middle of the row (run R02).
+trail-trace RAMs above the middle of the row (run R07, drawn by
+`make place-report` with `flow/picture.py`).
 
 ## Targets and results
 
