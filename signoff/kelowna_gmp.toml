@@ -58,6 +58,20 @@ stage  = "layout"
 reason = "scan flops are swapped and stitched after synthesis; the RTL ties the scan outputs low"
 
 # ---------------------------------------------------------------------------
+# Netlist structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["cli_credit_chan[3]"]
+reason = "the port is sized for ten clients; with NUM_CLIENTS = 8 a credit names clients 0 to 7, so bit 3 is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "an address phase is taken on ahb_htrans[1] alone (interface 6.1): NONSEQ and SEQ are treated alike, as are IDLE and BUSY"
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 
