@@ -72,6 +72,73 @@ names  = ["ahb_htrans[0]"]
 reason = "an address phase is taken on ahb_htrans[1] alone (interface 6.1): NONSEQ and SEQ are treated alike, as are IDLE and BUSY"
 
 # ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.cli_ack", "u_ahb_regs.core_ack", "u_ahb_regs.kgmp_gated_bank_9.req_cli",
+          "u_ahb_regs.kgmp_gated_bank_9.req_core", "u_cdc_fifo.g_rd_gray_sync[*].u_sync.d",
+          "u_cdc_fifo.g_wr_gray_sync[*].u_sync.d", "u_ingress.g_sync[*].u_space_sync.d"]
+reason = "request and acknowledge of the register handshakes, Gray pointers of the crossing FIFO and the per-client space flags, each into a two-flop synchronizer (spec 5.2 and 9.1)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_gmp_engine.g_service[*].u_service_sync.d"]
+to     = ["u_gmp_engine.g_service[*].u_service_sync.meta", "u_ingress.g_sync[*].u_service_sync.meta"]
+reason = "the SERVICE register bits, synchronized into clk_core and clk_cli (spec 8.7)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_gmp_engine.g_service[*].u_service_sync.d"]
+to     = ["u_ahb_regs.u_core_side.service_q"]
+reason = "SERVICE is held while a core request is open and is loaded when the synchronized request arrives (spec 9.4)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.kgmp_gated_bank_9.write_hold", "u_ahb_regs.kgmp_gated_bank_9.wdata_hold", "u_ahb_regs.addr_hold"]
+reason = "the operands of a register request stay still from before the request until its acknowledge, and the far side loads them when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.core_refused", "u_ahb_regs.cli_rdata", "u_ahb_regs.core_rdata"]
+reason = "the result of a request stays still from the far side's acknowledge until the next request, and hclk takes it after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc_fifo.side_mem"]
+to     = ["fifo_rd_side"]
+reason = "side words of the crossing FIFO, written before the write pointer that publishes them and read after its Gray value is synchronized (spec 5.2)"
+
+[[crossing]]
+scheme = "other"
+modes  = ["scan_capture"]
+from   = ["rst_core_n", "rst_cli_n", "rst_ahb_n"]
+reason = "with scan_mode at 1 the reset synchronizers are bypassed, so that the tester drives each reset directly while scan_clk is stopped"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_cli_n", "rst_ahb_n"]
+reason = "each asynchronous reset asserts at once and is released through a two-flop synchronizer in every domain (spec 2.2)"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_clock_reset.u_cli_in_core.held", "u_clock_reset.u_cli_reset.held", "u_clock_reset.u_core_in_cli.held",
+          "u_clock_reset.u_core_reset.held"]
+reason = "a domain's synchronized reset, passed to the other domain's reset synchronizer so that both sides of the crossing FIFO stay in flush together (spec 2.2)"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["drop_count[9]", "fifo_rd_side[11]", "line_data", "tsmap", "u_ahb_regs.core_up",
+          "u_buffer_manager.entry_data", "u_gmp_engine.frame_mfas[4]",
+          "u_gmp_engine.kgmp_gated_bank_6.sweep_last[29]", "u_gmp_engine.kgmp_gated_bank_6.word[4]"]
+to     = ["scan_out"]
+reason = "the scan_out ports carry the last flop of each chain, which the stitching chose by location; outside shift mode no receiver samples them"
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 
