@@ -23,14 +23,17 @@ R03    8          RTL bench  not run     not run   not run   not run   not run  
 R04    8          tree       +0.4        0.0       +1.3 FF   0         not run   25,911
 R07    8          tree       +1.1        0.0       +0.1 FF   not run   not run   not measured
 R07    8          groute     -437        not read  -13.8 FF  0         not run   not measured
+R07    8          route      -452        not read  -9.5 FF   0         0         25,853
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
 ``r03_yosys_reading.rst``, ``r04_clock_tree_hold.rst``,
 ``r05_mutants.rst`` (25 of 30 mutants caught, bar 26),
 ``r06_coverage.rst`` (100% of lines and branches) and
-``r07_first_pass.rst`` (clock trees with gates at the first level, global
-and detailed route, own checks). R03 ran the bench
+``r07_first_pass.rst`` (clock trees with gates at the first level, routing
+without violations, the first full sign-off run, own checks). The R07
+route row is the sign-off run's figure, with extracted parasitics; its
+area is standard cells and macros (13,242 and 12,611 um2). R03 ran the bench
 on the RTL as synthesis reads it and found the scrambler state fault that
 R01 and R02 carry. R04 built the clock trees and repaired hold on the
 database of R02.3; its hold figure is the worst at FF.

@@ -10,22 +10,28 @@ R07 First pass from placement to routing
 =======
 
 The flow was rebuilt from a clean build folder at commit ``2e30c79``
-(synthesis 83,854 cells, placement as in R02 pass 4) and taken on with
-``make -f flow/flow.mk cts hold groute route`` on eight threads. Two tree
+(synthesis 83,854 cells, placement as in R02 pass 4) and taken on through
+the stages ``cts``, ``hold``, ``groute`` and ``route`` on eight threads,
+then ``make final FINAL_FROM=route`` and the full sign-off run. Two tree
 builds ran from the same placed database, as given in the following table.
 
 =======  =============================================  ===================
 Build    Tree stage                                     Taken to
 =======  =============================================  ===================
-1        ``flow/cts.tcl`` of commit ``786b39f`` without  detailed route
-         the separate-leaf rule for SRAM clock pins
+1        ``flow/cts.tcl`` of commit ``786b39f`` without  final views, GDS
+         the separate-leaf rule for SRAM clock pins     and sign-off
 2        ``flow/cts.tcl`` of commit ``786b39f``          global route, then
                                                         stopped for time
 =======  =============================================  ===================
 
 Build 2 was stopped at the start of its detailed route, so that build 1
 could finish on the free cores. The figures below are those of build 1
-except where build 2 is named.
+except where build 2 is named. The routed database, the GDS and the reports
+stay under ``build/`` and are not committed; ``runs/final.png`` is the
+routed layout drawn by ``make final-picture``.
+
+.. image:: final.png
+   :width: 600
 
 2. Clock trees
 ==============
@@ -139,8 +145,8 @@ hold at FF ended at -13.8 ps after legalization.
 5. Detailed route
 =================
 
-Pin access and track assignment took about 8 minutes. The router's iterations on eight threads gave
-the following counts of violations.
+Pin access and track assignment took about 8 minutes. The router's
+iterations on eight threads gave the following counts of violations.
 
 ===========  ============  ============
 Iteration    Time (min)    Violations
@@ -148,10 +154,16 @@ Iteration    Time (min)    Violations
 0            39.6          51,356
 1            43.0          12,922
 2            35.1          10,526
+3            16.6          735
+4            2.3           107
+5            0.8           8
+6 to 8       0.5           2, 2, 0
 ===========  ============  ============
 
-After iteration 0 most markers lay on M2, where the cells' pins crowd the
-tracks, as the router's table shows (rows cut to the largest):
+The detailed route took 2 h 19 min and ended with no violation, 977,288 um
+of wire and 1,279,986 vias, and the antenna check found nothing. After
+iteration 0 most markers lay on M2, where the cells' pins crowd the tracks,
+as the router's table shows (rows cut to the largest):
 
 ::
 
@@ -161,23 +173,132 @@ tracks, as the router's table shows (rows cut to the largest):
    Recheck             18   5009      0   3565      0   1351      0    503
    Metal Spacing      559   1430      0   2487      0   1051      0    353
 
-The count falls slowly after iteration 1, and iteration 3 was still
-running when this record was written, so the routed database, the ECO
-stage, the final views, the GDS and the full sign-off run are not done in
-this pass. The ECO stage was run on a copy of the global-route database as
-far as its detailed route, to try its script (repair by mode, 6,320 nets
-marked for routing again, fill); its timing figures there rest on no
-extracted wires and are not results.
+The final views were written from the routed database without the ECO
+stage (``make final FINAL_FROM=route``), since the ECO had not been run on
+a routed database when the sign-off run had to start. The final stage's
+report on extracted parasitics (merged flow constraints) gave the
+following worst slack (ps).
 
-The M2 markers suggest pin access in dense rows, which no marker map has
-confirmed yet (the router writes its report at the end). The placement density
-target of 0.62 packs the logic into 62% of each bin while the standard
-cells fill 47% of the free core, so a lower target or cell padding in the
-crowded units is the first change to try, judged by the markers of
-iteration 0.
+==========  ===========  ==========  ===========  ==========
+Clock       Setup SS     Hold SS     Setup FF     Hold FF
+==========  ===========  ==========  ===========  ==========
+clk_core    -584.2       -31.2       +207.0       -24.2
+clk_cli     +831.2       +10.2       +939.7       -17.3
+hclk        +1,150.5     -2.0        +1,512.1     -9.8
+scan_clk    +3,664.6     -106.0      +4,638.9     -71.6
+async       +5,520.2     -130.3      +5,613.6     -86.4
+==========  ===========  ==========  ===========  ==========
 
-6. Gate-level simulation and layout checks
-==========================================
+``scripts/clock_tree_report.tcl`` on the final database, with extracted
+parasitics, gave the following. On real wires the insertion delay is far
+below the placement estimate of section 2, and it now meets its limit at
+every corner; skew on ``clk_core`` still misses at SS and TT.
+
+=========  ==========  ========  ========  =========
+Corner     Clock       Min (ps)  Max (ps)  Skew (ps)
+=========  ==========  ========  ========  =========
+SS         clk_core    181.6     304.0     **122.4**
+SS         clk_cli     211.1     267.5     56.4
+SS         hclk        308.4     359.6     51.2
+TT         clk_core    135.8     221.7     **85.9**
+TT         clk_cli     157.5     197.5     40.0
+FF         clk_core    111.6     176.9     65.2
+FF         clk_cli     128.5     159.4     30.9
+FF         hclk        185.1     215.8     30.8
+=========  ==========  ========  ========  =========
+
+The ECO stage was then run on a copy of the routed database, in a build
+folder of its own. On extracted parasitics its setup repair took
+``clk_core`` at SS from -584 to +4.5 ps (57 cells resized, one buffer), and
+hold repair by mode inserted 365, 16 and 100 buffers and met hold in
+``func``. It marked 3,620 nets for routing again, and was stopped during
+that detailed route to free the cores for the sign-off run, so no ECO
+result is in the final views.
+
+6. Sign-off run
+===============
+
+``signoff run signoff/kelowna_gmp.toml -j 10 --out build/signoff/full``
+ran on the final views of section 5 (files.odb ``6_final.odb``, files.gds
+``6_final.gds``) in all three modes at SS, TT and FF, in 45 minutes. Its
+last line was:
+
+::
+
+   SIGNOFF FAIL kelowna_gmp (not signed off): 21 passed; failed: rtl, structure,
+   crossings, slack, clocks, electrical, record; open: mutants; not applicable:
+   frozen, antenna, rebuilt, levels, faults
+
+The checks and their outcome are given in the following table.
+
+===============  ========  ==================================================
+Check            Outcome   Figure or first failing item
+===============  ========  ==================================================
+lock, design     pass      2 of 2, 14 of 14
+bench            pass      18 of 18, 16.0 bytes per requested cycle
+coverage         pass      100% of lines and branches
+mutants          open      25 of 30 (bar 26), control 17 of 20
+gatesim          pass      24 of 24, synthesized and final netlists
+size             pass      83,840 cells, 75,594 logic cells
+equiv            pass      6 of 6, final netlist equal to the synthesized one
+rtl              fail      168 of 168 outputs proved equal; 3,914 of 13,639
+                           registers' next states differ, 181 RTL registers
+                           without a partner
+structure        fail      a constant credit-channel bit and an unread
+                           ``ahb_htrans[0]``, both by design
+crossings        fail      955 crossings, none listed
+placement        pass      95,120 cells, 13,242 um2, utilisation 58.4%
+                           with taps and macros
+macros, grid     pass      19 of 19, 7 of 7
+routing          pass      0 router violations, 977,289 um, 1,279,986 vias
+drc, lvs         pass      3 of 3, 7 of 7
+power            pass      138.6 mW at TT, 38.1 mW of it in standard cells
+ir               pass      VDD 2.46%, VSS 2.93% (limit 3%)
+corners          pass      14 of 14
+parasitics       pass      3 of 3
+slack            fail      setup -452 ps func SS (162 endpoints, FIFO macro
+                           inputs); hold -9.5 ps func FF, -30 ps scan modes
+clocks           fail      clock slew 246 ps at TT against 60 ps, 324 pins
+electrical       fail      3,312 pins over slew at SS, 37 over capacitance,
+                           38 ports without a buffer
+sdc, constrained pass      32 of 32, 26 of 26
+exceptions       pass      3 of 3
+goals            pass      bench_line_bytes_per_cycle 16.0 (at least 16)
+record           fail      no ``runs/signoff.csv`` yet
+===============  ========  ==================================================
+
+After the run, ``signoff/kelowna_gmp.toml`` gained two ``[[allow]]``
+entries (the credit-channel bit that is constant at eight clients, and
+``ahb_htrans[1]`` alone deciding a transfer) and a ``[[crossing]]`` entry
+for each scheme: synchronizers, the register handshake and FIFO data as
+qualified crossings, and the resets by mode. A run of only these two
+checks then passed, ``PASS structure 7 of 7`` and ``PASS crossings 14 of
+14`` (``--out build/signoff/crossings``). The reset entries needed a mode
+of their own, because in ``scan_capture`` the reset synchronizers are
+bypassed and the raw reset reaches every flop.
+
+The ``rtl`` check proved every output equal to the RTL, so the register
+differences are taken to come from registers that synthesis renamed,
+merged or re-encoded, and not from a wrong function; this is not yet
+confirmed. The six macro inputs that differ include the FIFO ``wclk`` pins,
+which hang on clones of the ``clk_cli`` root gate.
+
+Every failing item stands in ``signoff/pending`` with its figure. The
+worst paths are in ``build/signoff/full/timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt`` and are not committed. The worst setup path runs from a
+synchronized Gray pointer bit to a FIFO macro's read enable:
+
+::
+
+   setup/func/SS: -0.45155 ns, u_cdc_fifo.g_rd_gray_sync[0].u_sync.d$_SDFFE_PP0P_/QN
+   to u_cdc_fifo.g_macro[0].u_ram.u_macro/ren_in; 162 of 28317 endpoints miss
+
+The worst slew is at the data and set pins of the reset synchronizers
+(2.17 ns at ``u_clock_reset.u_cli_in_ahb.meta``), which the reset ports
+drive. Why the flow's repair left these nets unbuffered is not yet known.
+
+7. Checks ahead of the final views
+==================================
 
 Two groups of checks were run ahead of the final database, each with a
 working copy of the sign-off configuration whose ``files.odb`` named an
@@ -199,10 +320,12 @@ from the file name (``6_final.gds.new``); it now writes
 ``6_final.new.gds`` and renames it.
 
 
-7. Own checks
+8. Own checks
 =============
 
-``make checks`` on the global-route database gave the following.
+``make checks`` on the global-route database and then on the final
+database gave the following. The figures are those of the final database
+except where they differ.
 
 =================  =============================================  ===========
 Check              Figure                                         Limit
@@ -210,7 +333,8 @@ Check              Figure                                         Limit
 utilization        46.67% of the core outside macros and halos    52% (note)
 SLVT share         16,028 of 95,120 cells, 16.85%                 28%
 hold buffers       720.3 um2, 5.44% of standard-cell area         10%
-idle power (TT)    13.10 mW of 53.21 mW, **24.6%**                20%
+idle power (TT)    12.62 mW of 46.12 mW, **27.4%** (global route  20%
+                   24.6%)
 four-state reset   5,481 cycles, every output known               none unknown
 =================  =============================================  ===========
 
@@ -218,7 +342,8 @@ The specification gives 52% only as the starting utilization with macros
 counted (52.01% at the floorplan), so the own figure, without macros, is
 compared with that value for want of a limit of its own.
 
-Idle power misses its limit at every corner (28.7% at SS, 24.5% at FF).
+Idle power misses its limit at every corner (on the global-route database
+28.7% at SS and 24.5% at FF).
 71.2% of the flops stand behind a gate (9,527 of 13,378, 99 gates). In
 idle, about 5.1 mW goes to the 29% of flops that no gate stops, about
 4.5 mW to the tree buffers ahead of the gates and 0.5 mW to the delay
@@ -226,21 +351,27 @@ buffers of the matching. The ungated flops lie mainly in the encapsulator
 (1,125), at the top level (958), in the buffer manager (465), the GMP
 engine (426) and the crossbar (272).
 
-8. Open problems
+9. Open problems
 ================
 
-* ``clk_core`` insertion is about 400 ps at SS against 350 ps, and the
-  macro clock pins on leaf nets widen its skew past 80 ps. The client gate
-  branches set the latest mean (399 ps before matching). The tree above the
-  gates takes four levels for 93 gate pins, which is the next place to cut.
+* Setup at SS on the crossing-FIFO macro inputs (-452 ps) and the small
+  hold misses: the ECO stage repaired them on extracted parasitics, and
+  its run with the reroute and new final views comes next. Build 2's
+  separate leaves for the FIFO macros cut the lateness of their clock by
+  about 100 ps and so the hold that those inputs need.
+* Slew at the reset-synchronizer inputs and at 3,312 pins in all, 37
+  capacitance misses, 38 unbuffered ports and the clock slew of 324
+  register pins.
+* ``clk_core`` skew is 122 ps at SS against 80 ps on extracted parasitics,
+  while insertion meets its limit (304 ps). The tree above the gates takes
+  four levels for 93 gate pins, and the macro clock pins on leaf nets come
+  late.
+* The ``rtl`` check's register differences, to be traced to the registers
+  that synthesis renamed or merged.
 * Idle power misses its limit. It calls for enables on the ungated
   pipeline registers of the encapsulator, the buffer manager and the GMP
   engine, which is an RTL change, so RTL freeze is not declared.
-* The FIFO macro inputs need more hold than setup at SS allows while their
-  clock comes late. Build 2's separate leaves cut that lateness by about
-  100 ps.
-* Detailed routing converges slowly (51,356, 12,922 and 10,526 markers
-  after iterations 0 to 2, about 40 minutes each on eight threads), so the
-  routed database, ECO, GDS, IR drop and the full sign-off run in every
-  mode are still to come.
 * Mutants stay at 25 of 30 against a bar of 26 (R05).
+* ``runs/signoff.csv`` is to be written by the first run kept as reference.
+* The flow through the detailed route took about 4 hours on eight threads
+  (2 h 19 min of it in the detailed route), so a pass must start early.

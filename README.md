@@ -18,39 +18,43 @@ trail-trace RAMs above the middle of the row (run R07, drawn by
 
 ## Targets and results
 
-The design is **not signed off**. The flow has run from a clean build folder
-through clock trees, staged hold repair and global routing (run R07); the
-detailed route of that run had not converged when this state was recorded,
-so no routed database, GDS or full sign-off run exists yet. RTL freeze is
-not declared, because the idle-power miss calls for an RTL change. The
-following table gives each target of the specification with the measured
-figure and the run that gave it. The flow figures come from commit
-`786b39f` and its tree stage (R07 build 1).
+The design is **not signed off**. The first pass has gone from RTL to a
+routed database and GDS with no router violation (run R07), and the full
+`signoff run` has run on it in every mode at every corner. Its verdict and
+the items that failed are given in R07 section 7 and stand in
+`signoff/pending`. The main misses are setup at SS on the crossing-FIFO
+macro inputs, slew and capacitance limits, clock slew and skew on
+`clk_core`, and idle power. RTL freeze is not declared, because the
+idle-power miss calls for an RTL change. The following table gives each
+target of the specification with the measured figure and the run that gave
+it. The flow figures come from commit `786b39f` (tree stage without the
+separate-leaf rule, R07 build 1) with the final views written from the
+routed database (`FINAL_FROM=route`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 3% uncertainty | 1.000 ns | +1.1 ps after the trees and hold repair (placement parasitics); **-437 ps** at global route, a FIFO macro input that took hold buffers | R07 |
-| clk_cli setup | 2.000 ns | +726 ps after the trees; met at global route | R07 |
-| hclk setup | 4.000 ns | +1,082 ps after the trees; met at global route | R07 |
-| Hold at SS and FF | 10 ps uncertainty | met after the trees; **-13.8 ps** at FF at global route | R07 |
+| clk_core setup at SS, 5% OCV, 3% uncertainty | 1.000 ns | **-452 ps**, 162 endpoints, all on the crossing-FIFO macro inputs | R07 sign-off |
+| clk_cli and hclk setup | 2.000 ns, 4.000 ns | met | R07 sign-off |
+| Hold in every mode at every corner | 10 ps uncertainty | **-9.5 ps** func FF, **-30 ps** scan_shift SS, a few endpoints each | R07 sign-off |
+| Slew and capacitance | Liberty and SDC limits | **3,312 pins over slew** at SS (reset-synchronizer inputs worst, 2.17 ns), 37 over capacitance | R07 sign-off |
+| Clock skew | 80 ps | clk_cli 56 ps, hclk 51 ps; **clk_core 122 ps** at SS | R07, extracted |
+| Insertion delay | 350 ps | clk_core 304 ps, clk_cli 268 ps at SS | R07, extracted |
+| Clock slew at the registers | 60 ps | **246 ps** at TT, 324 of 13,378 clock pins over | R07 sign-off |
 | Output on request | 16 bytes per cycle | 16.000 bytes per requested cycle | bench `test=workload` |
 | Request-to-data latency | at most 7 cycles | 7 cycles, checked on every word | every bench run |
-| Gate-level simulation | every bench run | 24 of 24 items pass on the synthesized and the global-routed netlists | R07, section 6 |
+| Gate-level simulation | every bench run | 24 of 24 items pass on the synthesized and the final netlists | R07 sign-off |
+| Netlist equivalence | final equal to synthesized | 6 of 6 items pass | R07 sign-off |
+| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 pass | R07 sign-off |
+| Clock-domain crossings | every crossing listed | 14 of 14 items pass (listed after the full run) | R07 |
 | Coverage | 90% of lines and branches | 100% and 100%, two exclusions | R06 |
 | Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 17 of 20 | R05 |
-| Port budgets | per interface | met in the early sign-off run | `make early` |
 | Starting utilization | 52% | 52.01% | `make check-floorplan` |
 | Aspect ratio | about 1.5:1 | 1.500 (258.9 x 172.5 um core) | `make check-floorplan` |
-| SLVT share | at most 28% | 16.85% of cells at global route | R07 |
+| SLVT share | at most 28% | 16.85% of cells | R07, `make checks` |
 | Cell count | about 50,000 | 83,854 synthesized (99,328 with ten clients in R01) | R01, R07 |
-| Clock skew | 80 ps | clk_cli 70 ps, hclk 65 ps; clk_core registers 104 ps and **253 ps** with the FIFO macro clock pins, at SS | R07 |
-| Insertion delay | 350 ps | clk_cli 339 ps; **clk_core 565 ps** (registers 464 ps) at SS | R07 |
-| Hold-buffer area | under 10% | 5.44% of standard-cell area at global route | R07 |
-| Idle power against full load | at most 20% | **24.6%** at TT (71% of flops behind gates) | R07 |
-| Static IR drop | 3% per rail | not measured, no final database | none |
-
-Figures before detailed routing rest on placement or global-route
-parasitics and on the typical-only SRAM views, so they are estimates.
+| Hold-buffer area | under 10% | 5.44% of standard-cell area | R07, `make checks` |
+| Idle power against full load | at most 20% | **27.4%** at TT (71% of flops behind gates) | R07, `make checks` |
+| Static IR drop | 3% per rail | VDD 2.46%, VSS 2.93% (ideal supplies on the M7 pins, full-load power) | R07 sign-off |
 
 ## Tools
 
