@@ -336,6 +336,7 @@ hold buffers       720.3 um2, 5.44% of standard-cell area         10%
 idle power (TT)    12.62 mW of 46.12 mW, **27.4%** (global route  20%
                    24.6%)
 four-state reset   5,481 cycles, every output known               none unknown
+scan flush         16 chains of the final netlist, 13,360 flops   every chain
 =================  =============================================  ===========
 
 The specification gives 52% only as the starting utilization with macros

@@ -46,6 +46,7 @@ routed database (`FINAL_FROM=route`).
 | Netlist equivalence | final equal to synthesized | 6 of 6 items pass | R07 sign-off |
 | Routing, DRC, LVS | no violation | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 pass | R07 sign-off |
 | Clock-domain crossings | every crossing listed | 14 of 14 items pass (listed after the full run) | R07 |
+| Scan shift | every chain flushes | 16 of 16 chains of the final netlist (`make scan-flush`) | R07 |
 | Coverage | 90% of lines and branches | 100% and 100%, two exclusions | R06 |
 | Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 17 of 20 | R05 |
 | Starting utilization | 52% | 52.01% | `make check-floorplan` |
