@@ -21,15 +21,16 @@ trail-trace RAMs above the middle of the row (run R07, drawn by
 The design is **not signed off**. The first pass has gone from RTL to a
 routed database and GDS with no router violation (run R07), and the full
 `signoff run` has run on it in every mode at every corner. Its verdict and
-the items that failed are given in R07 section 7 and stand in
+the items that failed are given in R07 section 6 and stand in
 `signoff/pending`. The main misses are setup at SS on the crossing-FIFO
 macro inputs, slew and capacitance limits, clock slew and skew on
 `clk_core`, and idle power. RTL freeze is not declared, because the
 idle-power miss calls for an RTL change. The following table gives each
 target of the specification with the measured figure and the run that gave
-it. The flow figures come from commit `786b39f` (tree stage without the
-separate-leaf rule, R07 build 1) with the final views written from the
-routed database (`FINAL_FROM=route`).
+it. The tree stage of that pass ran the script of commit `786b39f` without
+the separate-leaf rule for SRAM clock pins (R07 build 1); the later stages
+ran the committed scripts, with the final views written from the routed
+database (`FINAL_FROM=route`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
