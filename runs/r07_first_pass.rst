@@ -212,8 +212,19 @@ folder of its own. On extracted parasitics its setup repair took
 ``clk_core`` at SS from -584 to +4.5 ps (57 cells resized, one buffer), and
 hold repair by mode inserted 365, 16 and 100 buffers and met hold in
 ``func``. It marked 3,620 nets for routing again, and was stopped during
-that detailed route to free the cores for the sign-off run, so no ECO
-result is in the final views.
+that detailed route to free the cores for the sign-off run. A second run
+after the sign-off run stopped at the incremental global route, which
+ended with congestion, after 63 warnings that the routed segments of a
+net whose pins had moved could not be restored from its guides:
+
+::
+
+   [WARNING GRT-0304] Fail to restore routing segments from guides for net _022427_.
+   The following pins are not covered: hold9595/A .
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+So no ECO result is in the final views, and the ECO stage does not yet
+work on a routed database of this size.
 
 6. Sign-off run
 ===============
@@ -356,8 +367,11 @@ engine (426) and the crossbar (272).
 ================
 
 * Setup at SS on the crossing-FIFO macro inputs (-452 ps) and the small
-  hold misses: the ECO stage repaired them on extracted parasitics, and
-  its run with the reroute and new final views comes next. Build 2's
+  hold misses: the ECO stage repaired them on extracted parasitics, but
+  its incremental global route then stopped with congestion (section 5).
+  The reroute of the touched nets needs another approach, such as
+  allowing the congestion to the detailed route or keeping the moved
+  cells in place. Build 2's
   separate leaves for the FIFO macros cut the lateness of their clock by
   about 100 ps and so the hold that those inputs need.
 * Slew at the reset-synchronizer inputs and at 3,312 pins in all, 37
