@@ -3,7 +3,7 @@
 # ===========================================================================
 
 set ::clock_tree_built 1
-# The views come from the ECO stage unless FINAL_FROM names another.
+# FINAL_FROM names the stage whose database gives the views.
 set previous $::env(FINAL_FROM)
 set corners {slow fast}
 source $::env(FLOW_DIR)/corners.tcl

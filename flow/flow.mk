@@ -34,8 +34,10 @@ CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
             $(foreach t,$(VT_TAGS),$(ASAP7)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef) \
             $(ADDITIONAL_LEFS)
 
-# The final views are written from the ECO stage; FINAL_FROM=route skips it.
-FINAL_FROM ?= eco
+# The final views are written from the routed database. FINAL_FROM=eco
+# takes them from the ECO stage, whose incremental global route still stops
+# with congestion on this design.
+FINAL_FROM ?= route
 
 export FLOW_DIR FLOW_BUILD KGMP_ROOT FINAL_FROM SLOW_LIBS TYPICAL_LIBS FAST_LIBS CELL_LEFS NUM_CORES KGMP_DONT_USE
 export PLATFORM_DIR = $(ASAP7)

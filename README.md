@@ -97,7 +97,8 @@ SIGNOFF OPEN.
 | `make coverage` | sign-off's coverage of the RTL by the testbench |
 | `make cts hold` | clock trees, hold repair by mode at SS and then at FF |
 | `make groute route` | global route with repair by mode, antennas and fill; detailed route |
-| `make eco final` | repair on extracted parasitics with the touched nets routed again; final database, DEF, netlist and GDS (`FINAL_FROM=route` skips the ECO) |
+| `make final` | final database, DEF, netlist and GDS from the routed database |
+| `make eco` | repair on extracted parasitics with the touched nets routed again (`make final FINAL_FROM=eco` takes the views from it); its incremental global route still stops with congestion (R07) |
 | `make clock-report` | skew and insertion at SS, TT and FF |
 | `make scan-flush` | shift simulation of every scan chain of the placed netlist (`SCAN_DB` for another) |
 | `make checks` | own checks on a database (`CHECK_DB`, default the final one): utilization, SLVT share, hold buffers by mode and corner, idle power, four-state reset |
