@@ -21,6 +21,19 @@ global_placement -skip_io -density $::env(PLACE_DENSITY)
 source $::env(FLOW_DIR)/stitch.tcl
 source $::env(FLOW_DIR)/pin_sides.tcl
 
+# One tie cell per load. Synthesis leaves a single tie cell for each
+# constant and repair_design leaves tie nets alone, so the tie-high net
+# spanned the core with 1.3 pF, the D and SETN pins of every reset
+# synchronizer among its 283 loads.
+foreach {cell port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
+# A buffer at every port that switches. Repair leaves port nets alone, and
+# the scan outputs join their chains only in stitch.tcl above.
+buffer_ports -inputs -outputs
+
 # Timing-driven placement kept its resizer changes net by net and stalled
 # for over ten minutes at 100,000 cells, so placement is wirelength-driven and
 # timing is repaired after it.
