@@ -67,7 +67,8 @@ export SYNTH_GATED_BANKS  = kgmp_buffer_manager   clk \
                             kgmp_crossbar         clk \
                             kgmp_cdc_fifo         rd_clk \
                             kgmp_ahb_regs         ahb_clk \
-                            kgmp_ahb_regs         core_clk
+                            kgmp_ahb_regs         core_clk \
+                            kgmp_ahb_core_side    clk
 
 # ---------------------------------------------------------------------------
 # Floorplan

@@ -196,14 +196,12 @@ module kgmp_ahb_core_side #(
   // The map is cleared only when the core and AHB resets are asserted
   // together, as at power-up. It survives either reset alone, so clients
   // resume on their slots after rst_core_n and leave on them after rst_ahb_n.
+  // The clear is held inside each word's enable, so that synthesis can gate
+  // the map's clock.
   always_ff @(posedge clk) begin
-    if (!rst_n && !ahb_rst_n) begin
-      tsmap_q <= '1;
-    end else begin
-      for (int i = 0; i < 10; i++) begin
-        if (commit_step && !refuse && addr_q[3:0] == 4'(i)) begin
-          tsmap_q[32*i +: 32] <= wdata_q;
-        end
+    for (int i = 0; i < 10; i++) begin
+      if ((!rst_n && !ahb_rst_n) || (commit_step && !refuse && addr_q[3:0] == 4'(i))) begin
+        tsmap_q[32*i +: 32] <= (!rst_n && !ahb_rst_n) ? '1 : wdata_q;
       end
     end
   end

@@ -258,31 +258,42 @@ module kgmp_buffer_manager #(
 
   assign decide_update = decide && decide_active;
 
+  // A client's pointers and counters load only on a cycle that changes
+  // them, so that their clock gates stay shut while the client is idle.
+  logic [N-1:0] client_update;
+
   for (genvar k = 0; k < N; k++) begin : g_client
+    assign client_update[k] = !rst_n || client_clear[k]
+                            || (pb_rd_valid && pb_rd_client == 4'(k))
+                            || (!cli_rst_n && frame_open[k])
+                            || (decide_update && entry_chan == 4'(k));
+
     always_ff @(posedge clk) begin
-      if (!rst_n || client_clear[k]) begin
-        wr_ptr[k]        <= '0;
-        start_ptr[k]     <= '0;
-        frame_open[k]    <= 1'b0;
-        read_ptr[k]      <= '0;
-        frames_count[k]  <= '0;
-        discard_count[k] <= '0;
-      end else begin
-        if (pb_rd_valid && pb_rd_client == 4'(k)) begin
-          read_ptr[k] <= read_ptr[k] + 1'b1;
-        end
-        if (!cli_rst_n) begin
-          if (frame_open[k]) begin
-            wr_ptr[k]        <= start_ptr[k];
-            frame_open[k]    <= 1'b0;
-            discard_count[k] <= discard_count[k] + 1'b1;
+      if (client_update[k]) begin
+        if (!rst_n || client_clear[k]) begin
+          wr_ptr[k]        <= '0;
+          start_ptr[k]     <= '0;
+          frame_open[k]    <= 1'b0;
+          read_ptr[k]      <= '0;
+          frames_count[k]  <= '0;
+          discard_count[k] <= '0;
+        end else begin
+          if (pb_rd_valid && pb_rd_client == 4'(k)) begin
+            read_ptr[k] <= read_ptr[k] + 1'b1;
           end
-        end else if (decide_update && entry_chan == 4'(k)) begin
-          wr_ptr[k]        <= next_wr_ptr;
-          start_ptr[k]     <= next_start;
-          frame_open[k]    <= next_open;
-          frames_count[k]  <= frames_count[k] + 16'(frame_done);
-          discard_count[k] <= discard_count[k] + 16'(frame_dropped);
+          if (!cli_rst_n) begin
+            if (frame_open[k]) begin
+              wr_ptr[k]        <= start_ptr[k];
+              frame_open[k]    <= 1'b0;
+              discard_count[k] <= discard_count[k] + 1'b1;
+            end
+          end else if (decide_update && entry_chan == 4'(k)) begin
+            wr_ptr[k]        <= next_wr_ptr;
+            start_ptr[k]     <= next_start;
+            frame_open[k]    <= next_open;
+            frames_count[k]  <= frames_count[k] + 16'(frame_done);
+            discard_count[k] <= discard_count[k] + 16'(frame_dropped);
+          end
         end
       end
     end

@@ -115,20 +115,24 @@ module kgmp_encapsulator #(
     end
   end
 
+  // Stage registers load only behind a valid pick, so that their clock
+  // gates stay shut while every client is out of service.
   always_ff @(posedge clk) begin
-    s1_client     <= pick_client;
-    s1_hdr_left   <= p_hdr_left;
-    s1_res_count  <= p_res_count;
-    s1_words_left <= p_words_left;
-    s1_last_bytes <= ctx_last_bytes[pick_client];
-    s1_cur_len    <= ctx_cur_len[pick_client];
-    s1_idle_phase <= ctx_idle_phase[pick_client];
-    s1_desc_valid <= ctx_desc_valid[pick_client];
-    s1_desc_len   <= ctx_desc_len[pick_client];
-    s1_desc_avail <= desc_count[pick_client] != 3'd0;
-    s1_start      <= p_start;
-    s1_read       <= p_more_words | p_start;
-    s1_addr       <= p_read_addr;
+    if (pick_valid) begin
+      s1_client     <= pick_client;
+      s1_hdr_left   <= p_hdr_left;
+      s1_res_count  <= p_res_count;
+      s1_words_left <= p_words_left;
+      s1_last_bytes <= ctx_last_bytes[pick_client];
+      s1_cur_len    <= ctx_cur_len[pick_client];
+      s1_idle_phase <= ctx_idle_phase[pick_client];
+      s1_desc_valid <= ctx_desc_valid[pick_client];
+      s1_desc_len   <= ctx_desc_len[pick_client];
+      s1_desc_avail <= desc_count[pick_client] != 3'd0;
+      s1_start      <= p_start;
+      s1_read       <= p_more_words | p_start;
+      s1_addr       <= p_read_addr;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -218,6 +222,7 @@ module kgmp_encapsulator #(
   assign split     = {2'd0, s1_hdr_left} + s1_res_count;
   assign new_shift = ~s1_start ? split : (bound_pos[3] ? 5'd16 : {1'b0, bound_pos} + 5'd8);
 
+  logic        s2_valid;
   logic        s2_gfp;
   logic [3:0]  s2_client;
   logic [2:0]  s2_next_hdr_left;
@@ -238,29 +243,33 @@ module kgmp_encapsulator #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s2_gfp <= 1'b0;
+      s2_valid <= 1'b0;
+      s2_gfp   <= 1'b0;
     end else begin
-      s2_gfp <= s1_gfp;
+      s2_valid <= s1_valid;
+      s2_gfp   <= s1_gfp;
     end
   end
 
   always_ff @(posedge clk) begin
-    s2_client          <= s1_client;
-    s2_next_hdr_left   <= next_hdr_left;
-    s2_next_res_count  <= next_res_count;
-    s2_next_words_left <= next_words_left;
-    s2_next_last_bytes <= next_last_bytes;
-    s2_next_rd_addr    <= s1_addr + 8'd1;
-    s2_next_cur_len    <= next_cur_len;
-    s2_next_idle_phase <= next_idle_phase;
-    s2_active          <= active;
-    s2_boundary        <= boundary;
-    s2_start           <= s1_start;
-    s2_hdr_left        <= s1_hdr_left;
-    s2_bound_pos       <= bound_pos;
-    s2_split           <= split;
-    s2_new_shift       <= new_shift;
-    s2_hdr_len         <= s1_start ? s1_desc_len : s1_cur_len;
+    if (s1_valid) begin
+      s2_client          <= s1_client;
+      s2_next_hdr_left   <= next_hdr_left;
+      s2_next_res_count  <= next_res_count;
+      s2_next_words_left <= next_words_left;
+      s2_next_last_bytes <= next_last_bytes;
+      s2_next_rd_addr    <= s1_addr + 8'd1;
+      s2_next_cur_len    <= next_cur_len;
+      s2_next_idle_phase <= next_idle_phase;
+      s2_active          <= active;
+      s2_boundary        <= boundary;
+      s2_start           <= s1_start;
+      s2_hdr_left        <= s1_hdr_left;
+      s2_bound_pos       <= bound_pos;
+      s2_split           <= split;
+      s2_new_shift       <= new_shift;
+      s2_hdr_len         <= s1_start ? s1_desc_len : s1_cur_len;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -303,6 +312,7 @@ module kgmp_encapsulator #(
 
   assign header_shift = s2_start ? {1'b0, s2_bound_pos} + 5'd7 : {2'd0, s2_hdr_left} - 5'd1;
 
+  logic                 s3_valid;
   logic                 s3_gfp;
   logic [3:0]           s3_client;
   logic                 s3_active;
@@ -321,33 +331,39 @@ module kgmp_encapsulator #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s3_gfp <= 1'b0;
+      s3_valid <= 1'b0;
+      s3_gfp   <= 1'b0;
     end else begin
-      s3_gfp <= s2_gfp;
+      s3_valid <= s2_valid;
+      s3_gfp   <= s2_gfp;
     end
   end
 
   always_ff @(posedge clk) begin
-    s3_client       <= s2_client;
-    s3_active       <= s2_active;
-    s3_boundary     <= s2_boundary;
-    s3_start        <= s2_start;
-    s3_hdr_left     <= s2_hdr_left;
-    s3_bound_pos    <= s2_bound_pos;
-    s3_new_shift    <= s2_new_shift;
-    s3_core_header  <= core_header;
-    s3_header_shift <= header_shift;
-    s3_idle_shift   <= 2'(3'd4 - {1'b0, s2_bound_pos[1:0]});
-    s3_from_res     <= from_res;
-    s3_from_new     <= from_new;
-    s3_from_hdr     <= from_hdr;
+    if (s2_valid) begin
+      s3_client       <= s2_client;
+      s3_active       <= s2_active;
+      s3_boundary     <= s2_boundary;
+      s3_start        <= s2_start;
+      s3_hdr_left     <= s2_hdr_left;
+      s3_bound_pos    <= s2_bound_pos;
+      s3_new_shift    <= s2_new_shift;
+      s3_core_header  <= core_header;
+      s3_header_shift <= header_shift;
+      s3_idle_shift   <= 2'(3'd4 - {1'b0, s2_bound_pos[1:0]});
+      s3_from_res     <= from_res;
+      s3_from_new     <= from_new;
+      s3_from_hdr     <= from_hdr;
+    end
   end
 
   // The residue is read one stage ahead of its alignment, so that the wide
   // client select and the shift fall in different cycles. The previous pick
   // of the same client wrote it at least three cycles before this read.
   always_ff @(posedge clk) begin
-    s3_res_bytes <= ctx_res_data[s2_client];
+    if (s2_valid) begin
+      s3_res_bytes <= ctx_res_data[s2_client];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -374,6 +390,7 @@ module kgmp_encapsulator #(
     end
   end
 
+  logic                      s4_valid;
   logic                      s4_gfp;
   logic [3:0]                s4_client;
   logic                      s4_active;
@@ -387,22 +404,26 @@ module kgmp_encapsulator #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s4_gfp <= 1'b0;
+      s4_valid <= 1'b0;
+      s4_gfp   <= 1'b0;
     end else begin
-      s4_gfp <= s3_gfp;
+      s4_valid <= s3_valid;
+      s4_gfp   <= s3_gfp;
     end
   end
 
   always_ff @(posedge clk) begin
-    s4_client    <= s3_client;
-    s4_active    <= s3_active;
-    s4_boundary  <= s3_boundary;
-    s4_start     <= s3_start;
-    s4_hdr_left  <= s3_hdr_left;
-    s4_bound_pos <= s3_bound_pos;
-    s4_new_shift <= s3_new_shift;
-    s4_from_new  <= s3_from_new;
-    s4_prefill   <= prefill;
+    if (s3_valid) begin
+      s4_client    <= s3_client;
+      s4_active    <= s3_active;
+      s4_boundary  <= s3_boundary;
+      s4_start     <= s3_start;
+      s4_hdr_left  <= s3_hdr_left;
+      s4_bound_pos <= s3_bound_pos;
+      s4_new_shift <= s3_new_shift;
+      s4_from_new  <= s3_from_new;
+      s4_prefill   <= prefill;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -452,6 +473,7 @@ module kgmp_encapsulator #(
     end
   end
 
+  logic                   s5_valid;
   logic                   s5_gfp;
   logic [3:0]             s5_client;
   logic [0:15][7:0]       s5_word;
@@ -466,23 +488,27 @@ module kgmp_encapsulator #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s5_gfp <= 1'b0;
+      s5_valid <= 1'b0;
+      s5_gfp   <= 1'b0;
     end else begin
-      s5_gfp <= s4_gfp;
+      s5_valid <= s4_valid;
+      s5_gfp   <= s4_gfp;
     end
   end
 
   always_ff @(posedge clk) begin
-    s5_client       <= s4_client;
-    s5_word         <= merged[0:15];
-    s5_res_data     <= merged[16:EXT_BYTES-1];
-    s5_scr_state    <= ctx_scr_state[s4_client];
-    s5_scr_first    <= scr_first;
-    s5_first_packed <= first_packed;
-    s5_scr_count    <= first_count + second_count;
-    s5_gap_shift    <= gap_shift;
-    s5_scr_mask     <= scr_mask;
-    s5_first_span   <= first_span;
+    if (s4_valid) begin
+      s5_client       <= s4_client;
+      s5_word         <= merged[0:15];
+      s5_res_data     <= merged[16:EXT_BYTES-1];
+      s5_scr_state    <= ctx_scr_state[s4_client];
+      s5_scr_first    <= scr_first;
+      s5_first_packed <= first_packed;
+      s5_scr_count    <= first_count + second_count;
+      s5_gap_shift    <= gap_shift;
+      s5_scr_mask     <= scr_mask;
+      s5_first_span   <= first_span;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -536,8 +562,10 @@ module kgmp_encapsulator #(
   end
 
   always_ff @(posedge clk) begin
-    enc_client <= s5_client;
-    enc_data   <= line_bytes;
+    if (s5_valid) begin
+      enc_client <= s5_client;
+      enc_data   <= line_bytes;
+    end
   end
 
   // ---------------------------------------------------------------------------

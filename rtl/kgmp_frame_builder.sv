@@ -62,10 +62,12 @@ module kgmp_frame_builder #(
   end
 
   always_ff @(posedge clk) begin
-    f1_client     <= pick_client;
-    f1_overhead   <= ctx_overhead[pick_client];
-    f1_row        <= ctx_row[pick_client];
-    f1_trace_byte <= 6'(ctx_mfas[pick_client]);
+    if (pick_valid) begin
+      f1_client     <= pick_client;
+      f1_overhead   <= ctx_overhead[pick_client];
+      f1_row        <= ctx_row[pick_client];
+      f1_trace_byte <= 6'(ctx_mfas[pick_client]);
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -130,10 +132,12 @@ module kgmp_frame_builder #(
   end
 
   always_ff @(posedge clk) begin
-    f2_client     <= f1_client;
-    f2_overhead   <= f1_overhead;
-    f2_row        <= f1_row;
-    f2_trace_lane <= f1_trace_byte[1:0];
+    if (f1_valid) begin
+      f2_client     <= f1_client;
+      f2_overhead   <= f1_overhead;
+      f2_row        <= f1_row;
+      f2_trace_lane <= f1_trace_byte[1:0];
+    end
   end
 
   logic [7:0] trace_byte;
@@ -158,10 +162,12 @@ module kgmp_frame_builder #(
   end
 
   always_ff @(posedge clk) begin
-    carry_client   <= {carry_client[2:1], f2_client};
-    carry_overhead <= {carry_overhead[2:1], f2_overhead};
-    carry_row      <= {carry_row[2:1], f2_row};
-    carry_trace    <= {carry_trace[2:1], trace_byte};
+    if (f2_valid || carry_valid != '0) begin
+      carry_client   <= {carry_client[2:1], f2_client};
+      carry_overhead <= {carry_overhead[2:1], f2_overhead};
+      carry_row      <= {carry_row[2:1], f2_row};
+      carry_trace    <= {carry_trace[2:1], trace_byte};
+    end
   end
 
   logic       f6_valid;
@@ -181,12 +187,14 @@ module kgmp_frame_builder #(
   end
 
   always_ff @(posedge clk) begin
-    f6_client   <= carry_client[3];
-    f6_overhead <= carry_overhead[3];
-    f6_row      <= carry_row[3];
-    f6_trace    <= carry_trace[3];
-    f6_mfas     <= ctx_mfas[carry_client[3]];
-    f6_bip      <= ctx_bip_send[carry_client[3]];
+    if (carry_valid[3]) begin
+      f6_client   <= carry_client[3];
+      f6_overhead <= carry_overhead[3];
+      f6_row      <= carry_row[3];
+      f6_trace    <= carry_trace[3];
+      f6_mfas     <= ctx_mfas[carry_client[3]];
+      f6_bip      <= ctx_bip_send[carry_client[3]];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -233,10 +241,12 @@ module kgmp_frame_builder #(
   end
 
   always_ff @(posedge clk) begin
-    stage_wr_client <= f6_client;
-    stage_wr_data   <= f6_overhead ? overhead_bytes : enc_data;
-    stage_first     <= f6_overhead & (f6_row == 2'd0);
-    stage_overhead  <= f6_overhead;
+    if (f6_valid) begin
+      stage_wr_client <= f6_client;
+      stage_wr_data   <= f6_overhead ? overhead_bytes : enc_data;
+      stage_first     <= f6_overhead & (f6_row == 2'd0);
+      stage_overhead  <= f6_overhead;
+    end
   end
 
   // ---------------------------------------------------------------------------
