@@ -44,6 +44,13 @@ report_stage "global route"
 # setup and then hold by mode are repaired once more. The new buffers join
 # the record under the stage names *_global_route. The moved cells are then
 # legalized and their nets routed again.
+
+# Slew and capacitance are repaired again first, before the delay cells are
+# allowed. The routed wires of many nets are longer than their placement
+# estimate: in R07 build 2, 476 nets at global route were over their slew
+# limit and 32 over their capacitance limit.
+repair_design
+
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 source $::env(FLOW_DIR)/hold_stages.tcl
 
