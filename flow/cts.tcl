@@ -16,8 +16,9 @@
 # trees, need few hold buffers.
 #
 # The SRAM clock pins are taken off before the tree and joined afterwards to
-# the leaf net of the ungated registers that drive their inputs, so that a
-# macro input sees the clock of its own register.
+# a nearby leaf net of the ungated registers that drive their inputs, so
+# that a macro input sees the clock of its own register. Each pin then gets
+# a buffer of its own, because a macro clock pin loads its leaf with 25 fF.
 #
 # Clock wires are estimated on M5 and routed on M4 to M6 at twice the
 # minimum spacing of each layer. Tree cells are SLVT, because the gate in
@@ -274,13 +275,14 @@ estimate_parasitics -placement
 
 # A leaf net qualifies when the tree above it reaches the pin's old net
 # through buffers and inverters only, so that no register gate stands
-# between. Of the qualifying nets that clock the macro's input registers,
-# the one whose driver is nearest the clock pin is taken, and a leaf
-# already taken by another macro only where no other qualifies, since the
-# four crossing-FIFO macros share their read registers. A gate's clones
-# count as the gate. Where every input
-# register stands behind a gate of its own, the nearest qualifying leaf net
-# of the same root serves.
+# between. A gate's clones count as the gate. The leaf whose driver is
+# nearest the clock pin is taken, first among the free leaves that clock
+# the macro's input registers, then among those taken by another macro
+# (the four crossing-FIFO macros share their read registers), then among
+# all qualifying leaves of the same root. A leaf counts only within reach
+# of the pin: a packet-buffer macro that took a free leaf 125 um away came
+# 614 ps late at global route (SS), with 511 ps of slew. Where no leaf is
+# within reach, the nearest of the same root serves.
 proc root_of {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -310,7 +312,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+set leaf_reach [expr {30 * $dbu}]
+
+proc nearest_leaf {candidates x y} {
+  global block
+  set nearest ""
+  set best_distance inf
+  foreach candidate $candidates {
+    set driver [[$block findNet $candidate] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set nearest $candidate
+    }
+  }
+  list $nearest $best_distance
+}
+
 set used_leaves {}
+set sram_pins {}
 foreach entry $sram_clocks {
   lassign $entry clock_pin old_net
   set macro [$clock_pin getInst]
@@ -339,33 +363,42 @@ foreach entry $sram_clocks {
   set pin_box [$clock_pin getBBox]
   set x [$pin_box xMin]
   set y [$pin_box yMin]
-  set best_distance inf
-  if {[dict size $votes]} {
-    set candidates [dict keys $votes]
-    set how "input registers"
-  } else {
-    set candidates [lmap {candidate root} $leaf_root {expr {$root eq $old_net ? $candidate : [continue]}}]
-    set how "nearest leaf"
-  }
-  set free [lmap candidate $candidates {expr {$candidate in $used_leaves ? [continue] : $candidate}}]
-  if {[llength $free]} {
-    set candidates $free
-  }
-  foreach candidate $candidates {
-    set driver [[$block findNet $candidate] getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
+  set voted [dict keys $votes]
+  set same_root [lmap {candidate root} $leaf_root {expr {$root eq $old_net ? $candidate : [continue]}}]
+  set free_voted [lmap candidate $voted {expr {$candidate in $used_leaves ? [continue] : $candidate}}]
+  set free_root [lmap candidate $same_root {expr {$candidate in $used_leaves ? [continue] : $candidate}}]
+  foreach {how candidates} [list \
+      "input registers" $free_voted "input registers, shared leaf" $voted \
+      "nearest leaf" $free_root "nearest leaf, shared" $same_root] {
+    lassign [nearest_leaf $candidates $x $y] leaf distance
+    if {$leaf ne "" && $distance <= $leaf_reach} {
+      break
     }
-    lassign [[$driver getInst] getLocation] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set leaf $candidate
-    }
+  }
+  if {$leaf eq "" || $distance > $leaf_reach} {
+    lassign [nearest_leaf $same_root $x $y] leaf distance
+    set how "nearest leaf, out of reach"
   }
   $clock_pin connect [$block findNet $leaf]
   lappend used_leaves $leaf
-  puts "SRAM [$macro getName] [[$clock_pin getMTerm] getName]: $old_net -> $leaf ($how)"
+
+  lappend sram_pins [list $clock_pin $x $y]
+  puts [format "SRAM %s %s: %s -> %s (%s, %.1f um)" [$macro getName] [[$clock_pin getMTerm] getName] \
+    $old_net $leaf $how [expr {double($distance) / $dbu}]]
+}
+estimate_parasitics -placement
+
+# A buffer beside each SRAM clock pin keeps the pin's 25 fF off the leaf
+# net. Shared with the four FIFO macros, a leaf gave a register on it
+# 233 ps of clock slew at TT (R07 build 1).
+set number 0
+foreach entry $sram_pins {
+  lassign $entry clock_pin x y
+  incr number
+  insert_buffer -load_pins "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]" \
+    -buffer_cell BUFx4f_ASAP7_75t_SL -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name sram_clock_$number -net_name sram_clock_net_$number
+  [$clock_pin getNet] setSigType CLOCK
 }
 estimate_parasitics -placement
 
