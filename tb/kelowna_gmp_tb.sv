@@ -349,6 +349,20 @@ module kelowna_gmp_tb;
     hclk_edges++;
   end
 
+  // Last rising edges, for landing a register write at a chosen phase
+  realtime core_rise = 0.0;
+  realtime hclk_rise = 0.0;
+  real     hclk_period = 0.0;
+
+  always @(posedge clk_core) begin
+    core_rise = $realtime;
+  end
+
+  always @(posedge hclk) begin
+    hclk_period = $realtime - hclk_rise;
+    hclk_rise = $realtime;
+  end
+
   localparam int CORE = 0;
   localparam int CLI  = 1;
   localparam int AHB  = 2;
@@ -582,6 +596,86 @@ module kelowna_gmp_tb;
       fail($sformatf("client %0d: %0d frames arrived that were sent after %0.1f ns, expected %0d or more",
                      k, count, from, minimum));
     end
+  endtask
+
+  // A write started at a falling edge of hclk lands 2.5 hclk periods later,
+  // at the end of its data phase. Wait for the falling edge from which it
+  // lands between 'lead' and 'lead' + 0.2 clk_core periods ahead of a rising
+  // edge of clk_core.
+  task automatic align_write(real lead);
+    real after;
+    real ahead;
+    for (int i = 0; i < 400; i++) begin
+      @(negedge hclk);
+      after = $realtime + 2.5 * hclk_period - core_rise;
+      ahead = 1.0 - (after / period_ns - $floor(after / period_ns));
+      if (ahead >= lead && ahead < lead + 0.2) begin
+        return;
+      end
+    end
+    fail($sformatf("no hclk edge found that lands a write %0.2f clk_core periods ahead of clk_core", lead));
+  endtask
+
+  task automatic wait_off(int k);
+    logic [31:0] state;
+    realtime limit;
+    limit = $realtime + 1000.0;
+    state = '1;
+    while (state[k]) begin
+      u_ahb.read(REG_STATE, state);
+      if ($realtime > limit) begin
+        fail($sformatf("client %0d does not return to OFF, STATE %08h", k, state));
+        break;
+      end
+    end
+  endtask
+
+  // Client k re-enters service while the fabric spends the six credits it
+  // held over the visit before. The SERVICE write lands at a swept phase of
+  // clk_core and the first beat follows it by a swept number of clk_cli
+  // edges, so that its frame reaches the core around the end of CLEAR.
+  // Each visit sends three good 64-byte frames. The first may be dropped on
+  // the client side or lost with the clear, the other two must be stored,
+  // and none may be counted as a discard.
+  task automatic revisit_with_held_credits(int k, output int lost);
+    localparam int PHASES = 5;
+    localparam int DELAYS = 4;
+    logic [15:0] mask;
+    logic [31:0] rdata;
+    mask = 16'(32'd1 << k);
+    lost = 0;
+    optional_until[k] = 1.0e12;
+    fabric_budget[k] = 0;
+    fabric_pause[k] = 1'b0;
+    for (int visit = 0; visit < PHASES * DELAYS; visit++) begin
+      if (credits_held[k] != MAX_CREDITS) begin
+        fail($sformatf("visit %0d: fabric holds %0d credits for client %0d, expected %0d",
+                       visit, credits_held[k], k, MAX_CREDITS));
+      end
+      set_service(16'h0000);
+      wait_off(k);
+
+      align_write(real'(visit % PHASES) / PHASES);
+      set_service(mask);
+      @(posedge hclk);
+      repeat (1 + visit / PHASES) @(posedge clk_cli);
+      fabric_budget[k] = 3;
+      wait_ns(600.0);
+
+      if (fabric_budget[k] != 0) begin
+        fail($sformatf("visit %0d: fabric did not send its three frames for client %0d", visit, k));
+      end
+      u_ahb.read_expect(REG_DISCARDS + 12'(16 * k), 32'h0000FFFF, 32'h0,
+                        $sformatf("DISCARDS_%0d after visit %0d of good frames", k, visit));
+      u_ahb.read(REG_FRAMES + 12'(16 * k), rdata);
+      if (rdata[15:0] != 2 && rdata[15:0] != 3) begin
+        fail($sformatf("visit %0d: FRAMES_%0d reads %0d, expected 2 or 3", visit, k, rdata[15:0]));
+      end
+      lost += 3 - rdata[15:0];
+    end
+    $display("NOTE client %0d lost the first frame in %0d of %0d visits", k, lost, PHASES * DELAYS);
+    fabric_budget[k] = -1;
+    fabric_pause[k] = 1'b1;
   endtask
 
   // -------------------------------------------------------------------------
@@ -1123,11 +1217,13 @@ module kelowna_gmp_tb;
     u_ahb.read_expect(REG_DROPS, 32'h0000FFFF, expected_drops[0], "DROPS_0 beside clients in service");
   endtask
 
-  // Beats on a closed gate, then rst_core_n alone with the gate closed
+  // Visits on credits held from before, beats on a closed gate, then
+  // rst_core_n alone with the gate closed
   task automatic run_gate_closed();
     logic [31:0] rdata;
     int response;
     int beats_before;
+    int lost;
     realtime entered;
     setup(MAP_CONTIGUOUS, 16'h0000, 1'b1);
 
@@ -1139,9 +1235,20 @@ module kelowna_gmp_tb;
     if (credits_held[2] != MAX_CREDITS) begin
       fail($sformatf("fabric holds %0d credits for client 2, expected %0d", credits_held[2], MAX_CREDITS));
     end
+    revisit_with_held_credits(2, lost);
     set_service(16'h0000);
     wait_ns(1500.0);
     u_ahb.read_expect(REG_STATE, 32'hFFFFFFFF, 32'h0, "STATE with every client out");
+
+    // A visit's beats sent before the client side saw its SERVICE bit are
+    // dropped, two for each first frame lost at most
+    u_ahb.read(REG_DROPS + 12'h020, rdata);
+    expected_drops[2] = rdata[15:0];
+    $display("NOTE %0d beats of client 2 dropped over the visits", expected_drops[2]);
+    if (expected_drops[2] > 2 * lost || expected_drops[2] % 2 != 0) begin
+      fail($sformatf("%0d beats of client 2 dropped over the visits, with %0d of their frames lost",
+                     expected_drops[2], lost));
+    end
 
     // Its beats must be dropped, counted, and their credits spent
     optional_until[2] = 1.0e12;
@@ -1153,7 +1260,7 @@ module kelowna_gmp_tb;
       fail($sformatf("fabric sent %0d beats and holds %0d credits for client 2 out of service",
                      beats_sent[2] - beats_before, credits_held[2]));
     end
-    expected_drops[2] = beats_sent[2] - beats_before;
+    expected_drops[2] += beats_sent[2] - beats_before;
     u_ahb.read_expect(REG_DROPS + 12'h020, 32'h0000FFFF, expected_drops[2], "DROPS_2 with the gate closed");
 
     // rst_core_n alone while the gate is closed. The fourth edge of hclk
@@ -1205,7 +1312,7 @@ module kelowna_gmp_tb;
       "short_frames":  begin run_seed = 9;  watchdog_ns = 140000.0; end
       "gfp_header":    begin run_seed = 10; watchdog_ns = 120000.0; end
       "quiet_clients": begin run_seed = 11; watchdog_ns = 140000.0; end
-      "gate_closed":   begin run_seed = 12; watchdog_ns = 140000.0; end
+      "gate_closed":   begin run_seed = 12; watchdog_ns = 180000.0; end
       default: begin
         run_seed = 0;
         watchdog_ns = 1000.0;
