@@ -10,7 +10,12 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Generic mapping, hierarchy kept
 # ---------------------------------------------------------------------------
 
-synth -top $::env(DESIGN_NAME) -run :check {*}$::env(SYNTH_ARGS) \
+# Equal registers are kept apart, so that every RTL register keeps a flop
+# of its own name for the sign-off comparison with the RTL.
+synth -top $::env(DESIGN_NAME) -run :coarse {*}$::env(SYNTH_ARGS)
+yosys proc
+setattr -set keep 1 t:\$dff t:\$adff t:\$dffsr t:\$aldff
+synth -top $::env(DESIGN_NAME) -run coarse:check {*}$::env(SYNTH_ARGS) \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # ---------------------------------------------------------------------------
@@ -49,6 +54,11 @@ if {[env_var_equals SYNTH_KEEP_UNITS 1]} {
   }
 }
 flatten
+
+# Each bank's port wires repeat its parent's nets under the bank's name,
+# which the flops would then take. Hidden, they give way to the parent's
+# names, so that the flops keep the names of their RTL registers.
+yosys rename -hide w:*.kgmp_gated_bank_*
 opt -purge
 
 # ---------------------------------------------------------------------------
