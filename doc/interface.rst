@@ -195,7 +195,11 @@ A frame is stored and counted in ``FRAMES_k`` when it ends without
 ``cli_err`` and is 64 to 2,000 bytes long. It is discarded and counted in
 ``DISCARDS_k`` when it ends with ``cli_err``, is shorter than 64 bytes, or
 is longer than 2,000 bytes. A beat with ``cli_sop`` while a frame of its
-client is open closes the open frame as errored first.
+client is open closes the open frame as errored first. A good frame that
+ends while its client is leaving service (``LEAVE``, ``DRAIN`` or ``OFF``)
+is refused and also counted in ``DISCARDS_k``, while a frame whose first
+beat is killed by the client's ``CLEAR`` state is counted in neither
+register.
 
 5. Line framer
 ==============
@@ -505,8 +509,10 @@ given in the following table.
    * - AHB access pending and a reset of its far domain
      - ERROR (section 6.3).
    * - AHB access pending and ``rst_ahb_n``
-     - The access is abandoned. A ``TSMAPi`` write ends with the map cleared
-       in any case, and a trail-trace RAM write may or may not have been made.
+     - The access is abandoned. A pending ``TSMAPi`` or trail-trace RAM
+       write may or may not have been made. The map itself is cleared only
+       when ``rst_core_n`` and ``rst_ahb_n`` are asserted together, so it
+       survives ``rst_ahb_n`` alone (section 7.3).
 
 9. Integration
 ==============

@@ -996,6 +996,15 @@ Full load is the sustained workload with all ten clients at full rate and a
 request every cycle, and the IR analysis uses its power. The idle figure is
 reported with the share of flops that stand behind a clock gate.
 
+Besides the root gate of ``clk_cli`` and the client branch gates,
+synthesis puts a clock gate on every group of at least four flops of the
+shared ``clk_core`` logic that load under one enable. The stage registers of
+the encapsulator and the frame builder load only behind a valid pick, and
+the pointers and counters of the buffer manager and the slot map only on a
+cycle that changes them, with their clears inside the enable. In the idle
+state their gates therefore stay shut, and only the OPU4 position counter,
+the GMP sweep, the crossbar pipeline and the register block are clocked.
+
 15. Test
 ========
 
