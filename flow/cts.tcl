@@ -264,6 +264,84 @@ clock_tree_synthesis \
   -balance_levels \
   -obstruction_aware \
   -apply_ndr none
+
+# ---------------------------------------------------------------------------
+# Leaf splits
+# ---------------------------------------------------------------------------
+
+# On the clone trees the builder leaves some last-level nets with their
+# registers up to 100 um apart, or with the buffer up to 60 um from them,
+# which gave over 200 ps of clock slew at SS on placement and over 700 ps
+# at global route. A buffer whose sinks span more than 60 um is copied and
+# its sinks are halved by location between the two, so that no level is
+# added. Every last-level buffer then stands at the centre of its sinks.
+set split_count 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set input  [$inst findITerm A]
+  set output [$inst findITerm Y]
+  if {$input eq "NULL" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  set sinks {}
+  set tree_sink 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {[regexp {^BUF} [[$sink getMaster] getName]]} {
+      set tree_sink 1
+    }
+    lassign [$sink getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {$tree_sink || [llength $sinks] < 4} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= 60 * $dbu} {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      incr x [lindex $sink 1]
+      incr y [lindex $sink 2]
+    }
+    $inst setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $inst setPlacementStatus PLACED
+    continue
+  }
+  lassign [halve $sinks [expr {([llength $sinks] + 1) / 2}]] first second
+  set copy     [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [$input getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach sink $second {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  foreach {buffer half} [list $inst $first $copy $second] {
+    set x 0
+    set y 0
+    foreach sink $half {
+      incr x [lindex $sink 1]
+      incr y [lindex $sink 2]
+    }
+    $buffer setLocation [expr {$x / [llength $half]}] [expr {$y / [llength $half]}]
+    $buffer setPlacementStatus PLACED
+  }
+  incr split_count
+}
+puts "leaf splits: $split_count"
+
 assign_ndr -ndr clock_spacing -all_clocks
 
 set_propagated_clock [all_clocks]
