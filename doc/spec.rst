@@ -1038,10 +1038,14 @@ registers along the longer side of their extent, and each clone stands at
 the centre of its group. Delay buffers then bring each branch to within
 about 10 ps of the latest branch mean of its clock, and the means of
 ``clk_cli`` and ``hclk`` up to that of ``clk_core`` (``clk_cli`` at most to
-330 ps). The SRAM clock pins are joined to a leaf net of the registers that
-drive their inputs, a separate leaf for each macro where one qualifies.
-Tree cells are SLVT, and clock nets are routed on M4 to M6 at twice the
-minimum width and spacing.
+330 ps). The SRAM clock pins are joined to a leaf net within 30 um of the
+pin, preferably one of the registers that drive their inputs and a separate
+leaf for each macro, each through a buffer of its own beside the pin. A
+last-level net whose registers span more than 60 um gets a copy of its
+buffer, the registers being halved between the two by location, and every
+last-level buffer stands at the centre of its registers. Tree cells are
+SLVT, and clock nets are routed on M4 to M6 at twice the minimum width and
+spacing.
 
 Hold buffers must stay under 10% of the standard-cell area. The budget is
 shared as given in the following table.
