@@ -20,9 +20,29 @@ proc report_stage {stage} {
   }
 }
 
+# Master, orientation, place and net of every pin of one instance
+proc footprint {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation] $nets]
+}
+
 # ---------------------------------------------------------------------------
 # Extracted parasitics
 # ---------------------------------------------------------------------------
+
+# Extraction reorders and merges every wire of the database, after which
+# the detailed router no longer takes the untouched nets as routed (1.9
+# million violations a third of the way into its first pass). Each wire is
+# therefore kept as the net's global wire and put back before the route.
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    [odb::dbWire_create $net 1] append [$net getWire]
+  }
+}
 
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -33,14 +53,14 @@ report_stage "routed"
 # Repair
 # ---------------------------------------------------------------------------
 
-# Every cell's master and place are noted first, so that the nets of new,
-# resized and moved cells can be found and routed again afterwards.
+# Every cell's footprint is noted first, so that the nets of new, resized,
+# moved and reconnected cells can be found and routed again afterwards.
+remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [footprint $inst]
 }
 
-remove_fillers
 global_route -start_incremental
 
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
@@ -58,7 +78,22 @@ foreach mode {func scan_shift scan_capture} {
 }
 close $record
 
+# Cells that kept their master are locked while the new and resized ones
+# are legalized. Else the legalizer shifts their neighbours too, and the
+# wires of thousands of unchanged nets must be routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # ---------------------------------------------------------------------------
@@ -66,29 +101,66 @@ check_placement
 # ---------------------------------------------------------------------------
 
 # The router keeps the wires of a net whose pins moved, so they are removed
-# and the nets are routed again in full.
+# and the nets are routed again in full. A net counts as touched when one
+# of its cells is new, removed, resized or moved, or had a pin connected
+# elsewhere, as by pin swapping and cloning.
 set touched [dict create]
+set names   {}
 foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  set now  [footprint $inst]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq $now} {
+      dict unset before $name
+      continue
     }
+    lappend names {*}[lindex [dict get $before $name] end]
+    dict unset before $name
+  }
+  lappend names {*}[lindex $now end]
+}
+dict for {name old} $before {
+  lappend names {*}[lindex $old end]
+}
+foreach name [lsort -unique $names] {
+  set net [$block findNet $name]
+  if {$name ne "" && $net ne "NULL" && ![$net isSpecial]} {
+    dict set touched $name $net
   }
 }
+set wired 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr wired
   }
 }
-puts "ECO: [dict size $touched] nets routed again"
+puts "ECO: [dict size $touched] nets routed again, $wired of them with wires removed"
 
-global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/eco_congestion.rpt
+set restored 0
+foreach net [$block getNets] {
+  set kept [$net getGlobalWire]
+  if {$kept eq "NULL"} {
+    continue
+  }
+  if {![dict exists $touched [$net getName]]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    [odb::dbWire_create $net] append $kept
+    $net setWireOrdered 0
+    incr restored
+  }
+  odb::dbWire_destroy $kept
+}
+puts "ECO: $restored wires put back as routed"
+
+# The incremental router ends with a small overflow beside the new cells
+# (148 edges, at most two tracks over) and would stop there with GRT-0116.
+# The overflow is reported and let pass, and the detailed router's
+# violation count is the check.
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::env(FLOW_BUILD)/eco_congestion.rpt
 
 # ---------------------------------------------------------------------------
 # Fill and detailed route
@@ -111,3 +183,10 @@ detailed_route \
 check_antennas
 
 write_db $::env(FLOW_BUILD)/eco.odb
+
+# ---------------------------------------------------------------------------
+# Timing after the route
+# ---------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage "repaired and routed"
