@@ -7,7 +7,7 @@ each of an OPU4, which the line framer pulls 16 bytes per core cycle. The
 block is one flat level, `kelowna_gmp`, in ASAP7 at 1.0 GHz, with three
 asynchronous clocks and a register file behind a 32-bit AHB-Lite slave. It
 is built with eight client contexts (`NUM_CLIENTS` = 8, within the accepted
-8 to 10), which gives 83,854 cells and 14 SRAM macros.
+8 to 10), which gives 82,823 cells and 14 SRAM macros.
 
 <img src="runs/place.png" width="450" alt="placed layout">
 
@@ -18,19 +18,17 @@ trail-trace RAMs above the middle of the row (run R07, drawn by
 
 ## Targets and results
 
-The design is **not signed off**. The first pass has gone from RTL to a
-routed database and GDS with no router violation (run R07), and the full
-`signoff run` has run on it in every mode at every corner. Its verdict and
-the items that failed are given in R07 section 6 and stand in
-`signoff/pending`. The main misses are setup at SS on the crossing-FIFO
-macro inputs, slew and capacitance limits, clock slew and skew on
-`clk_core`, and idle power. RTL freeze is not declared, because the
-idle-power miss calls for an RTL change. The following table gives each
-target of the specification with the measured figure and the run that gave
-it. The tree stage of that pass ran the script of commit `786b39f` without
-the separate-leaf rule for SRAM clock pins (R07 build 1); the later stages
-ran the committed scripts, with the final views written from the routed
-database (`FINAL_FROM=route`).
+The design is **not signed off**. The first pass went from RTL to a routed
+database and GDS with no router violation (run R07), and the full `signoff
+run` ran on it in every mode at every corner. Its verdict and the items that
+failed are given in R07 section 6 and stand in `signoff/pending`. The RTL
+was then changed once more for idle power and frozen (section RTL freeze).
+The second pass, on the frozen RTL, stopped at global route, where long
+clock wires caused hold misses of up to 368 ps (run R08), so no routed
+database or sign-off run of the frozen RTL exists yet. The following table
+gives each target of the specification with the measured figure and the run
+that gave it. Figures of R07 are of the RTL before the change, with the
+final views written from the routed database (`FINAL_FROM=route`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -48,15 +46,24 @@ database (`FINAL_FROM=route`).
 | Routing, DRC, LVS | no violation | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 pass | R07 sign-off |
 | Clock-domain crossings | every crossing listed | 14 of 14 items pass (listed after the full run) | R07 |
 | Scan shift | every chain flushes | 16 of 16 chains of the final netlist (`make scan-flush`) | R07 |
-| Coverage | 90% of lines and branches | 100% and 100%, two exclusions | R06 |
-| Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 17 of 20 | R05 |
-| Starting utilization | 52% | 52.01% | `make check-floorplan` |
-| Aspect ratio | about 1.5:1 | 1.500 (258.9 x 172.5 um core) | `make check-floorplan` |
+| Coverage | 90% of lines and branches | 100% and 100%, two exclusions | R08 (frozen RTL) |
+| Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 18 of 20 | R08 |
+| Starting utilization | 52% | 52.03% | `make check-floorplan`, R08 netlist |
+| Aspect ratio | about 1.5:1 | 1.501 (258.5 x 172.3 um core) | `make check-floorplan`, R08 netlist |
 | SLVT share | at most 28% | 16.85% of cells | R07, `make checks` |
-| Cell count | about 50,000 | 83,854 synthesized (99,328 with ten clients in R01) | R01, R07 |
+| Cell count | about 50,000 | 82,823 synthesized (99,328 with ten clients in R01) | R01, R08 |
 | Hold-buffer area | under 10% | 5.44% of standard-cell area | R07, `make checks` |
-| Idle power against full load | at most 20% | **27.4%** at TT (71% of flops behind gates) | R07, `make checks` |
+| Idle power against full load | at most 20% | 16.0% at TT on the tree-stage database of the frozen RTL (88.7% of flops behind gates); 27.4% in R07 before the change | R08, `make check-idle-power` |
 | Static IR drop | 3% per rail | VDD 2.46%, VSS 2.93% (ideal supplies on the M7 pins, full-load power) | R07 sign-off |
+
+## RTL freeze
+
+The RTL is frozen at commit `a3c1018`. Its last change put the stage
+registers of the encapsulator and the frame builder, the client state of the
+buffer manager and the slot map behind clock enables, as the idle-power miss
+of run R07 (27.4% against 20%) called for (run R08, section 2). A later
+change to `rtl/` needs a reason from a sign-off or run report, a design
+review item or a failing test, named in its commit message.
 
 ## Tools
 
@@ -98,7 +105,7 @@ SIGNOFF OPEN.
 | `make cts hold` | clock trees, hold repair by mode at SS and then at FF |
 | `make groute route` | global route with repair by mode, antennas and fill; detailed route |
 | `make final` | final database, DEF, netlist and GDS from the routed database |
-| `make eco` | repair on extracted parasitics with the touched nets routed again (`make final FINAL_FROM=eco` takes the views from it); its incremental global route still stops with congestion (R07) |
+| `make eco` | repair on extracted parasitics with the touched nets routed again (`make final FINAL_FROM=eco` takes the views from it); no run of it has finished yet (R08 section 6) |
 | `make clock-report` | skew and insertion at SS, TT and FF |
 | `make scan-flush` | shift simulation of every scan chain of the placed netlist (`SCAN_DB` for another) |
 | `make checks` | own checks on a database (`CHECK_DB`, default the final one): utilization, SLVT share, hold buffers by mode and corner, idle power, four-state reset |
