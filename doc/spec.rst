@@ -1044,8 +1044,8 @@ leaf for each macro, each through a buffer of its own beside the pin. A
 last-level net whose registers span more than 60 um gets a copy of its
 buffer, the registers being halved between the two by location, and every
 last-level buffer stands at the centre of its registers. Tree cells are
-SLVT, and clock nets are routed on M4 to M6 at twice the minimum width and
-spacing.
+SLVT, and clock nets are routed on M4 to M7, at twice the minimum width and
+spacing on M4 to M6.
 
 Hold buffers must stay under 10% of the standard-cell area. The budget is
 shared as given in the following table.

@@ -21,8 +21,12 @@ proc report_stage {stage} {
 # Global route
 # ---------------------------------------------------------------------------
 
-# Clock nets stay on M4 to M6 with the spacing rule of the tree stage.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M6
+# Clock nets keep the spacing rule of the tree stage on M4 to M7. Held to
+# M4 to M6, the router took clock nets around the straps up to six times
+# their span, and three nets of one clone tree carried 116 to 246 ps of
+# wire delay each (hold -368 ps at SS). With M7 the worst hold before
+# repair was -31 ps at SS and -46 ps at FF, on the same tree database.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
 # Without -allow_congestion the router stops with an error when overflow

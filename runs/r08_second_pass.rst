@@ -168,11 +168,30 @@ the centre of its registers.
         7  44.2  54.7  246.0  929.3 ^ clkbuf_3_3_0_u_clock_reset.g_client_gate[5].u_gate.clk_out_clone_2/Y
                                   -330.9  slack (VIOLATED)
 
-The tree stage estimates clock wires on M5, while global route puts them on
-M4 to M6 with detours, and a clock net that spans 100 um or more then loses
-far more than the estimate. The next build must buffer long clock wires
-after the tree (or keep a tree level near its sinks) and be judged at
-global route before detailed routing starts.
+The global-route guides of these nets were three to six times longer than
+their spans (for example 312 um of guides on M4 and M5 for a net of 48 um),
+since the clock nets were held to M4 to M6 with double spacing, where the
+straps and the signal wires leave little room. Two more global routes of
+the same hold-stage database were made to test the cause, each on five
+threads. The following table gives the worst slack before repair at SS
+(ps).
+
+=============================================  ==========  =========  ========  ============
+Clock routing                                  Setup SS    Hold SS    Hold FF   Wire (um)
+=============================================  ==========  =========  ========  ============
+M4 to M6, double spacing (the build)           -724        -331       not read  1,283,066
+M4 to M6, default spacing                      -427        -173       -224      1,141,473
+M4 to M7, double spacing                       -430        -31        -46       1,165,620
+=============================================  ==========  =========  ========  ============
+
+With M7 open to the clock nets the hold misses fall to what hold repair
+clears in other builds, and global route took 8 instead of 21 minutes.
+``flow/groute.tcl`` now routes clock nets on M4 to M7. The setup miss of
+about 430 ps at SS on the encapsulator's stage 5 is read before repair; in
+the first build, setup repair at global route took a miss of 227 ps to
++0.5 ps. The next build starts from the hold-stage database at global
+route, and detailed routing starts only once global route shows timing
+nearly met.
 
 6. ECO stage
 ============
