@@ -27,6 +27,7 @@ R07    8          route      -452        not read  -9.5 FF   0         0        
 R08    8          synthesis  not run     not run   not run   not run   not run   22,902
 R08    8          tree       -13.1       not read  +5.0 FF   not run   not run   not measured
 R08    8          groute     -724        not read  -368 SS   0         not run   not measured
+R08    8          groute     -224        not read  -20.7 SS  0         not run   not measured
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
@@ -36,8 +37,9 @@ Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
 ``r07_first_pass.rst`` (clock trees with gates at the first level, routing
 without violations, the first full sign-off run, own checks) and
 ``r08_second_pass.rst`` (idle-power enables and RTL freeze, synthesis that
-keeps register names, the second pass to global route). The R08 groute row
-is read before repair, on global-route parasitics. The R07
+keeps register names, the second pass to global route). The first R08 groute
+row is read before repair with clock nets on M4 to M6, the second after
+repair with clock nets on M4 to M7. The R07
 route row is the sign-off run's figure, with extracted parasitics; its
 area is standard cells and macros (13,242 and 12,611 um2). R03 ran the bench
 on the RTL as synthesis reads it and found the scrambler state fault that

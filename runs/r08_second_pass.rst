@@ -186,12 +186,26 @@ M4 to M7, double spacing                       -430        -31        -46       
 
 With M7 open to the clock nets the hold misses fall to what hold repair
 clears in other builds, and global route took 8 instead of 21 minutes.
-``flow/groute.tcl`` now routes clock nets on M4 to M7. The setup miss of
-about 430 ps at SS on the encapsulator's stage 5 is read before repair; in
-the first build, setup repair at global route took a miss of 227 ps to
-+0.5 ps. The next build starts from the hold-stage database at global
-route, and detailed routing starts only once global route shows timing
-nearly met.
+``flow/groute.tcl`` now routes clock nets on M4 to M7, and the global-route
+stage was run again with it on the hold-stage database (``make groute``,
+ten threads, 30 minutes). It ended without overflow (1,165,620 um), with
+the following figures (ps).
+
+=====================================================  =============  ===========
+Point                                                  Setup SS       Hold
+=====================================================  =============  ===========
+After global route, before repair                      -194.6         -44.1 SS
+After setup repair, before the incremental route       +2.0           -6.6 SS
+After hold repair and the incremental route            **-224.4**     -20.7 SS, -19.5 FF
+=====================================================  =============  ===========
+
+Hold repair inserted 1,491 instances at global route. Setup was met before
+the incremental route of the repair's new cells, and missed by 224 ps
+after it, on the encapsulator's ``s5_res_data``, so the repair reads
+parasitics that the incremental route then changes. Detailed routing was
+not started, since timing at global route is not yet nearly met. The next
+build repairs setup once more after the incremental route, and starts
+detailed routing from this stage's database only once that holds.
 
 6. ECO stage
 ============

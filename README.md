@@ -23,9 +23,11 @@ database and GDS with no router violation (run R07), and the full `signoff
 run` ran on it in every mode at every corner. Its verdict and the items that
 failed are given in R07 section 6 and stand in `signoff/pending`. The RTL
 was then changed once more for idle power and frozen (section RTL freeze).
-The second pass, on the frozen RTL, stopped at global route, where long
-clock wires caused hold misses of up to 368 ps (run R08), so no routed
-database or sign-off run of the frozen RTL exists yet. The following table
+The second pass, on the frozen RTL, stopped at global route (run R08).
+Clock nets held to M4 to M6 took long detours there and caused hold misses
+of up to 368 ps. With M7 open to them, hold nearly closes, but setup
+misses by 224 ps at SS after repair, so detailed routing was not started,
+and no routed database or sign-off run of the frozen RTL exists yet. The following table
 gives each target of the specification with the measured figure and the run
 that gave it. Figures of R07 are of the RTL before the change, with the
 final views written from the routed database (`FINAL_FROM=route`).
