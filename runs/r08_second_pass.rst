@@ -15,7 +15,9 @@ RTL with the fixes of sections 3 and 4, on ten threads (``NUM_CORES`` =
 10). The pass did not reach detailed routing. Its first build stopped at
 global route, where hold repair stalled on a 372 ps miss. The tree stage
 then gained the leaf splits of section 4, and the second build stopped at
-global route on a 368 ps miss with the same kind of cause (section 5). No
+global route on a 368 ps miss with the same kind of cause (section 5). Its
+global-route stage was run again with clock nets on M4 to M7 and ended
+with setup missed by 224 ps at SS, so detailed routing was not started. No
 routed database, GDS or sign-off run of the frozen RTL exists yet, so the
 last full sign-off run is still that of R07 on the RTL before the change.
 
