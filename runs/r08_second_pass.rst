@@ -223,8 +223,9 @@ pass), so each wire is now kept through extraction and restored on the
 untouched nets. The incremental global route ends with a small overflow
 beside the new cells (148 edges, at most two tracks over), which is now
 let pass, with the detailed router's violation count as the check. The
-router's first pass then stood at 5,599 violations at 90%, against 51,356
-after the first pass of the full route. No run of the stage has finished,
+router's first pass then stood at 5,599 violations at 90%, and a run of the
+committed stage ended its first pass with 8,063, against 51,356 after the
+first pass of the full route. No run of the stage has finished,
 so its final violation count and timing are not known. On the stage's own
 extraction the repair took setup at SS from -584 to +4.5 ps and hold in
 ``func`` and ``scan_shift`` to +5.0 ps, and left ``scan_capture`` at
