@@ -76,6 +76,35 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/route_c
 estimate_parasitics -global_routing
 report_stage "repaired at global route"
 
+# Until the incremental route, the resizer times the nets that it changed
+# on Steiner estimates. Their routed wires are longer where the route is
+# crowded: in R08 run 3 the slow-corner setup went from +2.0 ps before the
+# incremental route to -224 ps after it, where an AO21x1 drove 37 fF at a
+# 599 ps slew. Slew, capacitance and setup are therefore repaired again on
+# the routed wires, and routed again, twice. On a copy of the R08 run 3
+# database this met setup on the routed estimate after the second round,
+# with hold misses of up to 21 ps left at SS (a scan input and a
+# synchronizer's first stage), so the second round repairs hold by mode
+# once more, its buffers recorded under the step global_route_2.
+foreach round {1 2} {
+  puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  if {$round == 2} {
+    set record [open $::env(FLOW_BUILD)/hold_buffers.txt a]
+    foreach mode {func scan_shift scan_capture} {
+      repair_hold_in_mode $mode global_route_2 $record
+    }
+    close $record
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_stage "setup round $round at global route"
+}
+puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+
 # ---------------------------------------------------------------------------
 # Antennas
 # ---------------------------------------------------------------------------
