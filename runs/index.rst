@@ -28,6 +28,8 @@ R08    8          synthesis  not run     not run   not run   not run   not run  
 R08    8          tree       -13.1       not read  +5.0 FF   not run   not run   not measured
 R08    8          groute     -724        not read  -368 SS   0         not run   not measured
 R08    8          groute     -224        not read  -20.7 SS  0         not run   not measured
+R09    8          groute     -4.8        not read  -2.0 FF   0         not run   not measured
+R09    8          route      -62.4       -2.11     -9.7 FF   0         0         26,301
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
@@ -37,9 +39,14 @@ Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
 ``r07_first_pass.rst`` (clock trees with gates at the first level, routing
 without violations, the first full sign-off run, own checks) and
 ``r08_second_pass.rst`` (idle-power enables and RTL freeze, synthesis that
-keeps register names, the second pass to global route). The first R08 groute
+keeps register names, the second pass to global route) and
+``r09_routed_pass.rst`` (repair on routed wires at global route, the
+routed database, GDS and full sign-off run of the frozen RTL, own checks). The first R08 groute
 row is read before repair with clock nets on M4 to M6, the second after
-repair with clock nets on M4 to M7. The R07
+repair with clock nets on M4 to M7. The R09 groute row is read after the
+second repair round on routed wires (merged flow constraints); the R09 route
+row is the sign-off run's figure (setup in func at SS, hold worst over the
+modes at FF) and its area is standard cells and macros (13,690 and 12,611 um2). The R07
 route row is the sign-off run's figure, with extracted parasitics; its
 area is standard cells and macros (13,242 and 12,611 um2). R03 ran the bench
 on the RTL as synthesis reads it and found the scrambler state fault that

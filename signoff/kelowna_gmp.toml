@@ -77,8 +77,8 @@ reason = "an address phase is taken on ahb_htrans[1] alone (interface 6.1): NONS
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb_regs.cli_ack", "u_ahb_regs.core_ack", "u_ahb_regs.kgmp_gated_bank_9.req_cli",
-          "u_ahb_regs.kgmp_gated_bank_9.req_core", "u_cdc_fifo.g_rd_gray_sync[*].u_sync.d",
+from   = ["u_ahb_regs.cli_ack", "u_ahb_regs.core_ack", "u_ahb_regs.req_cli",
+          "u_ahb_regs.req_core", "u_cdc_fifo.g_rd_gray_sync[*].u_sync.d",
           "u_cdc_fifo.g_wr_gray_sync[*].u_sync.d", "u_ingress.g_sync[*].u_space_sync.d"]
 reason = "request and acknowledge of the register handshakes, Gray pointers of the crossing FIFO and the per-client space flags, each into a two-flop synchronizer (spec 5.2 and 9.1)"
 
@@ -96,8 +96,8 @@ reason = "SERVICE is held while a core request is open and is loaded when the sy
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ahb_regs.kgmp_gated_bank_9.write_hold", "u_ahb_regs.kgmp_gated_bank_9.wdata_hold", "u_ahb_regs.addr_hold"]
-reason = "the operands of a register request stay still from before the request until its acknowledge, and the far side loads them when the synchronized request arrives"
+from   = ["u_ahb_regs.u_core_side.write", "u_ahb_regs.u_core_side.wdata", "u_ahb_regs.addr_hold"]
+reason = "the operands of a register request (write_hold, wdata_hold and addr_hold; synthesis names the first two after the core side's input wires) stay still from before the request until its acknowledge, and the far side loads them when the synchronized request arrives"
 
 [[crossing]]
 scheme = "qualified"
@@ -132,11 +132,9 @@ reason = "a domain's synchronized reset, passed to the other domain's reset sync
 [[crossing]]
 scheme = "other"
 modes  = ["func"]
-from   = ["drop_count[9]", "fifo_rd_side[11]", "line_data", "tsmap", "u_ahb_regs.core_up",
-          "u_buffer_manager.entry_data", "u_gmp_engine.frame_mfas[4]",
-          "u_gmp_engine.kgmp_gated_bank_6.sweep_last[29]", "u_gmp_engine.kgmp_gated_bank_6.word[4]"]
+from   = ["*"]
 to     = ["scan_out"]
-reason = "the scan_out ports carry the last flop of each chain, which the stitching chose by location; outside shift mode no receiver samples them"
+reason = "the scan_out ports carry the last flop of each chain, which the stitching chooses by location, so any register may stand there and none is named; outside shift mode no receiver samples them"
 
 # ---------------------------------------------------------------------------
 # Power

@@ -9,54 +9,57 @@ asynchronous clocks and a register file behind a 32-bit AHB-Lite slave. It
 is built with eight client contexts (`NUM_CLIENTS` = 8, within the accepted
 8 to 10), which gives 82,823 cells and 14 SRAM macros.
 
-<img src="runs/place.png" width="450" alt="placed layout">
+<img src="runs/final.png" width="450" alt="routed layout">
 
-The placed layout: eight packet buffers along the south edge in mirrored
+The routed layout: eight packet buffers along the south edge in mirrored
 pairs, the crossing-FIFO macros in the northwest, the descriptor and
-trail-trace RAMs above the middle of the row (run R07, drawn by
-`make place-report` with `flow/picture.py`).
+trail-trace RAMs above the middle of the row (run R09, drawn by
+`make final-picture` with `flow/picture.py`).
 
 ## Targets and results
 
-The design is **not signed off**. The first pass went from RTL to a routed
-database and GDS with no router violation (run R07), and the full `signoff
-run` ran on it in every mode at every corner. Its verdict and the items that
-failed are given in R07 section 6 and stand in `signoff/pending`. The RTL
-was then changed once more for idle power and frozen (section RTL freeze).
-The second pass, on the frozen RTL, stopped at global route (run R08).
-Clock nets held to M4 to M6 took long detours there and caused hold misses
-of up to 368 ps. With M7 open to them, hold nearly closes, but setup
-misses by 224 ps at SS after repair, so detailed routing was not started,
-and no routed database or sign-off run of the frozen RTL exists yet. The following table
-gives each target of the specification with the measured figure and the run
-that gave it. Figures of R07 are of the RTL before the change, with the
-final views written from the routed database (`FINAL_FROM=route`).
+The design is **not signed off**. The frozen RTL (section RTL freeze) went
+from synthesis to a routed database and GDS with no router violation, and
+the full `signoff run` ran on its final views in every mode at every corner
+(run R09). Its verdict was SIGNOFF FAIL: 22 checks passed; crossings failed
+on register names that synthesis had changed, and passed once the names were
+corrected (that check alone was run again); setup misses by 62 ps at SS on
+the encapsulator, hold by up to 9.7 ps at a few endpoints, and slew, clock
+slew, the register comparison and mutants stay open. Each open item stands
+in `signoff/pending` with its figure, and the run's figures are in
+`runs/signoff.csv`. The following table gives each target of the
+specification with the measured figure and the run that gave it. The final
+views are written from the routed database (`FINAL_FROM=route`); no ECO was
+applied.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 3% uncertainty | 1.000 ns | **-452 ps**, 162 endpoints, all on the crossing-FIFO macro inputs | R07 sign-off |
-| clk_cli and hclk setup | 2.000 ns, 4.000 ns | met | R07 sign-off |
-| Hold in every mode at every corner | 10 ps uncertainty | **-9.5 ps** func FF, **-30 ps** scan_shift SS, a few endpoints each | R07 sign-off |
-| Slew and capacitance | Liberty and SDC limits | **3,312 pins over slew** at SS (reset-synchronizer inputs worst, 2.17 ns), 37 over capacitance | R07 sign-off |
-| Clock skew | 80 ps | clk_cli 56 ps, hclk 51 ps; **clk_core 122 ps** at SS | R07, extracted |
-| Insertion delay | 350 ps | clk_core 304 ps, clk_cli 268 ps at SS | R07, extracted |
-| Clock slew at the registers | 60 ps | **246 ps** at TT, 324 of 13,378 clock pins over | R07 sign-off |
+| clk_core setup at SS, 5% OCV, 3% uncertainty | 1.000 ns | **-62.4 ps**, 120 endpoints, all on the encapsulator's shift network | R09 sign-off |
+| clk_cli and hclk setup | 2.000 ns, 4.000 ns | met | R09 sign-off |
+| Hold in every mode at every corner | 10 ps uncertainty | **-3.8 ps** func TT, **-9.7 ps** scan modes FF, 1 to 13 endpoints a mode and corner | R09 sign-off |
+| Slew and capacitance | Liberty and SDC limits | **707 pins over slew** at SS (worst 420 ps against 320 ps), 8 at TT, 12 at FF; capacitance met; the three clock ports unbuffered | R09 sign-off |
+| Clock skew | 80 ps | clk_cli 57 ps, hclk 59 ps; **clk_core 186 ps** at SS | R09, `make clock-report`, extracted |
+| Insertion delay | 350 ps | clk_cli 267 ps; **clk_core 365 ps** at SS | R09, `make clock-report`, extracted |
+| Clock slew at the registers | 60 ps | **79.1 ps** at TT, 19 of 13,530 clock pins over | R09 sign-off |
 | Output on request | 16 bytes per cycle | 16.000 bytes per requested cycle | bench `test=workload` |
 | Request-to-data latency | at most 7 cycles | 7 cycles, checked on every word | every bench run |
-| Gate-level simulation | every bench run | 24 of 24 items pass on the synthesized and the final netlists | R07 sign-off |
-| Netlist equivalence | final equal to synthesized | 6 of 6 items pass | R07 sign-off |
-| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 pass | R07 sign-off |
-| Clock-domain crossings | every crossing listed | 14 of 14 items pass (listed after the full run) | R07 |
-| Scan shift | every chain flushes | 16 of 16 chains of the final netlist (`make scan-flush`) | R07 |
-| Coverage | 90% of lines and branches | 100% and 100%, two exclusions | R08 (frozen RTL) |
-| Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 18 of 20 | R08 |
+| Gate-level simulation | every bench run | 24 of 24 items pass on the synthesized and the final netlists | R09 sign-off |
+| Netlist equivalence | final equal to synthesized | 6 of 6 items pass | R09 sign-off |
+| Register comparison with the RTL | every register partnered | outputs proved equal; **112 of 13,724** next states differ behind 19 constant registers; 2 FIFO wclk pins | R09 sign-off |
+| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 pass | R09 sign-off |
+| Clock-domain crossings | every crossing listed | 14 of 14 items pass after the names were corrected | R09, `--only crossings` |
+| Scan shift | every chain flushes | 16 of 16 chains of the final netlist (`make scan-flush`) | R09 |
+| Coverage | 90% of lines and branches | 100% and 100%, two exclusions | R09 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 18 of 20 | R09 sign-off |
 | Starting utilization | 52% | 52.03% | `make check-floorplan`, R08 netlist |
 | Aspect ratio | about 1.5:1 | 1.501 (258.5 x 172.3 um core) | `make check-floorplan`, R08 netlist |
-| SLVT share | at most 28% | 16.85% of cells | R07, `make checks` |
-| Cell count | about 50,000 | 82,823 synthesized (99,328 with ten clients in R01) | R01, R08 |
-| Hold-buffer area | under 10% | 5.44% of standard-cell area | R07, `make checks` |
-| Idle power against full load | at most 20% | 16.0% at TT on the tree-stage database of the frozen RTL (88.7% of flops behind gates); 27.4% in R07 before the change | R08, `make check-idle-power` |
-| Static IR drop | 3% per rail | VDD 2.46%, VSS 2.93% (ideal supplies on the M7 pins, full-load power) | R07 sign-off |
+| Final utilization | own figure | 48.45% of the core outside macros | R09, `make checks` |
+| SLVT share | at most 28% | 15.01% of cells | R09, `make checks` |
+| Cell count | about 50,000 | 82,809 synthesized, 98,775 placed with buffers, taps and tree (99,328 synthesized with ten clients in R01) | R01, R09 |
+| Hold-buffer area | under 10% | 7.19% of standard-cell area | R09, `make checks` |
+| Idle power against full load | at most 20% | 17.2% at TT on the final database (88.7% of flops behind 149 gates) | R09, `make checks` |
+| Static IR drop | 3% per rail | VDD 2.43%, VSS 2.56% (ideal supplies on the M7 pins, full-load power) | R09 sign-off |
+| Power at full load | own figure | 139.7 mW at TT on the workload | R09 sign-off |
 
 ## RTL freeze
 
@@ -107,7 +110,7 @@ SIGNOFF OPEN.
 | `make cts hold` | clock trees, hold repair by mode at SS and then at FF |
 | `make groute route` | global route with repair by mode, antennas and fill; detailed route |
 | `make final` | final database, DEF, netlist and GDS from the routed database |
-| `make eco` | repair on extracted parasitics with the touched nets routed again (`make final FINAL_FROM=eco` takes the views from it); no run of it has finished yet (R08 section 6) |
+| `make eco` | repair on extracted parasitics with the touched nets routed again (`make final FINAL_FROM=eco` takes the views from it); no run of it has finished yet (R08 section 6); on the R09 routed database its own extraction found no setup miss where sign-off reads -62 ps (R09 section 4) |
 | `make clock-report` | skew and insertion at SS, TT and FF |
 | `make scan-flush` | shift simulation of every scan chain of the placed netlist (`SCAN_DB` for another) |
 | `make checks` | own checks on a database (`CHECK_DB`, default the final one): utilization, SLVT share, hold buffers by mode and corner, idle power, four-state reset |
