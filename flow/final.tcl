@@ -26,7 +26,17 @@ write_verilog $::env(FLOW_BUILD)/6_final.v
 # them without resistance.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+# With the two scenes of this session defined, extract_parasitics leaves
+# the slow scene without wire parasitics: on the R09 final database the
+# slow scene saw 0.54 fF where sign-off's SPEF has 30.8 fF, and the worst
+# setup read +70 ps against sign-off's -62 ps. The extracted parasitics are
+# therefore written to a SPEF and read back for each scene, which gave
+# -62.4 ps on that database, as sign-off does.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_BUILD)/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(FLOW_BUILD)/6_final.spef
+}
 
 set report $::env(FLOW_BUILD)/final_timing.rpt
 file delete $report

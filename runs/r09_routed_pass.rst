@@ -162,11 +162,29 @@ Setup misses only on the encapsulator's shift network, from
    setup/func/SS: -0.062415 ns, u_encapsulator.s4_new_shift[0]$_DFF_P_/QN
    to u_encapsulator.s5_res_data[87]$_DFF_P_/D; 120 of 28669 endpoints miss
 
-The flow's final report on its own extraction reads this path with
-+70.2 ps of slack at SS, and the ECO stage, which repairs on the same
-extraction, found no setup miss when it was started on this database (it
-was stopped before routing). The ECO needs the sign-off parasitics
-(``build/signoff/full/parasitics/CORNER.spef``) to see these misses.
+The flow's final report read the worst setup at SS as +70.2 ps, and the
+ECO stage, which repairs on the same extraction, found no setup miss when
+it was started on this database (it was stopped before routing). Reading
+the path in the flow showed why: with the slow and the fast scene defined
+in one session, ``extract_parasitics`` left the slow scene without wire
+parasitics, so that the OAI22x1 above drove 0.54 fF, its input pin alone.
+Written to a SPEF and read back for each scene (``read_spef -corner``),
+the same extraction gave -62.41 ps on this path and -1.43 ps of hold at SS,
+as the sign-off run does. ``flow/final.tcl`` and ``flow/eco.tcl`` now do
+so; ``make final`` was run again with it and its report gave the
+following worst slack (ps), merged flow constraints:
+
+==========  ===========  ==========  ===========  ==========
+Clock       Setup SS     Hold SS     Setup FF     Hold FF
+==========  ===========  ==========  ===========  ==========
+clk_core    -62.4        -1.4        +323.8       -3.4
+clk_cli     +740.6       +26.7       +883.3       +1.9
+hclk        +1,009.7     +33.2       +1,445.8     +8.1
+==========  ===========  ==========  ===========  ==========
+
+The views that this second ``make final`` wrote come from the same routed
+database; the sign-off run above was made on the first ones and was not
+repeated. The ECO stage with this change has not been run.
 
 5. Own checks
 =============
@@ -218,9 +236,9 @@ Hold buffers by step, as a share of standard-cell area: ``func_slow``
 ===========
 
 * Setup (-62 ps), hold (up to -9.7 ps), slew at SS and clock slew miss in
-  the sign-off run. No ECO on the routed database was run to the end, and
-  the ECO stage as written repairs on the flow's extraction, which does not
-  see the setup miss.
+  the sign-off run. No ECO on the routed database was run to the end; the
+  ECO stage now reads its extraction back for each scene (section 4), and
+  has not been run since.
 * ``clk_core`` skew (186 ps at SS) and insertion delay (365 ps at SS) miss
   their limits in the own clock report.
 * The ``rtl`` check still finds the 19 constant registers and the FIFO

@@ -110,7 +110,7 @@ SIGNOFF OPEN.
 | `make cts hold` | clock trees, hold repair by mode at SS and then at FF |
 | `make groute route` | global route with repair by mode, antennas and fill; detailed route |
 | `make final` | final database, DEF, netlist and GDS from the routed database |
-| `make eco` | repair on extracted parasitics with the touched nets routed again (`make final FINAL_FROM=eco` takes the views from it); no run of it has finished yet (R08 section 6); on the R09 routed database its own extraction found no setup miss where sign-off reads -62 ps (R09 section 4) |
+| `make eco` | repair on extracted parasitics with the touched nets routed again (`make final FINAL_FROM=eco` takes the views from it); no run of it has finished yet (R08 section 6); on the R09 routed database its extraction left the slow scene without wire parasitics and found no setup miss where sign-off reads -62 ps; the stage now reads its extraction back for each scene, as the final stage does, and has not been run since (R09 section 4) |
 | `make clock-report` | skew and insertion at SS, TT and FF |
 | `make scan-flush` | shift simulation of every scan chain of the placed netlist (`SCAN_DB` for another) |
 | `make checks` | own checks on a database (`CHECK_DB`, default the final one): utilization, SLVT share, hold buffers by mode and corner, idle power, four-state reset |
