@@ -74,8 +74,13 @@ export SYNTH_GATED_BANKS  = kgmp_buffer_manager   clk \
 # Floorplan
 # ---------------------------------------------------------------------------
 
+# The outline is that of the frozen netlist at 52% utilization, in whole
+# sites and rows. Utilization and aspect remain the planned figures that
+# the floorplan check holds the core to.
 export CORE_UTILIZATION = 52
 export CORE_ASPECT      = 1.5
+export CORE_WIDTH       = 258.498
+export CORE_HEIGHT      = 172.260
 export CORE_MARGIN      = 2.16
 
 # ---------------------------------------------------------------------------

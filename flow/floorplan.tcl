@@ -1,5 +1,5 @@
 # ===========================================================================
-# floorplan.tcl : core sized from the synthesized area
+# floorplan.tcl : fixed outline, rows and tracks
 # ===========================================================================
 
 set previous netlist
@@ -25,15 +25,11 @@ foreach inst [$block getInsts] {
 # Core and die
 # ---------------------------------------------------------------------------
 
-# Width and height are whole sites and rows, so that the rows fill the core.
-set site_width 0.054
-set row_height 0.270
-set core_area  [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set height     [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
-set width      [expr {$height * $::env(CORE_ASPECT)}]
-set width      [expr {round($width / $site_width) * $site_width}]
-set height     [expr {round($height / $row_height) * $row_height}]
-set margin     $::env(CORE_MARGIN)
+# The outline was fixed at RTL freeze, at 52% utilization of the frozen
+# netlist, and the core keeps it as the logic changes.
+set width  $::env(CORE_WIDTH)
+set height $::env(CORE_HEIGHT)
+set margin $::env(CORE_MARGIN)
 
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $width $height \

@@ -86,10 +86,16 @@ report_stage "repaired at global route"
 # with hold misses of up to 21 ps left at SS (a scan input and a
 # synchronizer's first stage), so the second round repairs hold by mode
 # once more, its buffers recorded under the step global_route_2.
+#
+# The extracted wires of the routed database are slower again than this
+# estimate: R09 met slew here with one pin over and sign-off found 707 pins
+# over 320 ps at SS, and setup went from -4.8 ps here to -62.4 ps. These
+# rounds therefore repair with 20% of slew and capacitance margin and 25 ps
+# of setup margin.
 foreach round {1 2} {
   puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
-  repair_design
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 25 -repair_tns 100
   if {$round == 2} {
     set record [open $::env(FLOW_BUILD)/hold_buffers.txt a]
     foreach mode {func scan_shift scan_capture} {

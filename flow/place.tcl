@@ -46,10 +46,9 @@ global_placement -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 repair_design
 
-# Setup repair on the placed netlist, so that the placed figure shows what
-# the RTL leaves after buffering and sizing, not the long select nets that
-# repair_design leaves with two-input buffers.
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Setup repair on the placed netlist, with 50 ps (5% of the clk_core
+# period) of margin for what routing takes back (about 60 ps in R02).
+repair_timing -setup -setup_margin 50 -repair_tns 100
 global_connect
 
 detailed_placement

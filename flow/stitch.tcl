@@ -38,22 +38,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Sixteen chains shared out by flop count, at least one a domain
+# Sixteen chains, one domain each. Each further chain goes to the domain
+# whose chains are longest, which gives the shortest longest chain.
 set chain_count 16
-set total 0
-dict for {root flops} $domains {
-  incr total [llength $flops]
-}
 set shares [dict create]
-set given 0
 dict for {root flops} $domains {
-  set share [expr {max(1, int(double($chain_count) * [llength $flops] / $total))}]
-  dict set shares $root $share
-  incr given $share
+  dict set shares $root 1
 }
-set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing \
-  [concat {*}[dict map {root flops} $domains {llength $flops}]]] 0]
-dict set shares $largest [expr {[dict get $shares $largest] + $chain_count - $given}]
+for {set given [dict size $domains]} {$given < $chain_count} {incr given} {
+  set longest ""
+  set longest_length 0
+  dict for {root flops} $domains {
+    set length [expr {double([llength $flops]) / [dict get $shares $root]}]
+    if {$length > $longest_length} {
+      set longest $root
+      set longest_length $length
+    }
+  }
+  dict incr shares $longest
+}
 
 # ---------------------------------------------------------------------------
 # Chains

@@ -32,6 +32,16 @@ module kgmp_encapsulator #(
   localparam int RES_BYTES = 23;
   localparam int EXT_BYTES = 16 + RES_BYTES;
 
+  // The split is at most 31, so bytes 31 to 38 of the extended word always
+  // take the new buffer word and need no select register; only bytes 0 to
+  // 15 read the residue select.
+  localparam int SEL_BYTES = 31;
+
+  // The merge shift is held in one copy for each group of four bytes of the
+  // extended word, so that no single register drives the whole shifter.
+  localparam int SHIFT_GROUP  = 4;
+  localparam int SHIFT_COPIES = (EXT_BYTES + SHIFT_GROUP - 1) / SHIFT_GROUP;
+
   localparam logic [31:0] CORE_MASK  = 32'hB6AB31E0;
   localparam logic [31:0] TYPE_FIELD = 32'h00011021;
 
@@ -321,11 +331,11 @@ module kgmp_encapsulator #(
   logic [2:0]           s3_hdr_left;
   logic [3:0]           s3_bound_pos;
   logic [4:0]           s3_new_shift;
-  logic [31:0]          s3_core_header;
+  logic [27:0]          s3_core_header;
   logic [4:0]           s3_header_shift;
   logic [1:0]           s3_idle_shift;
-  logic [EXT_BYTES-1:0] s3_from_res;
-  logic [EXT_BYTES-1:0] s3_from_new;
+  logic [15:0]          s3_from_res;
+  logic [SEL_BYTES-1:0] s3_from_new;
   logic [15:0]          s3_from_hdr;
   logic [0:RES_BYTES-1][7:0] s3_res_bytes;
 
@@ -348,11 +358,11 @@ module kgmp_encapsulator #(
       s3_hdr_left     <= s2_hdr_left;
       s3_bound_pos    <= s2_bound_pos;
       s3_new_shift    <= s2_new_shift;
-      s3_core_header  <= core_header;
+      s3_core_header  <= core_header[27:0];
       s3_header_shift <= header_shift;
       s3_idle_shift   <= 2'(3'd4 - {1'b0, s2_bound_pos[1:0]});
-      s3_from_res     <= from_res;
-      s3_from_new     <= from_new;
+      s3_from_res     <= from_res[15:0];
+      s3_from_new     <= from_new[SEL_BYTES-1:0];
       s3_from_hdr     <= from_hdr;
     end
   end
@@ -378,7 +388,9 @@ module kgmp_encapsulator #(
 
   assign res_bytes   = s3_res_bytes;
   assign res_shifted = {res_bytes, 128'd0} >> (8 * s3_hdr_left);
-  assign header_line = {s3_core_header, TYPE_FIELD, 176'd0} >> (8 * s3_header_shift);
+  // The PLI is at most 2,047 + 4, so its bits 12 to 15 are zero and the top
+  // four header bits are those of the core header mask.
+  assign header_line = {CORE_MASK[31:28], s3_core_header, TYPE_FIELD, 176'd0} >> (8 * s3_header_shift);
   assign idle_line   = {CORE_MASK, CORE_MASK, CORE_MASK, CORE_MASK, CORE_MASK[31:8]} << (8 * s3_idle_shift);
 
   always_comb begin
@@ -398,9 +410,9 @@ module kgmp_encapsulator #(
   logic                      s4_start;
   logic [2:0]                s4_hdr_left;
   logic [3:0]                s4_bound_pos;
-  logic [4:0]                s4_new_shift;
-  logic [EXT_BYTES-1:0]      s4_from_new;
-  logic [0:EXT_BYTES-1][7:0] s4_prefill;
+  logic [SHIFT_COPIES-1:0][4:0] s4_new_shift;
+  logic [SEL_BYTES-1:0]      s4_from_new;
+  logic [0:SEL_BYTES-1][7:0] s4_prefill;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -420,9 +432,9 @@ module kgmp_encapsulator #(
       s4_start     <= s3_start;
       s4_hdr_left  <= s3_hdr_left;
       s4_bound_pos <= s3_bound_pos;
-      s4_new_shift <= s3_new_shift;
+      s4_new_shift <= {SHIFT_COPIES{s3_new_shift}};
       s4_from_new  <= s3_from_new;
-      s4_prefill   <= prefill;
+      s4_prefill   <= prefill[0:SEL_BYTES-1];
     end
   end
 
@@ -435,14 +447,28 @@ module kgmp_encapsulator #(
   logic [0:15][7:0]          new_bytes;
   logic [0:EXT_BYTES-1][7:0] new_shifted;
   logic [0:EXT_BYTES-1][7:0] merged;
+  logic [SHIFT_COPIES-1:0][0:EXT_BYTES-1][7:0] group_shifted;
 
   assign new_bytes = pb_rd_data;
 
-  assign new_shifted = {new_bytes, 184'd0} >> (8 * s4_new_shift);
+  // Each group of four bytes takes its bytes from a shifter on its own copy
+  // of the shift; synthesis keeps only the bytes that each group uses.
+  always_comb begin
+    for (int g = 0; g < SHIFT_COPIES; g++) begin
+      group_shifted[g] = {new_bytes, 184'd0} >> (8 * s4_new_shift[g]);
+    end
+    for (int j = 0; j < EXT_BYTES; j++) begin
+      new_shifted[j] = group_shifted[j / SHIFT_GROUP][j];
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < EXT_BYTES; j++) begin
-      merged[j] = s4_from_new[j] ? new_shifted[j] : s4_prefill[j];
+      if (j < SEL_BYTES) begin
+        merged[j] = s4_from_new[j] ? new_shifted[j] : s4_prefill[j];
+      end else begin
+        merged[j] = new_shifted[j];
+      end
     end
   end
 

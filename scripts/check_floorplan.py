@@ -177,6 +177,74 @@ if plain:
 if not scan:
     fail("no scan flop")
 
+# Chains: sixteen from scan_in to scan_out, one clock domain each, and
+# within a domain lengths within 5% of the domain's mean
+CHAINS = 16
+BALANCE = 0.05
+
+
+def clock_root(net):
+    while net is not None:
+        driver = next((i.getInst() for i in net.getITerms() if i.isOutputSignal()), None)
+        if driver is None or not driver.getMaster().getName().startswith("ICG"):
+            return net.getName()
+        net = driver.findITerm("CLK").getNet()
+    return ""
+
+
+on_chain = {}
+lengths = {}
+for chain in range(CHAINS):
+    port = block.findBTerm(f"scan_in[{chain}]")
+    end = block.findBTerm(f"scan_out[{chain}]")
+    if port is None or end is None or port.getNet() is None or end.getNet() is None:
+        fail(f"chain {chain} has no connected scan_in or scan_out port")
+        continue
+    net, roots, count = port.getNet(), set(), 0
+    while True:
+        # Port and repair buffers stand between the flops, and a flop's
+        # output also feeds its functional loads.
+        nets, loads, ends = [net], [], False
+        for reached in nets:
+            ends = ends or any(t.getName() == end.getName() for t in reached.getBTerms())
+            for iterm in reached.getITerms():
+                inst = iterm.getInst()
+                master = inst.getMaster().getName()
+                if iterm.getMTerm().getName() == "SI" and master.startswith("SDF"):
+                    loads.append(inst)
+                elif iterm.isInputSignal() and master.startswith("BUF"):
+                    nets.extend(i.getNet() for i in inst.getITerms()
+                                if i.isOutputSignal() and i.getNet() is not None)
+        if ends and not loads:
+            break
+        if len(loads) != 1 or loads[0].getName() in on_chain:
+            fail(f"chain {chain} breaks after {count} flops at net {net.getName()}")
+            break
+        flop = loads[0]
+        on_chain[flop.getName()] = chain
+        roots.add(clock_root(flop.findITerm("CLK").getNet()))
+        count += 1
+        net = flop.findITerm("QN").getNet()
+        if net is None:
+            fail(f"chain {chain} ends at {flop.getName()} with its output open")
+            break
+    if len(roots) > 1:
+        fail(f"chain {chain} spans the clock domains {sorted(roots)}")
+    lengths.setdefault(min(roots) if roots else "", []).append((chain, count))
+if scan and len(on_chain) != len(scan):
+    fail(f"{len(scan) - len(on_chain)} scan flops are on no chain")
+for root, chains in sorted(lengths.items()):
+    counts = [count for _, count in chains]
+    mean = sum(counts) / len(counts)
+    print(f"chains: {root} {len(chains)} of {min(counts)} to {max(counts)} flops")
+    if max(counts) > (1 + BALANCE) * mean or min(counts) < (1 - BALANCE) * mean:
+        fail(f"chains of {root} range from {min(counts)} to {max(counts)} flops, "
+             f"more than {100 * BALANCE:.0f}% from their mean {mean:.0f}")
+all_counts = [count for chains in lengths.values() for _, count in chains]
+if all_counts and min(all_counts) > 0:
+    print(f"chains: longest {max(all_counts)} flops, {100.0 * max(all_counts) / (sum(all_counts) / len(all_counts)) - 100:.1f}% "
+          f"over the mean of all {len(all_counts)} chains")
+
 # ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
