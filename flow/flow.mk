@@ -7,7 +7,7 @@ KGMP_ROOT := $(abspath $(FLOW_DIR)/..)
 include $(FLOW_DIR)/config.mk
 
 FLOW_BUILD ?= $(KGMP_ROOT)/build/flow
-NUM_CORES  ?= 10
+NUM_CORES  ?= 12
 OPENROAD   ?= openroad
 YOSYS_RUN   = $(FLOW_BUILD)/orfs/results/asap7/$(DESIGN_NICKNAME)/base
 

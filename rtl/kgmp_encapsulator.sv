@@ -453,22 +453,16 @@ module kgmp_encapsulator #(
 
   // Each group of four bytes takes its bytes from a shifter on its own copy
   // of the shift; synthesis keeps only the bytes that each group uses.
-  always_comb begin
-    for (int g = 0; g < SHIFT_COPIES; g++) begin
-      group_shifted[g] = {new_bytes, 184'd0} >> (8 * s4_new_shift[g]);
-    end
-    for (int j = 0; j < EXT_BYTES; j++) begin
-      new_shifted[j] = group_shifted[j / SHIFT_GROUP][j];
-    end
+  for (genvar g = 0; g < SHIFT_COPIES; g++) begin : g_shift_group
+    assign group_shifted[g] = {new_bytes, 184'd0} >> (8 * s4_new_shift[g]);
   end
 
-  always_comb begin
-    for (int j = 0; j < EXT_BYTES; j++) begin
-      if (j < SEL_BYTES) begin
-        merged[j] = s4_from_new[j] ? new_shifted[j] : s4_prefill[j];
-      end else begin
-        merged[j] = new_shifted[j];
-      end
+  for (genvar j = 0; j < EXT_BYTES; j++) begin : g_merge
+    assign new_shifted[j] = group_shifted[j / SHIFT_GROUP][j];
+    if (j < SEL_BYTES) begin : g_select
+      assign merged[j] = s4_from_new[j] ? new_shifted[j] : s4_prefill[j];
+    end else begin : g_new_word
+      assign merged[j] = new_shifted[j];
     end
   end
 

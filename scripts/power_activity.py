@@ -2,6 +2,8 @@
 # power_activity.py : RTL activity mapped onto a database
 # ===========================================================================
 
+import collections
+import json
 import os
 import re
 import sys
@@ -224,42 +226,186 @@ for run, signals in runs.items():
 # Flops behind clock gates
 # ---------------------------------------------------------------------------
 
-# Walk back from each clock pin through buffers and inverters; the first
-# other driver decides.
-def clock_source(iterm):
+# The gates of the clock wrapper are told apart by instance name, and any
+# other gate is one that synthesis put on an enabled register bank. The
+# tree builder's copies of a gate count as that gate.
+CLI_ROOT_GATE = re.compile(r"^u_clock_reset\.u_cli_gate\.")
+CLIENT_GATE = re.compile(r"^u_clock_reset\.g_client_gate\\?\[(\d+)\\?\]\.")
+GATE_COPY = re.compile(r"_clone_\d+$")
+TEST_PORTS = ("scan_clk", "scan_mode", "scan_en")
+
+# Reasons for the flops left on an ungated root, by root and unit
+UNGATED_REASONS = {
+    ("clk_cli", "u_clock_reset"): "reset synchronizers (asynchronous reset, not scanned)",
+    ("clk_core", "u_clock_reset"): "reset synchronizers (asynchronous reset, not scanned)",
+    ("hclk", "u_clock_reset"): "reset synchronizers (asynchronous reset, not scanned)",
+    ("clk_cli", "u_ingress"): "always-on part before the root gate: input valid and channel, "
+                              "service and space synchronizers, held credit counts, "
+                              "credit outputs, drop counters",
+    ("clk_cli", "u_ahb_regs"): "client end of the register crossing, which reads the "
+                               "always-on drop counters",
+    ("clk_core", "u_gmp_engine"): "OPU4 position, overhead, lane plan and client service "
+                                  "states, which build overhead and fill in idle",
+    ("clk_core", "u_crossbar"): "lane pipeline and line output, loaded every cycle "
+                                "(idle carries fill)",
+    ("clk_core", "u_scheduler"): "pick and per-client hold counts, loaded every cycle",
+    ("clk_core", "u_buffer_manager"): "entry and frame flags without an enable",
+    ("clk_core", "u_descriptor_queue"): "per-client 3-bit counts and heads, below the "
+                                        "4-flop bank of synthesis, and macro strobes",
+    ("clk_core", "u_packet_buffers"): "macro strobes and read-return select, loaded every cycle",
+    ("clk_core", "u_cdc_fifo"): "read end of the crossing: Gray pointer synchronizers, "
+                                "read address, flush flag",
+    ("clk_core", "u_ingress"): "space flags that the client side synchronizes",
+    ("clk_core", "u_ahb_regs"): "core end of the register crossing: handshake and step flags",
+    ("clk_core", "u_encapsulator"): "stage valid bits without an enable",
+    ("clk_core", "u_frame_builder"): "stage valid bits and trail-trace handshake without an enable",
+    ("hclk", "u_ahb_regs"): "AHB side: bus state, read data and response outputs, "
+                            "crossing synchronizers",
+    ("hclk", "u_gmp_engine"): "SERVICE register bits, named after the synchronizer "
+                              "that they feed",
+}
+UNNAMED = "unnamed"
+UNNAMED_REASON = "registers that synthesis left without a name, unit not read"
+
+
+def input_nets(inst):
+    return [iterm.getNet() for iterm in inst.getITerms()
+            if iterm.getIoType() == "INPUT" and iterm.getNet() is not None
+            and iterm.getSigType() not in ("POWER", "GROUND")]
+
+
+# Functional clock ports in the fan-in of a net, up to depth cells deep
+def clock_ports(net, depth):
+    ports = {bterm.getName() for bterm in net.getBTerms()} - set(TEST_PORTS)
+    if ports or depth == 0:
+        return ports
+    for iterm in net.getITerms():
+        if iterm.getIoType() == "OUTPUT":
+            for source in input_nets(iterm.getInst()):
+                ports |= clock_ports(source, depth - 1)
+    return ports
+
+
+# Walk back from a clock pin through buffers, inverters and gates to the
+# clock port; the test mux is the first other cell, and the port behind it
+# is the root. Returns the gates passed, nearest first, and the root.
+def clock_path(iterm):
+    gates = []
     seen = set()
     net = iterm.getNet()
     while net is not None and net.getId() not in seen:
         seen.add(net.getId())
+        ports = {bterm.getName() for bterm in net.getBTerms()}
+        if ports:
+            return gates, ports.pop() if len(ports) == 1 else None
         drivers = [term for term in net.getITerms() if term.getIoType() == "OUTPUT"]
         if len(drivers) != 1:
-            return None
+            return gates, None
         driver = drivers[0].getInst()
         name = driver.getMaster().getName()
         if GATE_MASTER.match(name):
-            return driver
-        if not PASS_MASTER.match(name):
-            return None
-        inputs = [term for term in driver.getITerms()
-                  if term.getIoType() == "INPUT" and term.getSigType() not in ("POWER", "GROUND")]
-        if len(inputs) != 1:
-            return None
-        net = inputs[0].getNet()
-    return None
+            gates.append(driver)
+            net = driver.findITerm("CLK").getNet()
+            continue
+        if PASS_MASTER.match(name):
+            inputs = input_nets(driver)
+            net = inputs[0] if len(inputs) == 1 else None
+            continue
+        ports = set()
+        for source in input_nets(driver):
+            ports |= clock_ports(source, 2)
+        return gates, ports.pop() if len(ports) == 1 else None
+    return gates, None
 
 
-gated = 0
-gates = set()
+# A flop named after a net of the top level belongs to the unit whose
+# output drives that net, as the top-level RTL connects it.
+def top_net_units():
+    try:
+        with open("design.json") as file:
+            design = json.load(file)
+        sources = {}
+        for path in design["files"]:
+            with open(path) as file:
+                sources[path] = file.read()
+        top_module = design["top"]
+    except (OSError, KeyError, ValueError) as error:
+        stop(f"RTL not read from design.json: {error}")
+    outputs = {}
+    top = None
+    for path, source in sources.items():
+        module = re.search(r"^\s*module\s+(\w+)", source, re.M)
+        if module is None:
+            continue
+        outputs[module.group(1)] = set(re.findall(
+            r"^\s*output\s+(?:logic|wire|reg)?\s*(?:\[[^\]]*\]\s*)*(\w+)", source, re.M))
+        if module.group(1) == top_module:
+            top = path
+    if top is None:
+        stop(f"no module {top_module} in the files of design.json")
+    units = {}
+    instances = re.findall(r"\b(\w+)\s*(?:#\s*\([^;]*?\)\s*)?(u_\w+)\s*\((.*?)\);", sources[top], re.S)
+    for module, instance, body in instances:
+        for port, net in re.findall(r"\.(\w+)\s*\(\s*(\w+)\s*\)", body):
+            if port in outputs.get(module, ()):
+                units[net] = instance
+    if not units:
+        stop(f"no unit output found in {top}")
+    return units
+
+
+units_of_nets = top_net_units()
+
+
+def unit_of(inst):
+    name = inst.getName().replace("\\", "")
+    if re.match(r"^_\d+_$", name):
+        return UNNAMED
+    if name.startswith("u_"):
+        return name.split(".")[0]
+    return units_of_nets.get(re.split(r"[\[$.]", name)[0], "top")
+
+
+# Per gate kind and root: gates, gate cells and flops
+gate_kinds = {}
+ungated = collections.Counter()
+series = 0
 for inst in flops:
     clocks = [iterm for iterm in inst.getITerms()
               if iterm.getIoType() == "INPUT" and iterm.getMTerm().getName() == "CLK"]
     if len(clocks) != 1:
         stop(f"flop {inst.getName()} ({inst.getMaster().getName()}) has no single CLK pin")
-    gate = clock_source(clocks[0])
-    if gate is not None:
-        gated += 1
-        gates.add(gate.getName())
+    gates, root = clock_path(clocks[0])
+    if root is None:
+        stop(f"no clock port found behind flop {inst.getName()}")
+    if len(gates) > 1:
+        series += 1
+    if not gates:
+        ungated[(root, unit_of(inst))] += 1
+        continue
+    gate = gates[0].getName().replace("\\", "")
+    if CLI_ROOT_GATE.match(gate):
+        kind = "clk_cli_root"
+    elif CLIENT_GATE.match(gate):
+        kind = "client_branch"
+    else:
+        kind = "bank"
+    entry = gate_kinds.setdefault((kind, root), [set(), set(), 0])
+    entry[0].add(GATE_COPY.sub("", gate))
+    entry[1].add(gate)
+    entry[2] += 1
+
+gated = sum(entry[2] for entry in gate_kinds.values())
 gated_pct = 100.0 * gated / len(flops)
+order = {"clk_cli_root": 0, "client_branch": 1, "bank": 2}
 with open(os.path.join(output_dir, "gated_flops.txt"), "w") as out:
-    out.write(f"{gated} {len(flops)} {gated_pct:.2f} {len(gates)}\n")
-print(f"flops behind clock gates: {gated} of {len(flops)} ({gated_pct:.1f}%), {len(gates)} gates")
+    out.write(f"flops {len(flops)}\n")
+    for (kind, root), (names, cells, count) in sorted(gate_kinds.items(),
+                                                      key=lambda item: (order[item[0][0]], item[0][1])):
+        out.write(f"gate {kind} {root} {len(names)} {len(cells)} {count}\n")
+    for (root, unit), count in sorted(ungated.items()):
+        reason = UNNAMED_REASON if unit == UNNAMED else UNGATED_REASONS.get((root, unit), "no reason listed")
+        out.write(f"ungated {root} {unit} {count} {reason}\n")
+    out.write(f"series {series}\n")
+gates_total = sum(len(entry[0]) for entry in gate_kinds.values())
+print(f"flops behind clock gates: {gated} of {len(flops)} ({gated_pct:.1f}%), {gates_total} gates")
