@@ -9,6 +9,7 @@ SIGNOFF       ?= signoff
 include flow/flow.mk
 include scripts/scan.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 .DEFAULT_GOAL := help
 
@@ -26,7 +27,8 @@ help:
 	@echo "early         sign-off's early checks on the placed database"
 	@echo "check-floorplan check-unconstrained   the flow's own checks"
 	@echo "scan-flush    shift a pattern through every scan chain of the placed netlist"
-	@echo "signoff       the flow to GDS, the sign-off command in every mode, clock and scan reports, own checks"
+	@echo "signoff       the flow to GDS, the sign-off command in every mode, views, clock and scan reports, own checks"
+	@echo "views         hand-off views of the final database and their check"
 
 # ---------------------------------------------------------------------------
 # Model
@@ -69,6 +71,7 @@ FINAL_DB = $(FLOW_BUILD)/6_final.odb
 signoff: final final-picture
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DB=$(FINAL_DB) || status=1; \
