@@ -26,8 +26,16 @@ set_clock_groups -logically_exclusive \
 # The timer infers a clock-gating check on scan_mode where it meets a clock
 # in the test muxes. scan_mode changes only while every reset is asserted,
 # so the check is taken off; hold repair would otherwise pad the select by
-# half a scan_clk period.
-set test_muxes [get_cells -of_objects [get_pins -of_objects [get_nets {clk_core clk_cli hclk scan_clk}] -filter "direction == input"]]
+# half a scan_clk period. After the tree stage the muxes stand behind the
+# clock port buffers.
+set test_muxes {}
+foreach load [get_cells -of_objects [get_pins -of_objects [get_nets {clk_core clk_cli hclk scan_clk}] -filter "direction == input"]] {
+  if {[string match BUF* [get_property $load ref_name]]} {
+    set port_net [get_nets -of_objects [get_pins -of_objects $load -filter "direction == output"]]
+    set load [get_cells -of_objects [get_pins -of_objects $port_net -filter "direction == input"]]
+  }
+  lappend test_muxes {*}$load
+}
 set_disable_inferred_clock_gating $test_muxes
 
 # ---------------------------------------------------------------------------

@@ -6,23 +6,30 @@
 # Plan
 # ---------------------------------------------------------------------------
 
-# Each functional root passes its test mux. The mux is copied, so that one
-# copy drives the root's clock gates and the other its ungated registers,
-# and every gate output gets a tree of its own. A gate stands at the first
-# level of its root instead of below a full tree. Gates of more than 400
-# registers are cloned by location. The branches are then matched by delay
-# buffers to the latest one, and clk_cli and hclk are matched to clk_core,
-# so that the crossings in the scan modes, where scan_clk drives all three
-# trees, need few hold buffers.
+# Each clock port drives a buffer of its own, which drives the trunk to
+# the test muxes. Each functional root passes its test mux. The mux is
+# copied, so that one copy drives the root's clock gates and the other its
+# ungated registers, and every gate output gets a tree of its own. Each
+# copy stands at the centre of the pins it drives. A gate stands at the
+# first level of its root instead of below a full tree. Gates of clk_core
+# with more than 150 registers or spread over more than 120 um are cloned
+# by location. The root
+# gate of clk_cli is not cloned: it stands at the centre of its registers
+# and heads one tree, so that every crossing-FIFO write clock hangs on the
+# gate that the RTL names. The branches are then matched by delay buffers
+# to the latest one, and clk_cli and hclk are matched to clk_core, so that
+# the crossings in the scan modes, where scan_clk drives all three trees,
+# need few hold buffers.
 #
-# The SRAM clock pins are taken off before the tree and joined afterwards to
-# a nearby leaf net of the ungated registers that drive their inputs, so
-# that a macro input sees the clock of its own register. Each pin then gets
-# a buffer of its own, because a macro clock pin loads its leaf with 25 fF.
+# The SRAM clock pins are taken off before the tree and joined afterwards,
+# through a buffer of their own beside the pin, to the net that drives the
+# last-level buffer of the registers that drive their inputs. The SRAM
+# buffer is then a sibling of that last-level buffer, so that a macro sees
+# the clock of its own registers through the same number of levels.
 #
-# Clock wires are estimated on M5 and routed on M4 to M6 at twice the
-# minimum spacing of each layer. Tree cells are SLVT, because the gate in
-# series costs about 45 ps at SS.
+# Clock wires are estimated on M5 and routed on M4 to M7 at twice the
+# minimum spacing of each layer (flow/groute.tcl). Tree cells are SLVT,
+# because the gate in series costs about 45 ps at SS.
 
 set previous place
 source $::env(FLOW_DIR)/load.tcl
@@ -168,23 +175,30 @@ set sram_clocks [lmap entry $sram_clocks {
 # ---------------------------------------------------------------------------
 
 # A client gate clocks about 800 registers spread over the whole core, and
-# its tree below the gate then costs 200 ps at SS. Gates with more than 400
-# registers are cloned, one clone for each group of at most 150 registers
+# its tree below the gate then costs 200 ps at SS. A gate of clk_core is
+# cloned, one clone for each group of at most 150 registers within 120 um
 # found by halving the sinks along their longer side, and each clone is
 # placed at the centre of its group. The clones share the gate's clock,
-# enable and test enable.
-proc halve {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# enable and test enable. Every branch is matched to the latest one, so a
+# gate with a deep tree delays them all: a synthesis gate of 300 registers
+# across the west half, left whole, came 56 ps after any other branch at
+# SS, and halved by count alone, one half still had four levels and 103 um
+# of average sink wire, 30 ps after any other. The span is the sum of
+# width and height. Within 80 um, each client gate took about 20 clones
+# and the gates tree grew a level.
+proc group_by_span {sinks count span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $count && $width + $height <= $span)} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
   set middle [expr {[llength $sorted] / 2}]
-  concat [halve [lrange $sorted 0 [expr {$middle - 1}]] $limit] [halve [lrange $sorted $middle end] $limit]
+  concat [group_by_span [lrange $sorted 0 [expr {$middle - 1}]] $count $span] \
+    [group_by_span [lrange $sorted $middle end] $count $span]
 }
 
 set clone_count 0
@@ -200,10 +214,27 @@ foreach inst [$block getInsts] {
       lappend sinks [list $iterm $x $y]
     }
   }
-  if {[llength $sinks] <= 400} {
+  if {![llength $sinks]} {
     continue
   }
-  set groups [halve $sinks 150]
+  set centre_x 0
+  set centre_y 0
+  foreach sink $sinks {
+    incr centre_x [lindex $sink 1]
+    incr centre_y [lindex $sink 2]
+  }
+  if {[[[$inst findITerm CLK] getNet] getName] eq "clk_cli_gates"} {
+    $inst setLocation [expr {$centre_x / [llength $sinks]}] [expr {$centre_y / [llength $sinks]}]
+    puts "root gate [$inst getName]: [llength $sinks] registers, not cloned"
+    continue
+  }
+  if {[[[$inst findITerm CLK] getNet] getName] ne "clk_core_gates"} {
+    continue
+  }
+  set groups [group_by_span $sinks 150 [expr {120 * $dbu}]]
+  if {[llength $groups] == 1} {
+    continue
+  }
   set number 0
   foreach group [lrange $groups 1 end] {
     incr number
@@ -237,6 +268,67 @@ foreach inst [$block getInsts] {
   puts "gate [$inst getName]: [llength $sinks] registers in [llength $groups] groups"
 }
 puts "gate clones: $clone_count"
+
+# ---------------------------------------------------------------------------
+# Port buffers and mux places
+# ---------------------------------------------------------------------------
+
+# Each clock port drives one strong buffer just inside the core, and the
+# buffer drives the wire to the muxes. Unbuffered, the port's own driver
+# took 67 to 105 ps at SS to reach the muxes (R09). Each mux copy then
+# stands at the centre of the pins that it drives.
+proc centre_of_loads {net} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] ix iy
+      incr x $ix
+      incr y $iy
+      incr count
+    }
+  }
+  list [expr {$x / max(1, $count)}] [expr {$y / max(1, $count)}]
+}
+
+set core [$block getCoreArea]
+foreach port {clk_core clk_cli hclk scan_clk} {
+  set net [$block findNet $port]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [iterm_name $iterm] : [continue]}}]
+  if {![llength $loads] || [llength [lsearch -all -inline -glob $loads *_port_buffer*]]} {
+    continue
+  }
+  set pin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
+  set box [$pin getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - 2 * $dbu)}]
+  insert_buffer -load_pins $loads -buffer_cell BUFx16f_ASAP7_75t_SL \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+  if {[[[$block findBTerm $port] getNet] getName] ne $port} {
+    error "port $port lost its net to the port buffer"
+  }
+  set inputs [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $inputs] != 1} {
+    error "port $port drives [llength $inputs] pins after its buffer"
+  }
+  [[[[lindex $inputs 0] getInst] findITerm Y] getNet] setSigType CLOCK
+  puts "port buffer $port: [llength $loads] loads"
+}
+
+foreach port {clk_core clk_cli hclk} {
+  foreach group {gates registers} {
+    set mux [$block findInst ${port}_${group}_mux]
+    if {$mux eq "NULL"} {
+      continue
+    }
+    lassign [centre_of_loads [$block findNet ${port}_${group}]] x y
+    $mux setLocation $x $y
+    $mux setPlacementStatus PLACED
+    puts [format "test mux %s: at (%.1f, %.1f)" [$mux getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
 
 set gate_outputs {}
 foreach inst [$block getInsts] {
@@ -273,8 +365,10 @@ clock_tree_synthesis \
 # registers up to 100 um apart, or with the buffer up to 60 um from them,
 # which gave over 200 ps of clock slew at SS on placement and over 700 ps
 # at global route. A buffer whose sinks span more than 60 um is copied and
-# its sinks are halved by location between the two, so that no level is
-# added. Every last-level buffer then stands at the centre of its sinks.
+# its sinks are halved by location until no group spans more than 60 um,
+# one copy for each group, so that no level is added. A single halving
+# left groups of 70 um (74 ps at SS). Every last-level buffer then stands
+# at the centre of its sinks.
 set split_count 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} {
@@ -293,54 +387,111 @@ foreach inst [$block getInsts] {
       continue
     }
     set sink [$iterm getInst]
-    if {[regexp {^BUF} [[$sink getMaster] getName]]} {
+    if {[string match clkload* [$sink getName]]} {
+      continue
+    }
+    if {[string match clkbuf* [$sink getName]]} {
       set tree_sink 1
     }
     lassign [$sink getLocation] x y
     lappend sinks [list $iterm $x $y]
   }
-  if {$tree_sink || [llength $sinks] < 4} {
+  if {$tree_sink || ![llength $sinks]} {
     continue
   }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span <= 60 * $dbu} {
+  set groups [group_by_span $sinks [llength $sinks] [expr {60 * $dbu}]]
+  set buffers [list $inst]
+  for {set number 1} {$number < [llength $groups]} {incr number} {
+    set suffix [expr {$number == 1 ? "_split" : "_split_$number"}]
+    set copy     [odb::dbInst_create $block [$inst getMaster] "[$inst getName]$suffix"]
+    set copy_net [odb::dbNet_create $block "[$net getName]$suffix"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [$input getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach sink [lindex $groups $number] {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lappend buffers $copy
+    incr split_count
+  }
+  foreach buffer $buffers group $groups {
     set x 0
     set y 0
-    foreach sink $sinks {
+    foreach sink $group {
       incr x [lindex $sink 1]
       incr y [lindex $sink 2]
     }
-    $inst setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
-    $inst setPlacementStatus PLACED
-    continue
-  }
-  lassign [halve $sinks [expr {([llength $sinks] + 1) / 2}]] first second
-  set copy     [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
-  set copy_net [odb::dbNet_create $block "[$net getName]_split"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [$input getNet]
-  [$copy findITerm Y] connect $copy_net
-  foreach sink $second {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  foreach {buffer half} [list $inst $first $copy $second] {
-    set x 0
-    set y 0
-    foreach sink $half {
-      incr x [lindex $sink 1]
-      incr y [lindex $sink 2]
-    }
-    $buffer setLocation [expr {$x / [llength $half]}] [expr {$y / [llength $half]}]
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $buffer setPlacementStatus PLACED
   }
-  incr split_count
 }
 puts "leaf splits: $split_count"
+
+# ---------------------------------------------------------------------------
+# Registers on inner tree nets
+# ---------------------------------------------------------------------------
+
+# The builder leaves some registers on a net that also drives buffers of
+# the next level, one level earlier than their neighbours and up to 70 um
+# from a BUFx16f (78 ps of clock slew at SS on placement). Such registers
+# get last-level buffers of their own, one for each group of at most 16
+# registers within 40 um, so that every register is reached through the
+# same number of levels. The builder's dummy loads (clkload) count as
+# neither, here and in the leaf splits: taken for next-level buffers, they
+# put the registers of such a leaf one level late (on the R10 placement,
+# the latest register at 455 ps at SS, 17 ps after any client register).
+set direct_count 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  set registers {}
+  set tree_sink 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match clkbuf* [[$iterm getInst] getName]]} {
+      set tree_sink 1
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend registers [list $iterm $x $y]
+    }
+  }
+  if {!$tree_sink || ![llength $registers]} {
+    continue
+  }
+  set number 0
+  foreach group [group_by_span $registers 16 [expr {40 * $dbu}]] {
+    incr number
+    set leaf [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_SL] "[$inst getName]_leaf_$number"]
+    set leaf_net [odb::dbNet_create $block "[$net getName]_leaf_$number"]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm Y] connect $leaf_net
+    set x 0
+    set y 0
+    foreach sink $group {
+      lassign $sink iterm sink_x sink_y
+      $iterm disconnect
+      $iterm connect $leaf_net
+      incr x $sink_x
+      incr y $sink_y
+    }
+    $leaf setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $leaf setPlacementStatus PLACED
+    incr direct_count
+  }
+}
+puts "last-level buffers for registers on inner tree nets: $direct_count"
 
 assign_ndr -ndr clock_spacing -all_clocks
 
@@ -348,10 +499,50 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
-# SRAM clock pins onto leaf nets
+# Leaf slew
 # ---------------------------------------------------------------------------
 
-# A leaf net qualifies when the tree above it reaches the pin's old net
+# Sign-off limits clock slew to 60 ps, and routed wires read about 20 ps
+# slower than their placement estimate (R09: 79 ps at TT on split leaves).
+# A last-level buffer whose registers see more than 40 ps at SS here takes
+# the next drive.
+set leaf_slew_target 40.0
+set stronger [dict create BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL]
+set_case_analysis 0 [get_ports scan_mode]
+for {set round 1} {$round <= 2} {incr round} {
+  set upsized 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match clkbuf* [$inst getName]] || ![dict exists $stronger $master]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/CLK"] slew_max]
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$worst > $leaf_slew_target} {
+      $inst swapMaster [$db findMaster [dict get $stronger $master]]
+      incr upsized
+    }
+  }
+  puts "leaf slew round $round: $upsized last-level buffers over $leaf_slew_target ps at SS upsized"
+  if {!$upsized} {
+    break
+  }
+  estimate_parasitics -placement
+}
+unset_case_analysis [get_ports scan_mode]
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins beside leaf buffers
+# ---------------------------------------------------------------------------
+
+# A leaf is chosen for each pin, and the pin's own buffer joins the net
+# that drives that leaf's buffer. A leaf net qualifies when the tree above it reaches the pin's old net
 # through buffers and inverters only, so that no register gate stands
 # between. A gate's clones count as the gate. The leaf whose driver is
 # nearest the clock pin is taken, first among the free leaves that clock
@@ -457,24 +648,34 @@ foreach entry $sram_clocks {
     lassign [nearest_leaf $same_root $x $y] leaf distance
     set how "nearest leaf, out of reach"
   }
-  $clock_pin connect [$block findNet $leaf]
   lappend used_leaves $leaf
 
-  lappend sram_pins [list $clock_pin $x $y]
-  puts [format "SRAM %s %s: %s -> %s (%s, %.1f um)" [$macro getName] [[$clock_pin getMTerm] getName] \
-    $old_net $leaf $how [expr {double($distance) / $dbu}]]
+  set leaf_driver [[[$block findNet $leaf] getFirstOutput] getInst]
+  set level_cell [[$leaf_driver getMaster] getName]
+  set parent $leaf
+  if {[string match BUF* $level_cell]} {
+    set parent [[[$leaf_driver findITerm A] getNet] getName]
+  } else {
+    set level_cell BUFx8_ASAP7_75t_SL
+  }
+  $clock_pin connect [$block findNet $parent]
+
+  lappend sram_pins [list $clock_pin $x $y $level_cell]
+  puts [format "SRAM %s %s: %s -> %s beside %s (%s, %.1f um)" [$macro getName] [[$clock_pin getMTerm] getName] \
+    $old_net $parent $leaf $how [expr {double($distance) / $dbu}]]
 }
 estimate_parasitics -placement
 
-# A buffer beside each SRAM clock pin keeps the pin's 25 fF off the leaf
-# net. Shared with the four FIFO macros, a leaf gave a register on it
-# 233 ps of clock slew at TT (R07 build 1).
+# The buffer beside each SRAM clock pin is the cell of the last-level
+# buffer that it stands beside. Hung on the leaf itself through a BUFx4f,
+# the pins came 45 to 70 ps after every register at SS, the latest sinks
+# of clk_core (R09, 494 ps on the sign-off SPEF).
 set number 0
 foreach entry $sram_pins {
-  lassign $entry clock_pin x y
+  lassign $entry clock_pin x y level_cell
   incr number
   insert_buffer -load_pins "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]" \
-    -buffer_cell BUFx4f_ASAP7_75t_SL -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_cell $level_cell -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name sram_clock_$number -net_name sram_clock_net_$number
   [$clock_pin getNet] setSigType CLOCK
 }
@@ -735,7 +936,8 @@ report_stage "tree built"
 # Setup repair
 # ---------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# 50 ps of margin (5% of the clk_core period) for what routing takes back
+repair_timing -setup -setup_margin 50 -repair_tns 100
 report_stage "setup repaired"
 
 # ---------------------------------------------------------------------------

@@ -38,7 +38,17 @@ foreach net [$block getNets] {
 if {$routed} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  # With several scenes defined, extract_parasitics leaves the slow scene
+  # without wire parasitics (R09: 365 ps of insertion at SS on clk_core,
+  # 494 ps with the sign-off SPEF). The extraction is therefore written to
+  # a SPEF and read back for each scene.
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file join $::env(FLOW_BUILD) clock_tree_report.spef]
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
 } else {
   estimate_parasitics -placement
 }
