@@ -9,7 +9,7 @@ Kelowna-GMP transmit mapper interface reference
 1. Design
 =========
 
-Kelowna-GMP takes Ethernet frames for up to ten clients from a channelized
+Kelowna-GMP takes Ethernet frames for eight clients from a channelized
 256-bit client bus, wraps each client's frames in GFP-F and then in its own
 ODU2, and maps the ODU2s by GMP into the 80 tributary slots of one OPU4. The
 line framer pulls the OPU4 one 16-byte word per request. Software controls
@@ -17,8 +17,12 @@ the block through a 32-bit AHB-Lite slave.
 
 The mapping itself (GFP-F stream, ODU2 overhead, GMP and the OPU4
 overhead) is specified in the Kelowna-GMP transmit mapper datasheet,
-sections 6 to 8, and is not repeated here. ``NUM_CLIENTS`` (8 to 10,
-default 8) is written N below, and client numbers run from 0 to N - 1.
+sections 6 to 8, and is not repeated here. The number of clients is the
+parameter ``NUM_CLIENTS``, which accepts 8 to 10. The block is built with
+its default of 8. ``NUM_CLIENTS`` is written N below, and client numbers run
+from 0 to N - 1. The ports do not change with N, so ``cli_chan`` and
+``cli_credit_chan`` are 4 bits wide and bit 3 of ``cli_credit_chan`` is 0
+in the block as built.
 
 2. Clocks, resets and modes
 ===========================

@@ -9,7 +9,7 @@ Kelowna-GMP transmit mapper datasheet
 1. Design
 =========
 
-Kelowna-GMP maps up to ten 10GbE clients into one OPU4. Ethernet frames
+Kelowna-GMP maps eight 10GbE clients into one OPU4. Ethernet frames
 arrive on a channelized 256-bit client bus, are stored per client, wrapped in
 GFP-F, carried in one ODU2 per client and mapped by GMP into eight of the 80
 tributary slots of the OPU4. The line framer pulls the OPU4 one 16-byte word
@@ -17,10 +17,13 @@ per request and receives each word exactly 7 core cycles after its request.
 
 The block is one level, ``kelowna_gmp``, implemented flat in ASAP7 with
 ``NUM_CLIENTS`` + 6 SRAM macros. The number of client contexts is the
-top-level parameter ``NUM_CLIENTS`` (8 to 10). Its default is 8, the count
-nearest the planned cell count at the first synthesis, which gives 14
-macros. Every statement below about ten clients scales with it. Client
-numbers run from 0 to ``NUM_CLIENTS`` - 1.
+top-level parameter ``NUM_CLIENTS``, which accepts 8 to 10. The block is
+built with its default of 8, the count nearest the planned cell count at the
+first synthesis, and so has eight packet buffers and 14 macros. Counts of
+clients, buffers and gates below scale with ``NUM_CLIENTS``. The rates and
+depths of section 11 are derived for ten clients, the largest build, with
+the figures for eight where they differ.
+Client numbers run from 0 to ``NUM_CLIENTS`` - 1.
 
 Byte order is the transmission order throughout. On every bus the first
 byte is the most significant byte, so byte 0 of ``cli_data`` is
@@ -210,7 +213,7 @@ granted only while all of the following hold:
 * client ``k`` is in service (its ``SERVICE`` bit, synchronized to
   ``clk_cli``) and the core side is not in reset;
 * ``held + queued`` is below 6, the client's share of the crossing FIFO
-  (10 x 6 = 60 of its 64 entries);
+  (8 x 6 = 48 of its 64 entries as built, 60 with ten clients);
 * ``space_ok[k]`` from the core, synchronized to ``clk_cli``, is 1.
 
 The core sets ``space_ok[k]`` while packet buffer ``k`` has at least 12 free
@@ -272,7 +275,7 @@ Module                      Clock       Function
 ``kgmp_ingress``            clk_cli     input registers, credit grants, drops
 ``kgmp_cdc_fifo``           both        64-entry crossing FIFO, Gray pointers
 ``kgmp_buffer_manager``     clk_core    FIFO read, packet writes, descriptors
-``kgmp_packet_buffers``     clk_core    ten 256x128 buffers, read return tree
+``kgmp_packet_buffers``     clk_core    eight 256x128 buffers, read return tree
 ``kgmp_descriptor_queue``   clk_core    64x28 descriptor RAM, 6 per client
 ``kgmp_scheduler``          clk_core    picks one client per cycle
 ``kgmp_encapsulator``       clk_core    GFP-F stream, x^43+1 scrambler
@@ -700,16 +703,17 @@ a refused write never shows there.
 10. Memories
 ============
 
-The 16 macros are the platform's fakeram views behind wrappers whose
-behavioural models are the project's. They are listed in the following
-table.
+The 14 macros are the platform's fakeram views behind wrappers whose
+behavioural models are the project's. There is one packet buffer for each
+client, so the block has ``NUM_CLIENTS`` + 6 macros. They are listed in the
+following table.
 
 =========  =======================  =============  =====================  ==========================
 Instances  Macro                    Size (um)      Clock                  Use
 =========  =======================  =============  =====================  ==========================
 4          ``fakeregfile_64x64``    8.36 x 28.0    write clk_cli, read    crossing FIFO
                                                    clk_core
-10         ``fakeram_256x128``      16.72 x 84.0   clk_core               packet buffer per client
+8          ``fakeram_256x128``      16.72 x 84.0   clk_core               packet buffer per client
 1          ``fakeram7_64x28``       14.63 x 6.0    clk_core               descriptor queue
 1          ``fakeram7_256x32``      8.36 x 42.0    clk_core               trail trace
 =========  =======================  =============  =====================  ==========================
@@ -730,31 +734,34 @@ frame bytes (2,000-byte frames, each with 20 bytes of preamble and gap), so
 the bus is limited by beats rather than bytes. A 65-byte frame needs three
 beats but occupies only 85 byte times, and no frame length of 64 bytes or
 more needs more beats per byte time. It is therefore the tightest case of the
-crossing. The loads are given in the following table for ten clients at the
-full 10GbE rate.
+crossing. The loads are given in the following table for ten clients and
+for the eight of the block as built, all at the full 10GbE rate.
 
-======================  ==========  ==============  =============================
-Frames                  Bytes       Beats           Share of the bus
-======================  ==========  ==============  =============================
-65 bytes                9.6 GB/s    441 M/s         88%
-2,000 bytes             12.4 GB/s   390 M/s         78%
-======================  ==========  ==============  =============================
+=============  =======  ==========  ==========  ================
+Frames         Clients  Bytes       Beats       Share of the bus
+=============  =======  ==========  ==========  ================
+65 bytes       10       9.6 GB/s    441 M/s     88%
+65 bytes       8        7.6 GB/s    353 M/s     71%
+2,000 bytes    10       12.4 GB/s   390 M/s     78%
+2,000 bytes    8        9.9 GB/s    312 M/s     62%
+=============  =======  ==========  ==========  ================
 
 The core reads one FIFO entry at most every two core cycles, 500 million
 entries per second, so the read side keeps up with the bus. With 65-byte
 frames the entries become 735 million packet-buffer writes per second (five
-per frame), 0.74 per core cycle spread over ten buffers.
+per frame) for ten clients, 0.74 per core cycle spread over ten buffers, and
+588 million (0.59 per cycle) for eight.
 
 11.2 Credits
 ------------
 
-Each client may have 6 beats granted and not yet read by the core, so the
-ten shares use 60 of the 64 FIFO entries. The FIFO cannot overflow, and a
-client whose fabric holds its credits without sending can only block its own
-share. Six credits sustain the highest beat rate of one client (44.1 million
-beats per second, with 65-byte frames) for any credit round trip up to
-136 ns (68 ``clk_cli`` cycles), from the grant through the fabric, the
-FIFO and the return of the read pointer.
+Each client may have 6 beats granted and not yet read by the core, so ten
+shares use 60 of the 64 FIFO entries and the eight of the block 48. The FIFO
+cannot overflow, and a client whose fabric holds its credits without sending
+can only block its own share. Six credits sustain the highest beat rate of
+one client (44.1 million beats per second, with 65-byte frames) for any
+credit round trip up to 136 ns (68 ``clk_cli`` cycles), from the grant
+through the fabric, the FIFO and the return of the read pointer.
 
 A client has at most 6 beats outstanding when a credit is granted, since
 ``held + queued`` must be below 6 before the grant. A beat needs at most two
@@ -793,9 +800,11 @@ pipeline.
 
 Each client owns 1,520 bytes of every OPU4 frame, of which a share of
 Cm / 15,200 carries data. At nominal Cm this is 1,465.1 bytes or 91.6
-ODU2 words per frame of 956 requests. The ten clients need 0.958 words per
+ODU2 words per frame of 956 requests. Ten clients need 0.958 words per
 request together, so the shared pipeline, which builds one word per cycle,
 has 4.2% of the cycles left as bubbles when the framer requests every cycle.
+The eight clients of the block as built need 0.766 words per request, which
+leaves 23.4%.
 
 11.5 Staging
 ------------
@@ -887,18 +896,25 @@ Long paths are fixed in the RTL before the first full flow run.
 13.1 Size
 ---------
 
-The core is sized from the first synthesis at 52% utilization, macros
-included, in a rectangle of about 1.5:1 (width to height). The estimate
-before synthesis is given in the following table.
+The core was sized from the frozen netlist at 52% utilization, macros
+included, in a rectangle of about 1.5:1 (width to height), in whole sites
+and rows. The outline stays at that size as the logic changes, so a later
+netlist changes the utilization and not the outline. The die adds a margin
+of 2.16 um (8 rows) on every side. The estimate before synthesis, made for
+ten clients, and the block as built are given in the following table.
 
-=========================  ==============
-Item                       Area
-=========================  ==============
-Standard cells             8,000 um2
-Macros (16)                15,420 um2
-Core at 52%                45,000 um2
-Core outline               260 x 173 um
-=========================  ==============
+.. R10: update
+
+=========================  ======================  ==================================
+Item                       Estimate, ten clients   As built, eight clients (R09)
+=========================  ======================  ==================================
+Standard cells             8,000 um2               13,690 um2 placed
+Macros                     15,420 um2 (16)         12,611 um2 (14)
+Core                       45,000 um2 at 52%       44,529 um2, 52.03% with the
+                                                   frozen netlist
+Core outline               260 x 173 um            258.5 x 172.3 um
+Die outline                \-                      262.8 x 176.6 um
+=========================  ======================  ==================================
 
 13.2 Macros and units
 ---------------------
@@ -909,7 +925,7 @@ following table.
 ==================================  ==============================================
 Object                              Place
 ==================================  ==============================================
-Packet buffers (10)                 one row along the south edge, five mirrored
+Packet buffers (8)                  one row along the south edge, four mirrored
                                     pairs (MY then R0), each pair facing a channel
                                     of about 13 um that holds its address,
                                     write-data and read-data registers
@@ -922,11 +938,14 @@ Staging, GMP engine, crossbar       northeast, output registers at the east edge
 Registers                           under the AHB pins at the north edge
 ==================================  ==============================================
 
-The packet-buffer row is 232 um wide, which leaves about 28 um of the core
-width for end gaps. The crossing macros stand in two columns because one
-column would be 112 um tall against about 89 um above the row. A 128-bit
-write bus runs along the top of the row, and the read words return along
-the row to the encapsulator. Every macro has its pins on its left edge on
+.. R10: update
+
+With eight buffers the packet-buffer row is 186 um wide, which leaves about
+36 um at each end of the core (R09). Ten buffers would take 232 um. The
+crossing macros stand in two columns because one column would be 112 um tall
+against about 84 um above the row (R09). A 128-bit write bus runs along the
+top of the row, and the read words return along the row to the
+encapsulator. Every macro has its pins on its left edge on
 M4, so macros are placed R0 or MY and never rotated.
 
 13.3 Pins
@@ -962,8 +981,8 @@ M7         straps that are the block's supply pins
 =========
 
 The block is idle when every client is out of service and the line carries
-only OPU4 overhead and fill. In that state the ``clk_cli`` root gate and all
-ten client branch gates are closed, the packet buffers and their channel
+only OPU4 overhead and fill. In that state the ``clk_cli`` root gate and the
+eight client branch gates are closed, the packet buffers and their channel
 registers load nothing, and only the OPU4 position counter, the overhead
 generator, the crossbar pipeline and the register block are clocked. The
 gates are listed in the following table.
@@ -992,8 +1011,8 @@ Macro power for the IR analysis            6 mW per ``fakeram_256x128``,
                                            2 mW per other macro
 =========================================  ===================================
 
-Full load is the sustained workload with all ten clients at full rate and a
-request every cycle, and the IR analysis uses its power. The idle figure is
+Full load is the sustained workload with all eight clients at full rate and
+a request every cycle, and the IR analysis uses its power. The idle figure is
 reported with the share of flops that stand behind a clock gate.
 
 Besides the root gate of ``clk_cli`` and the client branch gates,
@@ -1013,11 +1032,15 @@ the GMP sweep, the crossbar pipeline and the register block are clocked.
 
 Every flop other than the reset synchronizer flops becomes a scan flop
 (``SDFH`` cells) and is stitched into one of 16 chains. The chains are
-formed by location, each inside one clock domain, and are shared out among
-the domains by flop count with lengths balanced within 5% in each domain. No
-chain starts or ends on a synchronizer stage. The ``SDFH`` cells have only
-a ``QN`` output, so the data shifted through a chain are inverted once per
-flop, and the shift simulation expects the parity of each chain's length.
+formed by location, each inside one clock domain. Each domain gets one
+chain, and each further chain goes to the domain whose chains are longest,
+which gives the shortest longest chain. A domain's flops are then cut into
+vertical strips of equal count, one chain a strip, and the last strip takes
+the remainder. This keeps the chains of a domain within 5% of one another
+in length. No chain starts or ends on a synchronizer stage. The ``SDFH``
+cells have only a ``QN`` output, so the data shifted through a chain are
+inverted once per flop, and the shift simulation expects the parity of each
+chain's length.
 
 15.2 Clock trees and hold
 -------------------------
@@ -1076,3 +1099,7 @@ corner that required it.
   ``OFF``.
 * At power-up all three resets must be asserted together. The TS map is
   cleared only while ``rst_core_n`` and ``rst_ahb_n`` are both asserted.
+
+The outline, supplies, clock insertion, port budgets, scan chains and
+hand-off views that the framer top needs are given in the Kelowna-GMP
+transmit mapper integration notes.

@@ -913,6 +913,7 @@ module kelowna_gmp_tb;
   task automatic run_reset_ahb();
     realtime reset_start;
     logic [31:0] rdata;
+    logic [31:0] drops_before;
     int response;
     setup(MAP_CONTIGUOUS, ALL_CLIENTS, 1'b1);
     enable_traffic(ALL_CLIENTS, PATTERN_MIXED);
@@ -970,6 +971,20 @@ module kelowna_gmp_tb;
       end
     end
     stop_traffic();
+
+    // The client domain's end of the handshake leaves reset before the
+    // third edge after rst_ahb_n, so a drop-counter read there is served
+    wait_ns(500.0);
+    u_ahb.read(REG_DROPS + 12'h030, drops_before);
+    @(negedge hclk);
+    rst_ahb_n = 1'b0;
+    wait_ns(40.0);
+    release_at_hclk(AHB);
+    access_at_edge(3, 1'b0, REG_DROPS + 12'h030, 32'h0, rdata, response);
+    if (response != OKAY || rdata !== drops_before) begin
+      fail($sformatf("read of DROPS_3 at the third edge after rst_ahb_n ends with %0d and %08h, expected OKAY and %08h",
+                     response, rdata, drops_before));
+    end
   endtask
 
   // Errored, runt, oversize and truncated frames among good ones, on slot pairs

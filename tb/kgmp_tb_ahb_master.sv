@@ -198,4 +198,27 @@ module kgmp_tb_ahb_master (
     end
   end
 
+  // -------------------------------------------------------------------------
+  // Slave outputs between transfers
+  // -------------------------------------------------------------------------
+
+  // A data phase follows every address phase taken while the bus is ready
+  // and lasts until the slave is ready again. Outside one the slave must be
+  // ready with OKAY, as for the IDLE transfers that the master drives.
+  bit data_phase = 0;
+
+  always @(posedge hclk) begin
+    if (!rst_n) begin
+      data_phase <= 1'b0;
+    end else if (ahb_hreadyout === 1'b1) begin
+      data_phase <= ahb_hsel && ahb_htrans[1];
+    end
+  end
+
+  always @(negedge hclk) begin
+    if (reset_done && rst_n && !data_phase && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      fail($sformatf("AHB slave gives ready %b and response %b outside a transfer", ahb_hreadyout, ahb_hresp));
+    end
+  end
+
 endmodule

@@ -215,12 +215,21 @@ module kgmp_tb_fabric (
     end
   endfunction
 
+  // The core side's reset is released on the second clk_cli edge after
+  // rst_core_n deasserts, so no credit may follow the first two.
+  int core_release_edges = 0;
+
   always @(posedge clk) begin
     cli_reset_seen <= !rst_n;
     core_reset_seen <= !core_rst_n;
     core_reset_seen_before <= core_reset_seen;
     if (!rst_n) begin
       reset_done <= 1'b1;
+    end
+    if (!core_rst_n) begin
+      core_release_edges <= 0;
+    end else if (core_release_edges < 3) begin
+      core_release_edges <= core_release_edges + 1;
     end
   end
 
@@ -314,6 +323,15 @@ module kgmp_tb_fabric (
     end
     if (cli_credit_valid === 1'b1 && core_reset_seen && core_reset_seen_before) begin
       fail("credit returned while rst_core_n is asserted");
+    end
+    if (cli_credit_valid === 1'b1 && !core_reset_seen && core_release_edges < 3) begin
+      fail($sformatf("credit returned %0d clk_cli edges after rst_core_n deasserts", core_release_edges));
+    end
+
+    // The ports are sized for ten clients, and with eight bit 3 of the
+    // credit's client is 0 in every cycle
+    if (reset_done && !cli_reset_seen && cli_credit_chan[3] !== 1'b0) begin
+      fail("cli_credit_chan[3] is not 0");
     end
   end
 

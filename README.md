@@ -1,65 +1,103 @@
 # Kelowna-GMP transmit mapper
 
-Kelowna-GMP maps 10GbE clients into one OTU4 line. Ethernet frames arrive on a
-256-bit channelized client bus, are stored per client, wrapped in GFP-F,
+<!-- R10: update -->
+Kelowna-GMP maps 10GbE clients into one OTU4 line. Ethernet frames arrive on
+a 256-bit channelized client bus, are stored per client, wrapped in GFP-F,
 carried in one ODU2 per client and mapped by GMP into eight tributary slots
 each of an OPU4, which the line framer pulls 16 bytes per core cycle. The
 block is one flat level, `kelowna_gmp`, in ASAP7 at 1.0 GHz, with three
 asynchronous clocks and a register file behind a 32-bit AHB-Lite slave. It
 is built with eight client contexts (`NUM_CLIENTS` = 8, within the accepted
-8 to 10), which gives 82,823 cells and 14 SRAM macros.
+8 to 10), which gives 82,809 synthesized cells (R09 sign-off) and 14 SRAM
+macros. The muxponder framer carries two instances, one for each OTU4 line,
+and the Kelowna-GMP transmit mapper integration notes describe the hand-off
+to it.
 
+<!-- R10: update -->
 <img src="runs/final.png" width="450" alt="routed layout">
 
-The routed layout: eight packet buffers along the south edge in mirrored
-pairs, the crossing-FIFO macros in the northwest, the descriptor and
-trail-trace RAMs above the middle of the row (run R09, drawn by
+The routed layout of run R09 (commit `ebc40a5`): eight packet buffers along
+the south edge in mirrored pairs, the crossing-FIFO macros in the northwest,
+the descriptor and trail-trace RAMs above the middle of the row (drawn by
 `make final-picture` with `flow/picture.py`).
 
 ## Targets and results
 
-The design is **not signed off**. The frozen RTL (section RTL freeze) went
-from synthesis to a routed database and GDS with no router violation, and
-the full `signoff run` ran on its final views in every mode at every corner
-(run R09). Its verdict was SIGNOFF FAIL: 22 checks passed; crossings failed
-on register names that synthesis had changed, and passed once the names were
-corrected (that check alone was run again); setup misses by 62 ps at SS on
-the encapsulator, hold by up to 9.7 ps at a few endpoints, and slew, clock
-slew, the register comparison and mutants stay open. Each open item stands
-in `signoff/pending` with its figure, and the run's figures are in
-`runs/signoff.csv`. The following table gives each target of the
-specification with the measured figure and the run that gave it. The final
-views are written from the routed database (`FINAL_FROM=route`); no ECO was
-applied.
+<!-- R10: update -->
+The design is **not signed off**. The following table gives each target of
+the specification with the measured figure, the run that gave it and the
+commit that records the run. Run R09 took the frozen RTL (commit `a3c1018`,
+section RTL freeze) from the hold-repaired database of R08 through global
+and detailed route to the GDS with the flow of commit `2522653`, with no
+router violation, and the full `signoff run` ran on its final views in every
+mode at every corner. The final views are written from the routed database
+(`FINAL_FROM=route`), and no ECO was applied. The sign-off figures of R09
+are in `runs/signoff.csv`.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| clk_core setup at SS, 5% OCV, 3% uncertainty | 1.000 ns | **-62.4 ps**, 120 endpoints, all on the encapsulator's shift network | R09 sign-off |
-| clk_cli and hclk setup | 2.000 ns, 4.000 ns | met | R09 sign-off |
-| Hold in every mode at every corner | 10 ps uncertainty | **-3.8 ps** func TT, **-9.7 ps** scan modes FF, 1 to 13 endpoints a mode and corner | R09 sign-off |
-| Slew and capacitance | Liberty and SDC limits | **707 pins over slew** at SS (worst 420 ps against 320 ps), 8 at TT, 12 at FF; capacitance met; the three clock ports unbuffered | R09 sign-off |
-| Clock skew | 80 ps | clk_cli 57 ps, hclk 59 ps; **clk_core 186 ps** at SS | R09, `make clock-report`, extracted |
-| Insertion delay | 350 ps | clk_cli 267 ps; **clk_core 365 ps** at SS | R09, `make clock-report`, extracted |
-| Clock slew at the registers | 60 ps | **79.1 ps** at TT, 19 of 13,530 clock pins over | R09 sign-off |
-| Output on request | 16 bytes per cycle | 16.000 bytes per requested cycle | bench `test=workload` |
-| Request-to-data latency | at most 7 cycles | 7 cycles, checked on every word | every bench run |
-| Gate-level simulation | every bench run | 24 of 24 items pass on the synthesized and the final netlists | R09 sign-off |
-| Netlist equivalence | final equal to synthesized | 6 of 6 items pass | R09 sign-off |
-| Register comparison with the RTL | every register partnered | outputs proved equal; **112 of 13,724** next states differ behind 19 constant registers; 2 FIFO wclk pins | R09 sign-off |
-| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 pass | R09 sign-off |
-| Clock-domain crossings | every crossing listed | 14 of 14 items pass after the names were corrected | R09, `--only crossings` |
-| Scan shift | every chain flushes | 16 of 16 chains of the final netlist (`make scan-flush`) | R09 |
-| Coverage | 90% of lines and branches | 100% and 100%, two exclusions | R09 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 18 of 20 | R09 sign-off |
-| Starting utilization | 52% | 52.03% | `make check-floorplan`, R08 netlist |
-| Aspect ratio | about 1.5:1 | 1.501 (258.5 x 172.3 um core) | `make check-floorplan`, R08 netlist |
-| Final utilization | own figure | 48.45% of the core outside macros | R09, `make checks` |
-| SLVT share | at most 28% | 15.01% of cells | R09, `make checks` |
-| Cell count | about 50,000 | 82,809 synthesized, 98,775 placed with buffers, taps and tree (99,328 synthesized with ten clients in R01) | R01, R09 |
-| Hold-buffer area | under 10% | 7.19% of standard-cell area | R09, `make checks` |
-| Idle power against full load | at most 20% | 17.2% at TT on the final database (88.7% of flops behind 149 gates) | R09, `make checks` |
-| Static IR drop | 3% per rail | VDD 2.43%, VSS 2.56% (ideal supplies on the M7 pins, full-load power) | R09 sign-off |
-| Power at full load | own figure | 139.7 mW at TT on the workload | R09 sign-off |
+| Target | Limit | Result | Run | Commit |
+|---|---|---|---|---|
+| clk_core setup at SS, 5% OCV, 3% uncertainty | 1.000 ns | **-62.4 ps**, 120 endpoints, all on the encapsulator's shift network | R09 sign-off | `ebc40a5` |
+| clk_cli and hclk setup | 2.000 ns, 4.000 ns | met | R09 sign-off | `ebc40a5` |
+| Hold in every mode at every corner | 10 ps uncertainty | **-3.8 ps** func TT, **-9.7 ps** scan modes FF, 1 to 13 endpoints a mode and corner | R09 sign-off | `ebc40a5` |
+| Slew and capacitance | Liberty and SDC limits | **707 pins over slew** at SS (worst 420 ps against 320 ps), 8 at TT, 12 at FF; capacitance met; the three clock ports unbuffered | R09 sign-off | `ebc40a5` |
+| Clock skew | 80 ps | clk_cli 57 ps, hclk 59 ps; **clk_core 186 ps** at SS | R09, `make clock-report`, extracted | `ebc40a5` |
+| Insertion delay | 350 ps | clk_cli 267 ps; **clk_core 365 ps** at SS | R09, `make clock-report`, extracted | `ebc40a5` |
+| Clock slew at the registers | 60 ps | **79.1 ps** at TT, 19 of 13,530 clock pins over | R09 sign-off | `ebc40a5` |
+| Output on request | 16 bytes per cycle | 16.000 bytes per requested cycle | R09 sign-off, bench `test=workload` | `ebc40a5` |
+| Request-to-data latency | at most 7 cycles | 7 cycles, checked on every word | R09 sign-off, every bench run | `ebc40a5` |
+| Gate-level simulation | every bench run | 24 of 24 items pass on the synthesized and the final netlists | R09 sign-off | `ebc40a5` |
+| Netlist equivalence | final equal to synthesized | 6 of 6 items pass | R09 sign-off | `ebc40a5` |
+| Register comparison with the RTL | every register partnered | outputs proved equal; **112 of 13,724** next states differ behind 19 constant registers; 2 FIFO wclk pins | R09 sign-off | `ebc40a5` |
+| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 pass | R09 sign-off | `ebc40a5` |
+| Clock-domain crossings | every crossing listed | 14 of 14 items pass after the names were corrected | R09, `--only crossings` | `ebc40a5` |
+| Scan shift | every chain flushes | 16 of 16 chains of the final netlist (`make scan-flush`) | R09 | `ebc40a5` |
+| Coverage | 90% of lines and branches | 100% and 100%, two exclusions | R09 sign-off | `ebc40a5` |
+| Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 18 of 20 | R09 sign-off | `ebc40a5` |
+| Starting utilization | 52% | 52.03% | `make check-floorplan`, R08 netlist | `42f5504` |
+| Aspect ratio | about 1.5:1 | 1.501 (258.5 x 172.3 um core) | `make check-floorplan`, R08 netlist | `42f5504` |
+| Final utilization | own figure | 48.45% of the core outside macros | R09, `make checks` | `ebc40a5` |
+| SLVT share | at most 28% | 15.01% of cells | R09, `make checks` | `ebc40a5` |
+| Cell count | about 50,000 | 82,809 synthesized, 98,775 placed with buffers, taps and tree (99,328 synthesized with ten clients in R01) | R01, R09 | `9641763`, `ebc40a5` |
+| Hold-buffer area | under 10% | 7.19% of standard-cell area | R09, `make checks` | `ebc40a5` |
+| Idle power against full load | at most 20% | 17.2% at TT on the final database (88.7% of flops behind 149 gates) | R09, `make checks` | `ebc40a5` |
+| Static IR drop | 3% per rail | VDD 2.43%, VSS 2.56% (ideal supplies on the M7 pins, full-load power), estimate | R09 sign-off | `ebc40a5` |
+| Power at full load | own figure | 139.7 mW at TT on the workload, estimate | R09 sign-off | `ebc40a5` |
+
+The IR drop and the power rest on the typical-only SRAM views and are
+estimates. The commit that records R09 also renamed three crossing entries
+of the sign-off configuration, after which the crossings check alone was
+run again.
+
+## Closed and open
+
+<!-- R10: update -->
+
+The R09 sign-off run ended SIGNOFF FAIL with 22 checks passed. The
+following are closed in R09:
+
+* setup of `clk_cli` and `hclk`, capacitance, and the skew at the port
+  registers
+* throughput and latency, the bench on the RTL and on both netlists,
+  coverage and netlist equivalence
+* routing, DRC and LVS, and the clock-domain crossings once their names
+  were corrected
+* the shift through every scan chain
+* utilization, aspect ratio, SLVT share, hold-buffer area, idle power and
+  static IR drop
+
+The following are open, each listed in `signoff/pending` with its figure:
+
+* setup of `clk_core` at SS, and hold in every mode
+* slew, and the three clock ports without a buffer
+* clock slew at the registers, and the skew and insertion delay of
+  `clk_core`
+* the register comparison with the RTL (19 constant registers and two FIFO
+  write-clock pins)
+* mutants, at 25 of 30
+
+No ECO has been run to the end on the routed database, the full sign-off run
+was not repeated after the crossing names were corrected, and the hand-off
+views of `make views` have not yet been written from a routed database.
 
 ## RTL freeze
 
@@ -110,6 +148,7 @@ SIGNOFF OPEN.
 | `make cts hold` | clock trees, hold repair by mode at SS and then at FF |
 | `make groute route` | global route with repair by mode, antennas and fill; detailed route |
 | `make final` | final database, DEF, netlist and GDS from the routed database |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and the SDC of each mode, compared by `scripts/check_views.py` |
 | `make eco` | repair on extracted parasitics with the touched nets routed again (`make final FINAL_FROM=eco` takes the views from it); no run of it has finished yet (R08 section 6); on the R09 routed database its extraction left the slow scene without wire parasitics and found no setup miss where sign-off reads -62 ps; the stage now reads its extraction back for each scene, as the final stage does, and has not been run since (R09 section 4) |
 | `make clock-report` | skew and insertion at SS, TT and FF |
 | `make scan-flush` | shift simulation of every scan chain of the placed netlist (`SCAN_DB` for another) |
@@ -133,5 +172,5 @@ the content of its inputs changes.
 | `flow/` | ORFS settings and the own OpenROAD stages |
 | `scripts/` | own checks |
 | `signoff/` | sign-off configuration, the locked limits and pending items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records |
