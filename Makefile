@@ -70,7 +70,7 @@ FINAL_DB = $(FLOW_BUILD)/6_final.odb
 
 signoff: final final-picture
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(FINAL_DB) || status=1; \

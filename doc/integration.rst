@@ -23,7 +23,6 @@ reference. The rules that the top and its software must keep at the ports
 are listed in the interface reference, section 9. This document gives what
 the top needs to place, supply, clock, constrain and test the block.
 
-.. R10: update
 
 A figure measured on the layout names the run that made it. R09 is the
 routed pass of the frozen RTL (commit ``a3c1018``), and its database is the
@@ -41,7 +40,6 @@ The block is a rectangle of about 1.5:1 with its pins on three edges. Its
 outline was fixed at the RTL freeze and is kept as the logic changes. It is
 given in the following table.
 
-.. R10: update
 
 ========================================  ====================================
 Item                                      Value (R09)
@@ -80,7 +78,6 @@ remainder to keep them there.
 The pins follow the data flow of the block. The following table gives them
 by edge, with the span that they take along it.
 
-.. R10: update
 
 =====  =====  ==============================================  ======  ===================================
 Edge   Layer  Pins                                            Count   Span along the edge (R09)
@@ -93,7 +90,6 @@ north  M5     ``ahb_*``                                       86      x = 107.0 
 south  \-     none                                            0       \-
 =====  =====  ==============================================  ======  ===================================
 
-.. R10: update
 
 The west and east pins stand above the packet-buffer row, which takes the
 south half of the block (up to y = 90.3 um in R09). On the north edge the
@@ -112,7 +108,6 @@ top connects them from M8. It must connect every one of them, because the
 block's IR-drop figure of section 3.2 assumes all of them fed. The straps
 are given in the following table.
 
-.. R10: update
 
 ==========================  =============================================
 Item                        Value (R09)
@@ -141,7 +136,6 @@ the rest, from its supply to those pins, with both instances at full load.
 
 The power that sets the drop is given in the following table.
 
-.. R10: update
 
 ============================================  =================================
 Figure                                        Value (R09, TT, 0.70 V)
@@ -155,7 +149,6 @@ Worst point of the drop                       descriptor RAM, at (117.6, 106.6)
 
 The share of the 3% limit on each rail is given in the following table.
 
-.. R10: update
 
 ======  ===============  =================================  ==================================
 Rail    Limit            Block, ideal supplies at its pins  Top's grid, supply to the M7 pins
@@ -195,10 +188,9 @@ Clock port     Frequency  Source                    Edge   Setup           Hold
 Jitter and the top's own clock variation at the block's clock pins must fit
 within these uncertainties.
 
-.. R10: update (the R09 clock ports meet the test muxes without a buffer)
-
-Each clock port drives one clock buffer inside the block, and the Liberty
-model gives its pin capacitance. In the scan
+From R10 on each clock port drives one clock buffer (BUFx16f) inside the
+block, and the Liberty model gives its pin capacitance. In R09 the ports
+meet the test muxes directly. In the scan
 modes a test mux on each functional root selects ``scan_clk``, so the three
 functional clock ports then feed only unselected mux inputs and may run or
 stop.
@@ -213,38 +205,37 @@ The port budgets of section 6 count from the mean arrival at the port
 registers. The earliest and latest arrival over all registers show the
 spread of the tree behind each pin.
 
-.. R10: update
 
 ==============  ======  ========================  ================  ==============  ============
 Clock           Corner  Mean at port registers    Spread of port    Earliest        Latest
                         (ps, R09 sign-off)        registers (ps)    register (ps)   register (ps)
 ==============  ======  ========================  ================  ==============  ============
-``clk_core``    SS      383                       23                179             365
-``clk_core``    TT      290                       18                134             269
-``clk_core``    FF      242                       14                110             216
-``clk_cli``     SS      309                       17                211             267
-``clk_cli``     TT      232                       18                157             198
-``clk_cli``     FF      191                       19                128             160
-``hclk``        SS      422                       5                 362             421
-``hclk``        TT      313                       5                 269             312
-``hclk``        FF      253                       5                 218             253
+``clk_core``    SS      383                       23                319.5           493.9
+``clk_core``    TT      290                       18                247.3           374.8
+``clk_core``    FF      242                       14                209.8           325.0
+``clk_cli``     SS      309                       17                268.5           350.2
+``clk_cli``     TT      232                       18                199.1           267.9
+``clk_cli``     FF      191                       19                161.8           225.1
+``hclk``        SS      422                       5                 387.8           455.3
+``hclk``        TT      313                       5                 287.3           337.4
+``hclk``        FF      253                       5                 231.4           273.1
 ``scan_clk``    SS      426                       91                not measured    not measured
 ``scan_clk``    TT      319                       77                not measured    not measured
 ``scan_clk``    FF      262                       69                not measured    not measured
 ==============  ======  ========================  ================  ==============  ============
 
-.. R10: update
 
 The mean and the spread come from the sign-off run of R09, in each mode's
 constraints with extracted parasitics. The earliest and latest register
 come from the block's clock report (``make clock-report``) on the same
-database, with the flow's constraints and its own extraction. The two
-sessions are not reconciled. The sign-off's mean at the port registers lies
-up to 41 ps (``clk_cli`` at SS) after the latest register of the clock
-report, so the clock report may read the trees early. The
+database, with the flow's constraints and its extraction read back for
+each corner; the earliest is the early arrival and the latest the late
+arrival with the 5% derates, which includes the SRAM clock pins. The
 specification's limits are an insertion delay of at most 350 ps on
-``clk_core`` and ``clk_cli`` and a skew of at most 80 ps within each domain,
-and R09 misses both on ``clk_core`` at SS (365 ps and 186 ps). The spread of
+``clk_core`` and ``clk_cli`` and a skew of at most 80 ps within each
+domain, and R09 misses both on ``clk_core`` at SS (493.9 ps and
+174.3 ps). The trees of R10 are rebuilt to shorter insertion (425.0 ps on
+``clk_core`` at SS at the tree stage) and have not been routed. The spread of
 ``scan_clk`` is that of all three trees together, since the test clock
 reaches every register through them.
 
@@ -356,25 +347,23 @@ longest, which gives the shortest longest chain. No chain starts or ends on
 a synchronizer stage. The scan flops have only an inverted output, so every
 flop inverts the shifted data, and a chain of odd length inverts it from
 input to output. The SRAM macros are not covered by the chains and have no
-built-in self-test. The chains of the R09 netlist are given in the following
-table.
-
-.. R10: update (the R09 chains follow the earlier share by flop count)
+built-in self-test. The chains of the R10 placed netlist are given in the
+following table.
 
 ===========  ============  =================
-Chains       Domain        Flops (R09)
+Chains       Domain        Flops (R10)
 ===========  ============  =================
 0            ``hclk``      103
-1 to 13      ``clk_core``  859 each
-14           ``clk_core``  853
-15           ``clk_cli``   1,389
+1 to 12      ``clk_core``  929 each
+13           ``clk_core``  917
+14, 15       ``clk_cli``   695, 694
 ===========  ============  =================
 
-.. R10: update
-
-A full load of the 13,512 scan flops of R09 takes 1,389 ``scan_clk`` cycles
-(13.9 us at 100 MHz). Each chain of the final R09 netlist was flushed in a shift
-simulation (``make scan-flush``, 16 of 16). No fault coverage has been
+A full load of the 13,557 scan flops of R10 takes 929 ``scan_clk`` cycles
+(9.3 us at 100 MHz), against 1,389 in R09. Each chain of the final R09
+netlist was flushed in a shift simulation (``make scan-flush``, 16 of 16);
+the R10 chains have been traced on the placed database
+(``make check-floorplan``) but not flushed. No fault coverage has been
 computed.
 
 8. Views
@@ -426,7 +415,6 @@ TT      0.70 V     25 C          hold, power, IR drop
 FF      0.77 V     0 C           hold
 ======  =========  ============  ==========================================
 
-.. R10: update
 
 The platform has one set of extraction rules, so the three SPEF files carry
 the same parasitics (182.2 pF of wire capacitance at every corner in R09),

@@ -903,7 +903,6 @@ netlist changes the utilization and not the outline. The die adds a margin
 of 2.16 um (8 rows) on every side. The estimate before synthesis, made for
 ten clients, and the block as built are given in the following table.
 
-.. R10: update
 
 =========================  ======================  ==================================
 Item                       Estimate, ten clients   As built, eight clients (R09)
@@ -938,7 +937,6 @@ Staging, GMP engine, crossbar       northeast, output registers at the east edge
 Registers                           under the AHB pins at the north edge
 ==================================  ==============================================
 
-.. R10: update
 
 With eight buffers the packet-buffer row is 186 um wide, which leaves about
 36 um at each end of the core (R09). Ten buffers would take 232 um. The

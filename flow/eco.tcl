@@ -20,14 +20,25 @@ proc report_stage {stage} {
   }
 }
 
-# Master, orientation, place and net of every pin of one instance
+# Elapsed time of each step
+set step_start [clock seconds]
+proc step_done {step} {
+  set now [clock seconds]
+  puts "ECO step $step: [expr {$now - $::step_start}] s"
+  set ::step_start $now
+}
+
+# Master, orientation, place and net of every pin of one instance. The
+# master is named without its Vt flavour: the three flavours' LEFs differ
+# only in the implant layers, so a Vt swap moves no pin and needs no route.
 proc footprint {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
   }
-  return [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation] $nets]
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} master
+  return [list $master [$inst getOrient] {*}[$inst getLocation] $nets]
 }
 
 # ---------------------------------------------------------------------------
@@ -58,6 +69,8 @@ foreach corner $corners {
   read_spef -corner $corner $::env(FLOW_BUILD)/eco_routed.spef
 }
 report_stage "routed"
+puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+step_done "extraction"
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -73,13 +86,31 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Slew and capacitance first: on the R09 database 712 pins at SS were over
+# their limit, on 131 nets of 50 to 150 um; this left 60 pins on 20 nets.
+# A margin of 20% left 33, but for 846 buffers in place of 146, each with
+# nets to route again.
+repair_design
+puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+step_done "slew and capacitance repair"
+
+# Setup by Vt swap and sizing alone. On a routed database repair_timing
+# takes the parasitics as detailed-route ones and rebuffers along the
+# global router's trees, which the incremental router restores from the
+# guides. Where those no longer reach every pin, each try failed (RSZ-0075
+# on the encapsulator's drivers) or stopped the stage (RSZ-0074, a tree
+# that reached one of four pins). Sizing took the R09 database from -60.6
+# to +0.6 ps at SS in about a minute.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 source $::env(FLOW_DIR)/hold_stages.tcl
 
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "vt_swap,sizeup"
+step_done "setup repair"
 
+# The record keeps every earlier stage's lines, those of global_route_2
+# too, and drops those of an earlier run of this stage.
 set file [open $::env(FLOW_BUILD)/hold_buffers.txt]
-set earlier [lsearch -all -inline -regexp [split [read $file] \n] {^(#|\S+_(slow|fast|global_route) )}]
+set earlier [lsearch -all -inline -not -regexp [split [read $file] \n] {^$|^\S+_eco(_\S+)? }]
 close $file
 set record [open $::env(FLOW_BUILD)/hold_buffers.txt w]
 puts $record [join $earlier \n]
@@ -87,6 +118,7 @@ foreach mode {func scan_shift scan_capture} {
   repair_hold_in_mode $mode eco $record
 }
 close $record
+step_done "hold repair"
 
 # Cells that kept their master are locked while the new and resized ones
 # are legalized. Else the legalizer shifts their neighbours too, and the
@@ -95,7 +127,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      && [lindex [dict get $before $name] 0] eq [lindex [footprint $inst] 0]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -105,6 +137,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+step_done "legalization"
 
 # ---------------------------------------------------------------------------
 # Touched nets
@@ -112,20 +145,31 @@ check_placement
 
 # The router keeps the wires of a net whose pins moved, so they are removed
 # and the nets are routed again in full. A net counts as touched when one
-# of its cells is new, removed, resized or moved, or had a pin connected
-# elsewhere, as by pin swapping and cloning.
+# of its cells is new, removed, resized or moved, or when one of its pins
+# was connected elsewhere, as by buffering, pin swapping and cloning. Of a
+# cell that stayed in place, only the reconnected pins' nets count: on the
+# R09 database, counting every net of such a cell took the nets to route
+# again from 465 to 2,287.
 set touched [dict create]
 set names   {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now  [footprint $inst]
   if {[dict exists $before $name]} {
-    if {[dict get $before $name] eq $now} {
-      dict unset before $name
+    set old [dict get $before $name]
+    dict unset before $name
+    if {$old eq $now} {
       continue
     }
-    lappend names {*}[lindex [dict get $before $name] end]
-    dict unset before $name
+    if {[lrange $old 0 end-1] eq [lrange $now 0 end-1]} {
+      foreach was [lindex $old end] is [lindex $now end] {
+        if {$was ne $is} {
+          lappend names $was $is
+        }
+      }
+      continue
+    }
+    lappend names {*}[lindex $old end]
   }
   lappend names {*}[lindex $now end]
 }
@@ -171,6 +215,7 @@ puts "ECO: $restored wires put back as routed"
 # violation count is the check.
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $::env(FLOW_BUILD)/eco_congestion.rpt
+step_done "incremental global route"
 
 # ---------------------------------------------------------------------------
 # Fill and detailed route
@@ -186,12 +231,59 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-detailed_route \
-  -output_drc $::env(FLOW_BUILD)/eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+# The detailed router can stop with DRT-1231, a pin without access point,
+# on a net that the ECO left alone. On the R09 database it stopped half an
+# hour into its first pass (three threads), at the scan-enable pin of an
+# unmoved register whose net, guides, access point and neighbours were
+# those of the routed database; a separate pin_access found an access
+# point on every pin. The router's log is kept, and after such a stop the
+# nets of the pins that it names lose their wires and the route starts
+# again, three times at most. A router that stops otherwise leaves the
+# database unrouted; it is kept for inspection.
+set attempt 1
+while {1} {
+  set log $::env(FLOW_BUILD)/eco_route_$attempt.log
+  utl::teeFileBegin $log
+  set failed [catch {detailed_route \
+                       -output_drc $::env(FLOW_BUILD)/eco_drc.rpt \
+                       -droute_end_iter 64 \
+                       -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set file [open $log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {$attempt == 3 || ![llength $pins]} {
+    write_db $::env(FLOW_BUILD)/eco_unrouted.odb
+    error $message
+  }
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      write_db $::env(FLOW_BUILD)/eco_unrouted.odb
+      error "ECO: no net on pin $pin, named by DRT-1231"
+    }
+    set net [$iterm getNet]
+    puts "ECO: route $attempt stopped at $pin, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  incr attempt
+}
+step_done "detailed route"
 check_antennas
 
+# A route left with violations stops the stage; its database is kept
+# under another name for inspection.
+set violations [detailed_route_num_drvs]
+puts "ECO: $violations routing violations"
+if {$violations > 0} {
+  write_db $::env(FLOW_BUILD)/eco_violations.odb
+  error "ECO: detailed route ended with $violations violations"
+}
 write_db $::env(FLOW_BUILD)/eco.odb
 
 # ---------------------------------------------------------------------------
@@ -204,3 +296,5 @@ foreach corner $corners {
   read_spef -corner $corner $::env(FLOW_BUILD)/eco.spef
 }
 report_stage "repaired and routed"
+puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+step_done "extraction after the route"

@@ -70,13 +70,16 @@ foreach mode {func scan_shift scan_capture} {
 }
 close $record
 
-global_route -start_incremental
+# The repaired design is legalized and routed again in full. The
+# incremental route of the repaired nets spent over 40 minutes in maze
+# routing in R10 (endIncremental, with clock nets losing their spacing
+# rule to congestion), where a full global route takes six.
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/route_congestion_repair.rpt
+global_route -congestion_iterations 50 -congestion_report_file $::env(FLOW_BUILD)/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage "repaired at global route"
 
-# Until the incremental route, the resizer times the nets that it changed
+# Until the route, the resizer times the nets that it changed
 # on Steiner estimates. Their routed wires are longer where the route is
 # crowded: in R08 run 3 the slow-corner setup went from +2.0 ps before the
 # incremental route to -224 ps after it, where an AO21x1 drove 37 fF at a
@@ -103,9 +106,8 @@ foreach round {1 2} {
     }
     close $record
   }
-  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/route_congestion_repair.rpt
+  global_route -congestion_iterations 50 -congestion_report_file $::env(FLOW_BUILD)/route_congestion_repair.rpt
   estimate_parasitics -global_routing
   report_stage "setup round $round at global route"
 }

@@ -2,9 +2,9 @@
 .. index.rst : table of runs
 .. ===========================================================================
 
-==============
+================
 Kelowna-GMP runs
-==============
+================
 
 The runs that decided something are listed in the following table. Slack
 figures are for ``clk_core`` at SS with 5% derates; "not run" means that the
@@ -30,6 +30,9 @@ R08    8          groute     -724        not read  -368 SS   0         not run  
 R08    8          groute     -224        not read  -20.7 SS  0         not run   not measured
 R09    8          groute     -4.8        not read  -2.0 FF   0         not run   not measured
 R09    8          route      -62.4       -2.11     -9.7 FF   0         0         26,301
+R10    8          placement  +58.3       0.0       not run   not run   not run   not measured
+R10    8          tree       +38.0       0.0       +3.2 FF   not run   not run   not measured
+R10    8          groute     -267        not read  -16.2 FF  0         not run   not measured
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
@@ -41,7 +44,10 @@ without violations, the first full sign-off run, own checks) and
 ``r08_second_pass.rst`` (idle-power enables and RTL freeze, synthesis that
 keeps register names, the second pass to global route) and
 ``r09_routed_pass.rst`` (repair on routed wires at global route, the
-routed database, GDS and full sign-off run of the frozen RTL, own checks). The first R08 groute
+routed database, GDS and full sign-off run of the frozen RTL, own checks)
+and ``r10_closure_pass.rst`` (RTL changes from the R09 reports, fixed
+outline, scan chains, repair margins, rebuilt clock trees, the ECO stage,
+the third mutant attempt, views and the two figures). The first R08 groute
 row is read before repair with clock nets on M4 to M6, the second after
 repair with clock nets on M4 to M7. The R09 groute row is read after the
 second repair round on routed wires (merged flow constraints); the R09 route
@@ -51,4 +57,7 @@ route row is the sign-off run's figure, with extracted parasitics; its
 area is standard cells and macros (13,242 and 12,611 um2). R03 ran the bench
 on the RTL as synthesis reads it and found the scrambler state fault that
 R01 and R02 carry. R04 built the clock trees and repaired hold on the
-database of R02.3; its hold figure is the worst at FF.
+database of R02.3; its hold figure is the worst at FF. The R10 placement
+row is read after repair with 50 ps of margin, the tree row after the hold
+stage (placement parasitics), and the groute row after the first repair
+and its route, before the repair rounds, whose stage had not finished.

@@ -1,6 +1,5 @@
 # Kelowna-GMP transmit mapper
 
-<!-- R10: update -->
 Kelowna-GMP maps 10GbE clients into one OTU4 line. Ethernet frames arrive on
 a 256-bit channelized client bus, are stored per client, wrapped in GFP-F,
 carried in one ODU2 per client and mapped by GMP into eight tributary slots
@@ -13,7 +12,6 @@ macros. The muxponder framer carries two instances, one for each OTU4 line,
 and the Kelowna-GMP transmit mapper integration notes describe the hand-off
 to it.
 
-<!-- R10: update -->
 <img src="runs/final.png" width="450" alt="routed layout">
 
 The routed layout of run R09 (commit `ebc40a5`): eight packet buffers along
@@ -23,10 +21,14 @@ the descriptor and trail-trace RAMs above the middle of the row (drawn by
 
 ## Targets and results
 
-<!-- R10: update -->
 The design is **not signed off**. The following table gives each target of
 the specification with the measured figure, the run that gave it and the
-commit that records the run. Run R09 took the frozen RTL (commit `a3c1018`,
+commit that records the run. The last full sign-off run is that of R09,
+whose figures stand below. Run R10 (commits `387c311` to the present)
+changed the RTL, outline, scan chains, clock trees and repair margins as
+the R09 reports called for, and reached the global-route stage, whose
+repair rounds had not finished; its figures are those of placement and of
+the tree stage, named R10 (run record `runs/r10_closure_pass.rst`). Run R09 took the frozen RTL (commit `a3c1018`,
 section RTL freeze) from the hold-repaired database of R08 through global
 and detailed route to the GDS with the flow of commit `2522653`, with no
 router violation, and the full `signoff run` ran on its final views in every
@@ -40,9 +42,9 @@ are in `runs/signoff.csv`.
 | clk_cli and hclk setup | 2.000 ns, 4.000 ns | met | R09 sign-off | `ebc40a5` |
 | Hold in every mode at every corner | 10 ps uncertainty | **-3.8 ps** func TT, **-9.7 ps** scan modes FF, 1 to 13 endpoints a mode and corner | R09 sign-off | `ebc40a5` |
 | Slew and capacitance | Liberty and SDC limits | **707 pins over slew** at SS (worst 420 ps against 320 ps), 8 at TT, 12 at FF; capacitance met; the three clock ports unbuffered | R09 sign-off | `ebc40a5` |
-| Clock skew | 80 ps | clk_cli 57 ps, hclk 59 ps; **clk_core 186 ps** at SS | R09, `make clock-report`, extracted | `ebc40a5` |
-| Insertion delay | 350 ps | clk_cli 267 ps; **clk_core 365 ps** at SS | R09, `make clock-report`, extracted | `ebc40a5` |
-| Clock slew at the registers | 60 ps | **79.1 ps** at TT, 19 of 13,530 clock pins over | R09 sign-off | `ebc40a5` |
+| Clock skew | 80 ps | R09 routed: **clk_core 174.3 ps**, **clk_cli 81.7 ps**, hclk 67.5 ps at SS; R10 tree stage: **clk_core 128.6 ps** at SS, 97.6 ps at TT, 79.9 ps at FF, clk_cli 54.1 ps, hclk 61.6 ps (placement parasitics) | R09 and R10, `make clock-report` (R09 read again with the corrected report) | `4dca94b` |
+| Insertion delay | 350 ps | R09 routed: **clk_core 493.9 ps**, **clk_cli 350.2 ps**, hclk 455.3 ps at SS; R10 tree stage: **clk_core 425.0 ps**, clk_cli 331.2 ps, hclk 385.6 ps at SS (placement parasitics) | R09 and R10, `make clock-report` | `4dca94b` |
+| Clock slew at the registers | 60 ps | **79.1 ps** at TT, 19 of 13,530 clock pins over (R09 sign-off); 35.8 ps worst at SS at the R10 tree stage | R09 sign-off, R10 tree stage | `ebc40a5`, `4dca94b` |
 | Output on request | 16 bytes per cycle | 16.000 bytes per requested cycle | R09 sign-off, bench `test=workload` | `ebc40a5` |
 | Request-to-data latency | at most 7 cycles | 7 cycles, checked on every word | R09 sign-off, every bench run | `ebc40a5` |
 | Gate-level simulation | every bench run | 24 of 24 items pass on the synthesized and the final netlists | R09 sign-off | `ebc40a5` |
@@ -52,14 +54,16 @@ are in `runs/signoff.csv`.
 | Clock-domain crossings | every crossing listed | 14 of 14 items pass after the names were corrected | R09, `--only crossings` | `ebc40a5` |
 | Scan shift | every chain flushes | 16 of 16 chains of the final netlist (`make scan-flush`) | R09 | `ebc40a5` |
 | Coverage | 90% of lines and branches | 100% and 100%, two exclusions | R09 sign-off | `ebc40a5` |
-| Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 18 of 20 | R09 sign-off | `ebc40a5` |
-| Starting utilization | 52% | 52.03% | `make check-floorplan`, R08 netlist | `42f5504` |
-| Aspect ratio | about 1.5:1 | 1.501 (258.5 x 172.3 um core) | `make check-floorplan`, R08 netlist | `42f5504` |
+| Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 18 of 20, the same after the third attempt's checks | R09 sign-off, R10 | `ebc40a5`, `1ea29f3` |
+| Starting utilization | 52% | 52.99% in the outline of the frozen netlist (52.03% when it was fixed) | `make check-floorplan`, R10 netlist | `387c311` |
+| Aspect ratio | about 1.5:1 | 1.501 (258.498 x 172.260 um core) | `make check-floorplan`, R10 | `387c311` |
+| Outline | at most 46,500 um2 | 262.818 x 176.580 um, 46,408 um2 | R10 floorplan | `387c311` |
+| Scan chains | 16, one domain each, balanced | hclk 1 x 103, clk_core 13 x 917 to 929, clk_cli 2 x 694 to 695 flops; each domain within 1% of its mean; the longest **9.6% over** the mean of all 16 chains (1,389 before) | `make check-floorplan`, R10 | `387c311` |
 | Final utilization | own figure | 48.45% of the core outside macros | R09, `make checks` | `ebc40a5` |
 | SLVT share | at most 28% | 15.01% of cells | R09, `make checks` | `ebc40a5` |
 | Cell count | about 50,000 | 82,809 synthesized, 98,775 placed with buffers, taps and tree (99,328 synthesized with ten clients in R01) | R01, R09 | `9641763`, `ebc40a5` |
-| Hold-buffer area | under 10% | 7.19% of standard-cell area | R09, `make checks` | `ebc40a5` |
-| Idle power against full load | at most 20% | 17.2% at TT on the final database (88.7% of flops behind 149 gates) | R09, `make checks` | `ebc40a5` |
+| Hold-buffer area | under 10% | 7.19% of standard-cell area (func 7.10%, scan_shift 0.05%, scan_capture 0.04%; SS 2.80%, FF 3.20%, both corners at global route 1.19%); the R09 record lacks 58 buffers (7.23% with them), so the check fails on it | R09, `make check-hold-buffers` | `5c70a5c` |
+| Idle power against full load | at most 20% | 17.2% at TT (leakage 0.384 of 0.286 mW, dynamic 7.338 of 44.512 mW); 88.7% of flops behind gates (clk_cli root gate 8.4%, client branch gates 49.6%, bank gates 30.8%); **22.5% at SS**, 16.9% at FF | R09, `make check-idle-power` | `5c70a5c` |
 | Static IR drop | 3% per rail | VDD 2.43%, VSS 2.56% (ideal supplies on the M7 pins, full-load power), estimate | R09 sign-off | `ebc40a5` |
 | Power at full load | own figure | 139.7 mW at TT on the workload, estimate | R09 sign-off | `ebc40a5` |
 
@@ -69,8 +73,6 @@ of the sign-off configuration, after which the crossings check alone was
 run again.
 
 ## Closed and open
-
-<!-- R10: update -->
 
 The R09 sign-off run ended SIGNOFF FAIL with 22 checks passed. The
 following are closed in R09:
@@ -82,29 +84,35 @@ following are closed in R09:
 * routing, DRC and LVS, and the clock-domain crossings once their names
   were corrected
 * the shift through every scan chain
-* utilization, aspect ratio, SLVT share, hold-buffer area, idle power and
-  static IR drop
+* utilization, aspect ratio, SLVT share, idle power at TT and static IR
+  drop
 
-The following are open, each listed in `signoff/pending` with its figure:
+The following are open, each listed in `signoff/pending` with its figure
+and what R10 changed for it:
 
 * setup of `clk_core` at SS, and hold in every mode
-* slew, and the three clock ports without a buffer
+* slew
 * clock slew at the registers, and the skew and insertion delay of
-  `clk_core`
+  `clk_core` (own clock report)
 * the register comparison with the RTL (19 constant registers and two FIFO
-  write-clock pins)
-* mutants, at 25 of 30
+  write-clock pins), which R10's RTL and tree address
+* mutants, at 25 of 30 after three attempts
+* the port arcs of the hand-off views, which lack the OCV derate
 
-No ECO has been run to the end on the routed database, the full sign-off run
-was not repeated after the crossing names were corrected, and the hand-off
-views of `make views` have not yet been written from a routed database.
+R10 has not been routed, so no sign-off run covers its changes. No ECO
+stage has run to the end: on the R09 routed database its repair met setup
+and hold before the route, and its detailed route stopped on `DRT-1231` in
+both trials. The two figures of the record come from the R09 database.
 
 ## RTL freeze
 
-The RTL is frozen at commit `a3c1018`. Its last change put the stage
-registers of the encapsulator and the frame builder, the client state of the
-buffer manager and the slot map behind clock enables, as the idle-power miss
-of run R07 (27.4% against 20%) called for (run R08, section 2). A later
+The RTL was frozen at commit `a3c1018` and changed once since, at commits
+`387c311` and `5c70a5c`, as the R09 sign-off reports called for: the merge
+shift of the encapsulator is held in ten copies, one for each group of four
+bytes (setup -62.4 ps on its select network), and the constant header and
+select bits are written as constants (19 registers without a partner in
+the register comparison). The merge is written in generate loops, which
+Icarus accepts. Run R10, section 2, gives the reasons and figures. A later
 change to `rtl/` needs a reason from a sign-off or run report, a design
 review item or a failing test, named in its commit message.
 
@@ -141,15 +149,15 @@ SIGNOFF OPEN.
 | `make synth-units` | cell count per unit |
 | `make place` | floorplan, macros, pins, grid, scan, placement |
 | `make place-report` | placed timing at SS and the layout picture |
-| `make check-floorplan` | utilization, aspect, macros, pin edges, layers, scan flops |
+| `make check-floorplan` | utilization, aspect, macros, pin edges, layers, scan flops, the 16 chains traced and balanced within each domain |
 | `make check-unconstrained` | endpoints, constraint queries, placement and supplies |
 | `make early` | `signoff run --early` on the placed database |
 | `make coverage` | sign-off's coverage of the RTL by the testbench |
-| `make cts hold` | clock trees, hold repair by mode at SS and then at FF |
-| `make groute route` | global route with repair by mode, antennas and fill; detailed route |
+| `make cts hold` | clock trees with port buffers, setup repair with 50 ps margin, hold repair by mode at SS and then at FF |
+| `make groute route` | global route with repair rounds on routed wires (20% slew and capacitance margin, 25 ps setup margin) and hold by mode, antennas and fill; detailed route |
 | `make final` | final database, DEF, netlist and GDS from the routed database |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and the SDC of each mode, compared by `scripts/check_views.py` |
-| `make eco` | repair on extracted parasitics with the touched nets routed again (`make final FINAL_FROM=eco` takes the views from it); no run of it has finished yet (R08 section 6); on the R09 routed database its extraction left the slow scene without wire parasitics and found no setup miss where sign-off reads -62 ps; the stage now reads its extraction back for each scene, as the final stage does, and has not been run since (R09 section 4) |
+| `make eco` | repair on extracted parasitics (slew and capacitance, setup by Vt swap and sizing, hold by mode) with the touched nets routed again; `make final FINAL_FROM=eco` takes the views from it; no run has finished (R10 section 8) |
 | `make clock-report` | skew and insertion at SS, TT and FF |
 | `make scan-flush` | shift simulation of every scan chain of the placed netlist (`SCAN_DB` for another) |
 | `make checks` | own checks on a database (`CHECK_DB`, default the final one): utilization, SLVT share, hold buffers by mode and corner, idle power, four-state reset |
