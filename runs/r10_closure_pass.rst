@@ -296,8 +296,13 @@ BUFx2 of fanout 10 that synthesis built for the copy's 40 loads, then an
 AOI21x1 driving 16.7 fF into ``s5_res_data``; the copies removed the
 network's single source but not the buffer chains that mapping gives a
 fanout of 40. Removing the synthesized buffers before placement
-(``remove_buffers``), so that repair buffers each net by location, is the
-next step for that path; it was not tried.
+(``remove_buffers``), so that repair buffers each net by location, was
+tried at placement on a copy of the scan database (four threads): it
+removed 8,853 buffers, repair then put 7,544 on 1,558 nets, and setup
+repair with its 50 ps margin ended at +15.7 ps with 289 endpoints inside
+the margin and 1,086 Vt swaps, against +58.3 ps and 3 resized cells in the
+build. It was not adopted on that reading; its effect at global route was
+not measured.
 
 The incremental route of the first repair (``global_route
 -end_incremental``) spent 95 minutes in maze routing without finishing
