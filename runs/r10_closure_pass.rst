@@ -277,9 +277,9 @@ still leave it over 350 ps.
 7. Global route
 ===============
 
-The global-route stage of the build had not finished when this record was
-written. Its figures below come from the log of the stage that was running
-(``clk_core`` at SS and FF, global-route parasitics, merged constraints).
+The global-route stage did not finish in R10. Its figures below come from
+the log of the stage (``clk_core`` at SS and FF, global-route parasitics,
+merged constraints).
 
 ==========================================  ==========  ==========  ==========
 Point                                       Setup SS    Hold SS     Hold FF
@@ -313,8 +313,8 @@ and the build was stopped. ``flow/groute.tcl`` now legalizes the repaired
 design and routes it again in full, which took about ten minutes after the
 first repair. In round 1, ``repair_design`` with its 20% margin inserted
 1,219 buffers on 630 nets (649 slew and 5 capacitance misses), and the full
-route after it had been running for over 15 minutes in maze routing when
-this record was written. The margin trades congestion for slew, and the
+route after it ran for 50 minutes in maze routing without finishing and was
+stopped, so the stage has no result and R10 was not routed. The margin trades congestion for slew, and the
 ECO trial of section 8 found the same (846 buffers at 20% against 146
 without margin).
 
