@@ -348,9 +348,27 @@ the touched nets stopped in both full trials about 30 minutes into its
 first pass with ``DRT-1231`` on ``u_crossbar.g_rotate[2].bytes[40]/SE``, a
 pin of a 72-pin scan-enable net that the ECO did not touch. The stage now
 removes the wires of such a net and routes again, up to three times, and
-fails on any remaining violation; that retry had not been seen to finish
-when this record was written. No ECO stage has run to the end, so the
-final views still come from the routed database.
+fails on any remaining violation. A third trial on the R09 database, on
+twelve threads, took the retry: the route stopped on the same pin 8
+minutes into its first pass, and the second route of the stage ran on.
+Its violation counts are given in the following table.
+
+=========================  ============  ============
+Iteration                  Violations    Time (min)
+=========================  ============  ============
+0 (second route)           9,829         about 25
+1                          about 3,000   about 15
+2                          2,410         about 15
+3 to 14                    2,352         1.2 to 1.5 each
+=========================  ============  ============
+
+The count stopped at 2,352, close to the 2,351 that the first pass already
+showed at 30% of the die in every trial, before most touched nets were
+reached. Those violations lie in the wiring that the stage puts back as
+routed after extraction, not in the ECO's own nets, which points at how the
+wires are restored; the router's report of them was not yet written when
+this record was made. No ECO stage has run to the end, so the final views
+still come from the routed database.
 
 Sign-off's scan-mode hold misses at FF (``ahb_haddr[2]`` to
 ``u_ahb_regs.addr_hold[0]/D``, -9.7 ps in R09) are port-input paths to D

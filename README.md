@@ -101,8 +101,9 @@ and what R10 changed for it:
 
 R10 has not been routed, so no sign-off run covers its changes. No ECO
 stage has run to the end: on the R09 routed database its repair met setup
-and hold before the route, and its detailed route stopped on `DRT-1231` in
-both trials. The two figures of the record come from the R09 database.
+and hold before the route, and its detailed route stopped on `DRT-1231`
+and, with a retry, held at 2,352 violations in the wiring that it puts back
+after extraction. The two figures of the record come from the R09 database.
 
 ## RTL freeze
 
