@@ -366,8 +366,21 @@ The count stopped at 2,352, close to the 2,351 that the first pass already
 showed at 30% of the die in every trial, before most touched nets were
 reached. Those violations lie in the wiring that the stage puts back as
 routed after extraction, not in the ECO's own nets, which points at how the
-wires are restored; the router's report of them was not yet written when
-this record was made. No ECO stage has run to the end, so the final views
+wires are restored. The router's count by kind was the same in every
+iteration from the third on:
+
+::
+
+   Viol/Layer     M2   M3   M4   M5   M6   M7   cuts V2 to V6
+   Short         210  208  372  225  185   39   17
+   eolKeepOut    108  138  255  153  103   18    0
+   Metal Spacing  17   42   38   30   11    2    0
+   EOL             9   23   21   19   13    2    0
+   CutSpcTbl       0    0    0    0    0    0   93
+
+Shorts on every layer that the router does not remove are what wires left
+twice in place would give; the stage's wire restoration is the next thing
+to read. No ECO stage has run to the end, so the final views
 still come from the routed database.
 
 Sign-off's scan-mode hold misses at FF (``ahb_haddr[2]`` to
