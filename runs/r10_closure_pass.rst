@@ -379,7 +379,8 @@ iteration from the third on:
    CutSpcTbl       0    0    0    0    0    0   93
 
 Shorts on every layer that the router does not remove are what wires left
-twice in place would give; the stage's wire restoration is the next thing
+twice in place would give (one more metal-spacing violation is on M1);
+the stage's wire restoration is the next thing
 to read. No ECO stage has run to the end, so the final views
 still come from the routed database.
 
