@@ -58,7 +58,7 @@ repair_design
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 source $::env(FLOW_DIR)/hold_stages.tcl
 
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 25 -repair_tns 100
 
 set file [open $::env(FLOW_BUILD)/hold_buffers.txt]
 set earlier [lsearch -all -inline -regexp [split [read $file] \n] {^(#|\S+_(slow|fast) )}]
@@ -79,38 +79,14 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(FLOW_BUILD
 estimate_parasitics -global_routing
 report_stage "repaired at global route"
 
-# Until the route, the resizer times the nets that it changed
-# on Steiner estimates. Their routed wires are longer where the route is
-# crowded: in R08 run 3 the slow-corner setup went from +2.0 ps before the
-# incremental route to -224 ps after it, where an AO21x1 drove 37 fF at a
-# 599 ps slew. Slew, capacitance and setup are therefore repaired again on
-# the routed wires, and routed again, twice. On a copy of the R08 run 3
-# database this met setup on the routed estimate after the second round,
-# with hold misses of up to 21 ps left at SS (a scan input and a
-# synchronizer's first stage), so the second round repairs hold by mode
-# once more, its buffers recorded under the step global_route_2.
-#
-# The extracted wires of the routed database are slower again than this
-# estimate: R09 met slew here with one pin over and sign-off found 707 pins
-# over 320 ps at SS, and setup went from -4.8 ps here to -62.4 ps. These
-# rounds therefore repair with 20% of slew and capacitance margin and 25 ps
-# of setup margin.
-foreach round {1 2} {
-  puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 25 -repair_tns 100
-  if {$round == 2} {
-    set record [open $::env(FLOW_BUILD)/hold_buffers.txt a]
-    foreach mode {func scan_shift scan_capture} {
-      repair_hold_in_mode $mode global_route_2 $record
-    }
-    close $record
-  }
-  detailed_placement
-  global_route -congestion_iterations 50 -congestion_report_file $::env(FLOW_BUILD)/route_congestion_repair.rpt
-  estimate_parasitics -global_routing
-  report_stage "setup round $round at global route"
-}
+# One repair and one route. A second round of repair on the routed wires
+# and a further full route (R08 to R10) did not converge on this floorplan:
+# every route after a repair moved the nets over the packet-buffer row onto
+# new detours (R11 section 3), and in R10 and R11 the third route of the
+# stage was still in its congestion iterations after 40 to 50 minutes,
+# disabling the clock nets' spacing rule (GRT-0273) and starting again.
+# Slew, capacitance and timing on the extracted wires are repaired by the
+# ECO stage.
 puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 
 # ---------------------------------------------------------------------------

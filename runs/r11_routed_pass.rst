@@ -1,0 +1,162 @@
+.. ===========================================================================
+.. r11_routed_pass.rst : global route, detailed route and sign-off of R10's RTL
+.. ===========================================================================
+
+==========================================
+R11 Routed pass of the changed RTL
+==========================================
+
+1. Runs
+=======
+
+R11 starts from the R10 tree and hold database (RTL of commit 5c70a5c, the
+R10 floorplan, scan chains, placement and clock trees, unchanged) and
+carries it through global route, detailed route and sign-off. The R10
+global-route stage had not finished. R11 reads why the routed estimate of
+the encapsulator's paths is so far from the placed one before changing the
+stage, tries three placement and routing changes at global route on copies
+of the database, and routes the block with one repair at global route.
+Scratch runs used four threads; the stages of the build used twelve.
+
+2. First global route of the R10 database
+=========================================
+
+The first global route of the tree and hold database took 7 minutes 11
+seconds and 14 extra congestion iterations, and ended without overflow. The
+following table compares its estimate with the placement estimate of the
+same database (``clk_core`` at SS, merged flow constraints).
+
+==================================  ===================  ===================
+Figure                              Placement estimate   Global route
+==================================  ===================  ===================
+Worst setup slack                   +38.0 ps             -948.4 ps
+Total negative setup slack          0                    -49,454 ps
+Pins over their slew limit          170                  2,919 (508 nets)
+Wire length                         836,122 um (HPWL)    1,245,684 um
+==================================  ===================  ===================
+
+Of the 508 nets over their slew limit, 205 are driven by a BUFx2 with a
+fanout of ten (the buffer trees that synthesis builds) and 128 by a scan
+flop. On the 61 worst of them the routed wire capacitance is 1.5 to 4.8
+times the placement estimate; a few are given in the following table.
+
+==============  ===============================  =========  ==========  ==========
+Net             Driver                           HPWL (um)  Placed fF   Routed fF
+==============  ===============================  =========  ==========  ==========
+``_011740_``    ``pb_rd_data[119]`` (SDFHx1)     88.8       15.4        73.7
+``_076071_``    BUFx2, fanout 10                 120.9      24.2        73.3
+``_076035_``    BUFx2, fanout 10                 112.5      22.0        70.5
+``_068690_``    INVx1, fanout 3                  55.7       9.7         33.2
+``_069338_``    BUFx2, fanout 10                 142.3      38.8        62.3
+==============  ===============================  =========  ==========  ==========
+
+3. Detours over the packet-buffer row
+=====================================
+
+The global router's guide length over the half-perimeter of every two-pin
+net longer than 20 um, averaged over 20 um squares of the core, gives the
+following map (x across, y from the top; "." where fewer than five nets
+fall). The guides count each crossed cell of the routing grid in full, so
+about 1.1 to 1.2 means a straight route.
+
+::
+
+   y160     .  1.1  1.2    .  1.2    .  1.3    .    .    .  1.2  1.3  1.4
+   y140   1.4  1.4  1.5  1.2  1.2  1.2  1.2  1.2    .    .  1.3  1.8  1.6
+   y120     .  1.4    .  1.1  1.1  1.3  1.5    .  1.3  1.2  1.2  1.2  1.3
+   y100     .  1.1  1.2    .  1.3  1.5  2.0  2.0  1.5  1.2  1.1  1.1  1.1
+   y 80     .  1.1  1.6  1.9  2.2  1.8  2.0  1.6  1.4  1.3    .    .    .
+   y 60     .  1.2  1.7  1.8    .  1.6  3.0  1.4  1.2    .    .    .    .
+   y 40     .  1.2  1.6    .  4.6  3.4  3.8    .  1.2    .    .    .    .
+   y 20     .    .  2.0  1.9  1.8  2.5  2.0  1.8  1.4  1.2    .    .    .
+   y  0     .    .    .    .  1.6  2.6  1.5  1.3  1.2  1.3    .    .    .
+
+The detours lie over the row of the eight packet buffers (y 4 to 88 um,
+x 38 to 224 um). Each buffer blocks M1 to M4, so a net that crosses a pair
+of buffers, 33.5 um wide, can run across only on M6, the one horizontal
+layer above them, or go round the row. The encapsulator's merge network
+sits in that row: its registers lie at the following places (10th, 50th and
+90th percentile of the cell origins).
+
+==================================  ======  ==============  ==============
+Registers                           Count   x (um)          y (um)
+==================================  ======  ==============  ==============
+``u_encapsulator.s5_res_data``      184     21, 33, 153     38, 69, 90
+``u_encapsulator.s4_new_shift``     50      27, 64, 108     28, 51, 96
+``u_encapsulator.res_bytes``        184     20, 38, 154     67, 79, 94
+``u_encapsulator.g_context``        2,296   12, 39, 159     53, 92, 118
+``pb_rd_data``                      129     104, 111, 155   6, 22, 32
+==================================  ======  ==============  ==============
+
+The worst path before repair shows what that costs. On placement
+parasitics it runs from ``s4_new_shift[36]`` through a buffer at
+(65, 75) in the channel of buffers 0 and 1, a chain of four BUFx2 at
+(104 to 107, 12 to 23) in the channel of buffers 2 and 3, the merge gates
+there, an AO221x1 at (64, 23) back in the first channel and an AOI21x1 at
+(64, 55) into ``s5_res_data[87]``: it crosses the pair of buffers 1 and 2
+twice. The next worst (``pb_rd_data[104]`` to ``s5_res_data[96]``) goes
+from (112, 31) to (65, 27) and back to (110, 43). The placer takes the
+macros as free for wiring, so it spreads the merge network, whose inputs
+come from every channel, across the channels. The ten copies of the merge
+shift in R10 each followed their byte group into a channel; in R09 the
+first route read -240 ps with one shift register, against -948 ps now.
+
+4. Changes tried at global route
+================================
+
+Each was run on a copy of the database and judged at the first global
+route; none was adopted.
+
+4.1 Less capacity on M2 and M3
+------------------------------
+
+With the global-route adjustment at 0.5 on M2 and 0.4 on M3 (0.25 on M4 to
+M7, as in the build), so that long nets climb to the faster upper layers,
+the first route used 1,899,094 resources against 1,814,116 and
+1,306,381 um of wire against 1,245,684, took 10 minutes 19 seconds, and gave -1,010.1 ps worst slack, -99,853 ps total and
+3,956 slew pins on 686 nets. The violating nets were not on M2 and M3
+before (their guides lie mostly on M5, M3 and M6); less capacity only
+lengthened the detours.
+
+4.2 Soft blockages over the macro channels
+------------------------------------------
+
+Soft placement blockages over the six channels between facing macros (the
+four of the packet buffers, 13 um by 84 um, and two between the
+crossing-FIFO macros) kept the placer out of them. Placement met setup by
++62.1 ps (+56.9 ps in the build) with 1,395 buffers for 512 slew misses
+(1,063 for 424). The encapsulator moved into the strip left of the row
+(``s5_res_data`` at x 10 to 89 um, ``pb_rd_data`` at x 19 to 32 um), and
+the first global route was still in its congestion iterations after 50
+(GRT-0273 on a clock net, then again from the first), about 40 minutes in;
+it was stopped.
+
+4.3 A region for the encapsulator above the row
+-----------------------------------------------
+
+An inclusive region above the packet-buffer row (y 90.3 um to the top of
+the core) for the encapsulator's 3,421 registers stopped the placer with
+``GPL-0301 Utilization 135.097 % exceeds 100%``: the placer keeps every
+other cell out of a region, so the rest of the logic would have had to fit
+into the row. It was not run further.
+
+4.4 A second repair round at global route
+-----------------------------------------
+
+The R10 stage repaired twice more on the routed wires, each time followed
+by a full route. With the slew margin taken out and 25 ps of setup margin,
+the stage gave the following figures (``clk_core`` at SS and FF).
+
+==================================================  ==========  ==========  ==========
+Point                                               Setup SS    Hold FF     Slew pins
+==================================================  ==========  ==========  ==========
+First route, before repair                          -948.4      -23.1       2,919
+After repair (1,044 slew buffers), on the estimate  +25.9       +5.0        0
+Route of the repaired design                        -426.5      -16.1       725
+Round: after repair (328 buffers), on the estimate  +25.0       +5.0        0
+==================================================  ==========  ==========  ==========
+
+The route after the round was still in its congestion iterations after 40
+minutes, disabling the spacing rule of two clock nets (GRT-0273) and
+starting again, as in R10, and was stopped. The repair does not converge
+here: each route after it puts other nets over the row on new detours.
