@@ -14,8 +14,9 @@ R10 floorplan, scan chains, placement and clock trees, unchanged) and
 carries it through global route, detailed route and sign-off. The R10
 global-route stage had not finished. R11 reads why the routed estimate of
 the encapsulator's paths is so far from the placed one before changing the
-stage, tries three placement and routing changes at global route on copies
-of the database, and routes the block with one repair at global route.
+stage, tries four placement and routing changes on copies of the database
+and a second repair round, and routes the block with one repair at global
+route.
 Scratch runs used four threads; the stages of the build used twelve.
 
 2. First global route of the R10 database
@@ -104,8 +105,8 @@ first route read -240 ps with one shift register, against -948 ps now.
 4. Changes tried at global route
 ================================
 
-Each was run on a copy of the database and judged at the first global
-route; none was adopted.
+The first four were run on copies of the database and judged at the first
+global route, the fifth in the build; none was adopted.
 
 4.1 Less capacity on M2 and M3
 ------------------------------
@@ -140,7 +141,39 @@ the core) for the encapsulator's 3,421 registers stopped the placer with
 other cell out of a region, so the rest of the logic would have had to fit
 into the row. It was not run further.
 
-4.4 A second repair round at global route
+4.4 Registers of the merge network lifted above the row
+-------------------------------------------------------
+
+After the second global placement, the encapsulator's registers and
+``pb_rd_data`` (3,550 registers) that lay in the row were moved above it,
+held there (FIRM) through an incremental global placement, so that the
+unnamed merge gates follow them, and then released to the repair and
+legalization of the stage. Both runs were judged by a global route
+straight after placement (ideal clocks, SS), against the same probe on the
+build's placement.
+
+=================================  ===========  ===========  ================================
+Placement                          Setup SS     Slew pins    First global route
+=================================  ===========  ===========  ================================
+Build (R10 placement)              +58.3 ps     25           -600.5 ps, 1,889 slew pins,
+                                                             12 extra iterations
+Lifted into a band 6 um high       +39.5 ps     92           still congested after 23
+                                                             extra iterations, stopped
+Lifted into a band 40 um high      +35.1 ps     30           still congested after 19
+                                                             extra iterations, stopped
+=================================  ===========  ===========  ================================
+
+Taking the merge network out of the row moves the crowding above it: the
+logic above the row is already the densest part of the core, and the row's
+free area (12,000 of the core's 31,900 um2 outside macros) must hold logic.
+None of the four changes removes the detours without new congestion. What
+is left is the macro arrangement itself, so that the network no longer
+straddles pairs of buffers: for example the eight packet buffers in two
+facing pairs of columns at the west and east edges, with the merge network
+in an unobstructed centre. That is a floorplan change for the next run,
+to be judged at global route.
+
+4.5 A second repair round at global route
 -----------------------------------------
 
 The R10 stage repaired twice more on the routed wires, each time followed
@@ -160,3 +193,31 @@ The route after the round was still in its congestion iterations after 40
 minutes, disabling the spacing rule of two clock nets (GRT-0273) and
 starting again, as in R10, and was stopped. The repair does not converge
 here: each route after it puts other nets over the row on new detours.
+
+5. Global-route stage
+=====================
+
+The stage now repairs once on the routed wires and routes the repaired
+design once in full (``flow/groute.tcl``). It ran on four threads in a
+scratch folder from a copy of the script that differs from the committed
+one only in its comments, and its database was put into the build with the
+stamp that the committed script gives; its figures equal, to the
+picosecond, those of the same steps in the build's own run of the
+two-round script, which had twelve threads. The following table gives them
+(worst over the clock groups of the merged flow constraints, global-route
+parasitics). The hold misses of the first route are on scan inputs of the
+encapsulator, that at the end on ``enc_client[2]/D``.
+
+=====================================================  ==========  ==========  ==========  ==========
+Point                                                  Setup SS    Setup FF    Hold SS     Hold FF
+=====================================================  ==========  ==========  ==========  ==========
+First route, before repair                             -948.4      -73.0       -7.2        -23.1
+Route of the repaired design (end of the stage)        -426.5      -39.5       +11.4       -16.1
+=====================================================  ==========  ==========  ==========  ==========
+
+The repair inserted 1,044 buffers on 506 nets for slew and capacitance, 16
+for setup (145 cells resized, 121 of them by Vt swap) and 284 hold buffers
+(273 in ``func``, 8 in ``scan_shift``, 3 in ``scan_capture``). At the end
+of the stage 725 pins are over their slew limit and 2 over their
+capacitance limit on the routed estimate, and the route has no overflow.
+The stage took about 40 minutes; fill added 123,097 cells.

@@ -155,7 +155,7 @@ SIGNOFF OPEN.
 | `make early` | `signoff run --early` on the placed database |
 | `make coverage` | sign-off's coverage of the RTL by the testbench |
 | `make cts hold` | clock trees with port buffers, setup repair with 50 ps margin, hold repair by mode at SS and then at FF |
-| `make groute route` | global route with repair rounds on routed wires (20% slew and capacitance margin, 25 ps setup margin) and hold by mode, antennas and fill; detailed route |
+| `make groute route` | global route, one repair on the routed wires (slew and capacitance, setup with 25 ps margin, hold by mode) and a full route of the repaired design, antennas and fill; detailed route |
 | `make final` | final database, DEF, netlist and GDS from the routed database |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and the SDC of each mode, compared by `scripts/check_views.py` |
 | `make eco` | repair on extracted parasitics (slew and capacitance, setup by Vt swap and sizing, hold by mode) with the touched nets routed again; `make final FINAL_FROM=eco` takes the views from it; no run has finished (R10 section 8) |
