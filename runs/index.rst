@@ -33,6 +33,8 @@ R09    8          route      -62.4       -2.11     -9.7 FF   0         0        
 R10    8          placement  +58.3       0.0       not run   not run   not run   not measured
 R10    8          tree       +38.0       0.0       +3.2 FF   not run   not run   not measured
 R10    8          groute     -267        not read  -16.2 FF  0         not run   not measured
+R11    8          groute     -426.5      not read  -16.1 FF  0         not run   not measured
+R11    8          route      not read    not read  not read  0         40        not measured
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
@@ -61,3 +63,7 @@ database of R02.3; its hold figure is the worst at FF. The R10 placement
 row is read after repair with 50 ps of margin, the tree row after the hold
 stage (placement parasitics), and the groute row after the first repair
 and its route, before the repair rounds, whose stage had not finished.
+The R11 groute row is read at the end of the stage with one repair
+(``r11_routed_pass.rst``: detours over the packet-buffer row, the changes
+tried at global route); its route row gives the router's violations at
+iteration 11, with the route still running when the record was written.

@@ -221,3 +221,34 @@ for setup (145 cells resized, 121 of them by Vt swap) and 284 hold buffers
 of the stage 725 pins are over their slew limit and 2 over their
 capacitance limit on the routed estimate, and the route has no overflow.
 The stage took about 40 minutes; fill added 123,097 cells.
+
+6. Detailed route
+=================
+
+The detailed route (``flow/route.tcl``, twelve threads) started at the
+stage's database with pin access in 6 minutes 23 seconds. Its iterations
+are given in the following table, with those of R09 on the same floorplan.
+
+=========  =================  ==========  =================
+Iteration  Violations (R11)   Time (R11)  Violations (R09)
+=========  =================  ==========  =================
+0          49,426             35 min      42,278
+1          14,017             36 min      11,793
+2          13,277             30 min      10,835
+3          1,568              15 min      1,095
+4          450                2.8 min     267
+5          175                1.8 min     164
+6          141                1.8 min     85
+7          106                1.5 min     11
+8          78                 1.7 min     3
+9          74                 5.1 min     3
+10         41                 4.2 min     2
+11         40                 4.8 min     2
+=========  =================  ==========  =================
+
+R09 ended with no violation after 14 iterations (2 h 25 min). At iteration
+11 the R11 route held 40 violations (eolKeepOut 21, shorts 8, metal spacing
+6, end-of-line 4, one cut spacing on V6), on M2 to M6, with 1,080,651 um of
+wire, and was still running when this record was written, about 2 h 35 min
+in. Its end, the final views and a sign-off run of R11 are not part of this
+record.

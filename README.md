@@ -28,7 +28,14 @@ whose figures stand below. Run R10 (commits `387c311` to the present)
 changed the RTL, outline, scan chains, clock trees and repair margins as
 the R09 reports called for, and reached the global-route stage, whose
 repair rounds had not finished; its figures are those of placement and of
-the tree stage, named R10 (run record `runs/r10_closure_pass.rst`). Run R09 took the frozen RTL (commit `a3c1018`,
+the tree stage, named R10 (run record `runs/r10_closure_pass.rst`). Run R11
+(commits `d60255a` to the present, record `runs/r11_routed_pass.rst`)
+took the R10 tree database through global route with one repair and into
+detailed route: its global route reads **-426.5 ps** at SS, because the
+encapsulator's merge network lies across the channels of the packet-buffer
+row and its nets detour round the buffers, and its detailed route had 40
+violations left at iteration 11 when this was written. R11 has no sign-off
+run. Run R09 took the frozen RTL (commit `a3c1018`,
 section RTL freeze) from the hold-repaired database of R08 through global
 and detailed route to the GDS with the flow of commit `2522653`, with no
 router violation, and the full `signoff run` ran on its final views in every
@@ -99,11 +106,16 @@ and what R10 changed for it:
 * mutants, at 25 of 30 after three attempts
 * the port arcs of the hand-off views, which lack the OCV derate
 
-R10 has not been routed, so no sign-off run covers its changes. No ECO
-stage has run to the end: on the R09 routed database its repair met setup
-and hold before the route, and its detailed route stopped on `DRT-1231`
-and, with a retry, held at 2,352 violations in the wiring that it puts back
-after extraction. The two figures of the record come from the R09 database.
+No sign-off run covers the changes of R10 and R11. The setup miss on
+`clk_core` is now set by the floorplan: the merge network of the
+encapsulator straddles pairs of packet buffers, which block M1 to M4 for
+33.5 um, and four placement and routing changes tried in R11 moved the
+crowding elsewhere without removing it (R11 section 4). A new arrangement
+of the packet buffers is the next step. No ECO stage has run to the end:
+on the R09 routed database its repair met setup and hold before the route,
+and its detailed route stopped on `DRT-1231` and, with a retry, held at
+2,352 violations. The two figures of the record come from the R09
+database.
 
 ## RTL freeze
 
