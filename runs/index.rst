@@ -34,7 +34,7 @@ R10    8          placement  +58.3       0.0       not run   not run   not run  
 R10    8          tree       +38.0       0.0       +3.2 FF   not run   not run   not measured
 R10    8          groute     -267        not read  -16.2 FF  0         not run   not measured
 R11    8          groute     -426.5      not read  -16.1 FF  0         not run   not measured
-R11    8          route      not read    not read  not read  0         40        not measured
+R11    8          route      -536.3      not read  -7.9 FF   0         0         not measured
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
@@ -65,5 +65,5 @@ stage (placement parasitics), and the groute row after the first repair
 and its route, before the repair rounds, whose stage had not finished.
 The R11 groute row is read at the end of the stage with one repair
 (``r11_routed_pass.rst``: detours over the packet-buffer row, the changes
-tried at global route); its route row gives the router's violations at
-iteration 11, with the route still running when the record was written.
+tried at global route); its route row is the sign-off run's figure (setup in func at SS,
+hold worst over the modes at FF), with no router violation.

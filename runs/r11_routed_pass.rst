@@ -244,11 +244,139 @@ Iteration  Violations (R11)   Time (R11)  Violations (R09)
 9          74                 5.1 min     3
 10         41                 4.2 min     2
 11         40                 4.8 min     2
+12         40                 5.0 min     0
+13         10                 3.9 min     not run
+14         0                  0.4 min     not run
 =========  =================  ==========  =================
 
-R09 ended with no violation after 14 iterations (2 h 25 min). At iteration
-11 the R11 route held 40 violations (eolKeepOut 21, shorts 8, metal spacing
-6, end-of-line 4, one cut spacing on V6), on M2 to M6, with 1,080,651 um of
-wire, and was still running when this record was written, about 2 h 35 min
-in. Its end, the final views and a sign-off run of R11 are not part of this
-record.
+The route ended without violation after 15 iterations, in 2 h 29 min of
+routing (2 h 40 min with pin access), against 13 iterations and 2 h 25 min
+in R09. Iteration 11 held 40 violations (eolKeepOut 21, shorts 8, metal
+spacing 6, end-of-line 4, one cut spacing on V6) on M2 to M6. The routed
+block has 1,080,651 um of wire.
+
+7. Clock trees on the routed database
+=====================================
+
+``make clock-report`` on the final database of R11 (extraction read back
+per corner) gives the following figures, in ps.
+
+==========  ==========================  ==========================  ==========================
+Clock       SS (insertion max / skew)   TT (insertion max / skew)   FF (insertion max / skew)
+==========  ==========================  ==========================  ==========================
+clk_core    394.8 / 112.4               309.8 / 91.6                266.4 / 82.8
+clk_cli     319.9 / 52.5                241.5 / 40.1                198.8 / 33.2
+hclk        375.8 / 57.9                279.3 / 43.1                227.5 / 36.2
+==========  ==========================  ==========================  ==========================
+
+Against R09 (493.9 ps insertion and 174.3 ps skew on ``clk_core`` at SS),
+the rebuilt tree of R10 takes 99 ps of insertion and 62 ps of skew off,
+but ``clk_core`` still misses the 80 ps skew limit at every corner and the
+350 ps insertion limit at SS, so the report fails (four limits).
+
+8. Sign-off run
+===============
+
+The final views of the routed database (``make final final-picture``,
+``FINAL_FROM=route``, no ECO) were judged by ``signoff run
+signoff/kelowna_gmp.toml -j 12 --record --out build/signoff/full`` in the
+build folder of the working tree, whose stages' stamps match the committed
+scripts. The groups' lines as the run printed them:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 57 s
+   PASS  size         2 of 2 items passed, 57 s
+   PASS  structure    7 of 7 items passed, 68 s
+   PASS  design       14 of 14 items passed, 75 s
+   PASS  grid         7 of 7 items passed, 85 s
+   PASS  bench        18 of 18 items passed, 132 s
+   PASS  equiv        6 of 6 items passed, 173 s
+   PASS  coverage     5 of 5 items passed, 189 s
+   PASS  crossings    14 of 14 items passed, 204 s
+   PASS  lvs          7 of 7 items passed, 436 s
+   OPEN  electrical   1 of 19 items passed, 739 s
+   PASS  parasitics   3 of 3 items passed, 743 s
+   PASS  corners      14 of 14 items passed, 751 s
+   OPEN  slack        63 of 69 items passed, 752 s
+   PASS  power        5 of 5 items passed, 1093 s
+   PASS  macros       19 of 19 items passed, 1639 s
+   PASS  ir           2 of 2 items passed, 1837 s
+   PASS  exceptions   3 of 3 items passed, 2306 s
+   PASS  constrained  26 of 26 items passed, 2306 s
+   OPEN  clocks       18 of 21 items passed, 2306 s
+   PASS  sdc          32 of 32 items passed, 2308 s
+   PASS  gatesim      24 of 24 items passed, 2478 s
+   PASS  routing      6 of 6 items passed, 2644 s
+   PASS  drc          3 of 3 items passed, 2644 s
+   FAIL  rtl          6 of 8 items passed, 2771 s
+   OPEN  mutants      1 of 2 items passed, 2805 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL kelowna_gmp (not signed off): 23 passed; failed: rtl; open: mutants, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ``rtl`` check failed only on its two pending items, because nothing
+failed under them any more: every register and every macro input of the
+final views is partnered in the RTL (the constants of R10's RTL and the
+unshared ``clk_cli`` root gate). The rows are removed. ``clocks`` misses
+the 60 ps clock slew at 2 of 13,575 register clock pins at TT (64.2 ps,
+``u_encapsulator.s5_res_data[49]/CLK``) in each mode. The timing reports of
+the run (``build/signoff/full/timing``) give the following worst slacks in
+ps.
+
+=============  ==========  ==========  ==========  ==========  ==========  ==========
+Mode           Setup SS    Setup TT    Setup FF    Hold SS     Hold TT     Hold FF
+=============  ==========  ==========  ==========  ==========  ==========  ==========
+func           -536.3      -288.8      -136.5      +11.7       +1.5        -7.9
+scan_shift     +4,466.6    +4,775.2    +4,946.5    +2.5        +0.2        -7.9
+scan_capture   +3,138.7    +3,605.4    +3,881.2    +2.5        +0.2        -7.9
+=============  ==========  ==========  ==========  ==========  ==========  ==========
+
+The worst setup paths all start at ``pb_rd_data`` and end at
+``u_encapsulator.s5_res_data`` (``pb_rd_data[48]`` to ``s5_res_data[96]``
+at SS). The hold misses at FF are ``s5_res_data[51]`` to
+``s5_res_data[49]`` (-7.9 ps), ``s5_client[2]`` to ``enc_client[2]``
+(-5.2 ps) and three paths between staging and crossbar registers (-3.9 to
+-4.8 ps). Slew is over its 320 ps limit at 1,575 pins at SS, 395 at TT and
+280 at FF, worst 1,057 ps at ``_136528_/A1`` at SS and 961 ps at FF (a
+wire's slew, nearly the same at every corner), and capacitance at 4 pins.
+
+9. Own checks on the final database
+===================================
+
+``make checks CHECK_DB=build/flow/6_final.odb`` printed:
+
+::
+
+   utilization: PASS, standard cells 49.21% of the core outside macros and keep-out (limit 52%)
+   slvt_share: PASS, 15084 of 100126 standard cells are SLVT, 15.07% by count (limit 28%)
+   hold_buffers: PASS, hold buffers 672.0 um2, 4.83% of 13908.6 um2 standard cells (limit under 10%);
+     by mode func 4.62%, scan_shift 0.17%, scan_capture 0.04%; by corner SS 1.32%, TT 0.00%, FF 3.31%, SS+FF 0.21%
+   idle_power: PASS, idle 7.329 mW is 15.8% of full load 46.322 mW (limit 20%) at TT, 0.7 V, 25 C;
+     dynamic 6.936 of 46.031 mW, leakage 0.393 of 0.291 mW; 12051 of 13575 flops (88.8%) behind 83 clock gates:
+     clk_cli root gate 8.3%, clk_core client branch gates 49.4%, synthesized bank gates 31.0%
+   xcheck: PASS, XCHECK PASS: 5481 cycles with every output known
+
+The hold-buffer figure counts each buffer once, under the first mode and
+corner whose repair inserted it; a buffer inserted for ``func`` is not
+counted again under the scan modes. "SS+FF" are the buffers of the
+global-route stage, which repairs with both corners loaded. The clock
+report is in section 7.
+
+10. Not done
+============
+
+* No ECO stage ran on R11; the final views are those of the routed
+  database. The ECO stage's detailed route on the R09 database was worked
+  on with the extraction in a session of its own (no wire restoration):
+  the route still stopped on ``DRT-1231`` on a net that the ECO had not
+  touched, and the same 2,351 violations appeared at 30% of its first pass
+  without any restoration, so the restoration was not their cause. That
+  change is not committed.
+* ``make views`` was not rebuilt on R11; the views and their check are
+  those of R09.
+* The idle-power figure at SS was not measured on R11.
+* ``make signoff`` was not run as one command from a clean checkout: its
+  steps (final, final picture, the sign-off run, clock report, scan flush
+  and own checks) were run in the build folder of the working tree, side by
+  side.

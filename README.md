@@ -14,63 +14,58 @@ to it.
 
 <img src="runs/final.png" width="450" alt="routed layout">
 
-The routed layout of run R09 (commit `ebc40a5`): eight packet buffers along
-the south edge in mirrored pairs, the crossing-FIFO macros in the northwest,
-the descriptor and trail-trace RAMs above the middle of the row (drawn by
-`make final-picture` with `flow/picture.py`).
+The routed layout of run R11 (`build/flow/final.png` of the route that
+ended at commit `7abf9cf`): eight packet buffers along the south edge in
+mirrored pairs, the crossing-FIFO macros in the northwest, the descriptor
+and trail-trace RAMs above the middle of the row (drawn by `make
+final-picture` with `flow/picture.py`). The dense upper-layer wiring over
+the two western pairs is the merge network's traffic across the row.
 
 ## Targets and results
 
 The design is **not signed off**. The following table gives each target of
 the specification with the measured figure, the run that gave it and the
-commit that records the run. The last full sign-off run is that of R09,
-whose figures stand below. Run R10 (commits `387c311` to the present)
-changed the RTL, outline, scan chains, clock trees and repair margins as
-the R09 reports called for, and reached the global-route stage, whose
-repair rounds had not finished; its figures are those of placement and of
-the tree stage, named R10 (run record `runs/r10_closure_pass.rst`). Run R11
-(commits `d60255a` to the present, record `runs/r11_routed_pass.rst`)
-took the R10 tree database through global route with one repair and into
-detailed route: its global route reads **-426.5 ps** at SS, because the
-encapsulator's merge network lies across the channels of the packet-buffer
-row and its nets detour round the buffers, and its detailed route had 40
-violations left at iteration 11 when this was written. R11 has no sign-off
-run. Run R09 took the frozen RTL (commit `a3c1018`,
-section RTL freeze) from the hold-repaired database of R08 through global
-and detailed route to the GDS with the flow of commit `2522653`, with no
-router violation, and the full `signoff run` ran on its final views in every
-mode at every corner. The final views are written from the routed database
-(`FINAL_FROM=route`), and no ECO was applied. The sign-off figures of R09
-are in `runs/signoff.csv`.
+commit that records the run. Run R11 (record `runs/r11_routed_pass.rst`)
+took the database of R10 (RTL of commit `5c70a5c`, fixed outline, shared
+scan chains, rebuilt clock trees; record `runs/r10_closure_pass.rst`)
+through global route with one repair, a detailed route that ended without
+violation, the final views from the routed database (`FINAL_FROM=route`,
+no ECO) and the full `signoff run` in every mode at every corner; rows
+named R11 come from it, at commit `7abf9cf`. Its global route read
+**-426.5 ps** at SS, because the encapsulator's merge network lies across
+the channels of the packet-buffer row and its nets detour round the
+buffers. Rows named R09 are from the sign-off run of the frozen RTL (commit
+`a3c1018`, flow of commit `2522653`), for what R11 did not measure. The
+sign-off figures of R11 are in `runs/signoff.csv`.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| clk_core setup at SS, 5% OCV, 3% uncertainty | 1.000 ns | **-62.4 ps**, 120 endpoints, all on the encapsulator's shift network | R09 sign-off | `ebc40a5` |
-| clk_cli and hclk setup | 2.000 ns, 4.000 ns | met | R09 sign-off | `ebc40a5` |
-| Hold in every mode at every corner | 10 ps uncertainty | **-3.8 ps** func TT, **-9.7 ps** scan modes FF, 1 to 13 endpoints a mode and corner | R09 sign-off | `ebc40a5` |
-| Slew and capacitance | Liberty and SDC limits | **707 pins over slew** at SS (worst 420 ps against 320 ps), 8 at TT, 12 at FF; capacitance met; the three clock ports unbuffered | R09 sign-off | `ebc40a5` |
-| Clock skew | 80 ps | R09 routed: **clk_core 174.3 ps**, **clk_cli 81.7 ps**, hclk 67.5 ps at SS; R10 tree stage: **clk_core 128.6 ps** at SS, 97.6 ps at TT, 79.9 ps at FF, clk_cli 54.1 ps, hclk 61.6 ps (placement parasitics) | R09 and R10, `make clock-report` (R09 read again with the corrected report) | `4dca94b` |
-| Insertion delay | 350 ps | R09 routed: **clk_core 493.9 ps**, **clk_cli 350.2 ps**, hclk 455.3 ps at SS; R10 tree stage: **clk_core 425.0 ps**, clk_cli 331.2 ps, hclk 385.6 ps at SS (placement parasitics) | R09 and R10, `make clock-report` | `4dca94b` |
-| Clock slew at the registers | 60 ps | **79.1 ps** at TT, 19 of 13,530 clock pins over (R09 sign-off); 35.8 ps worst at SS at the R10 tree stage | R09 sign-off, R10 tree stage | `ebc40a5`, `4dca94b` |
+| clk_core setup at SS, 5% OCV, 3% uncertainty | 1.000 ns | **-536.3 ps** at SS (**-288.8 ps** TT, **-136.5 ps** FF), worst `pb_rd_data[48]` to `u_encapsulator.s5_res_data[96]`, the merge network across the packet-buffer row (R09: -62.4 ps) | R11 sign-off | `7abf9cf` |
+| clk_cli and hclk setup | 2.000 ns, 4.000 ns | met | R11 sign-off | `7abf9cf` |
+| Hold in every mode at every corner | 10 ps uncertainty | met at SS and TT; **-7.9 ps** at FF in func and both scan modes (`s5_res_data[51]` to `s5_res_data[49]`) | R11 sign-off | `7abf9cf` |
+| Slew and capacitance | Liberty and SDC limits | **1,575 pins over slew** at SS (worst 1,057 ps against 320 ps), 395 at TT, 280 at FF; **4 pins over capacitance**; on the nets routed round the packet-buffer row, no ECO | R11 sign-off | `7abf9cf` |
+| Clock skew | 80 ps | **clk_core 112.4 ps** at SS, **91.6 ps** TT, **82.8 ps** FF; clk_cli 52.5 ps, hclk 57.9 ps at SS (R09: 174.3 ps) | R11 routed, `make clock-report` | `7abf9cf` |
+| Insertion delay | 350 ps | **clk_core 394.8 ps** at SS (309.8 TT, 266.4 FF); clk_cli 319.9 ps, hclk 375.8 ps at SS (R09: 493.9 ps) | R11 routed, `make clock-report` | `7abf9cf` |
+| Clock slew at the registers | 60 ps | **64.2 ps** at TT, 2 of 13,575 clock pins over (R09: 79.1 ps at 19 pins) | R11 sign-off | `7abf9cf` |
 | Output on request | 16 bytes per cycle | 16.000 bytes per requested cycle | R09 sign-off, bench `test=workload` | `ebc40a5` |
 | Request-to-data latency | at most 7 cycles | 7 cycles, checked on every word | R09 sign-off, every bench run | `ebc40a5` |
-| Gate-level simulation | every bench run | 24 of 24 items pass on the synthesized and the final netlists | R09 sign-off | `ebc40a5` |
-| Netlist equivalence | final equal to synthesized | 6 of 6 items pass | R09 sign-off | `ebc40a5` |
-| Register comparison with the RTL | every register partnered | outputs proved equal; **112 of 13,724** next states differ behind 19 constant registers; 2 FIFO wclk pins | R09 sign-off | `ebc40a5` |
-| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 pass | R09 sign-off | `ebc40a5` |
-| Clock-domain crossings | every crossing listed | 14 of 14 items pass after the names were corrected | R09, `--only crossings` | `ebc40a5` |
-| Scan shift | every chain flushes | 16 of 16 chains of the final netlist (`make scan-flush`) | R09 | `ebc40a5` |
+| Gate-level simulation | every bench run | 24 of 24 items pass on the synthesized and the final netlists | R11 sign-off | `7abf9cf` |
+| Netlist equivalence | final equal to synthesized | 6 of 6 items pass | R11 sign-off | `7abf9cf` |
+| Register comparison with the RTL | every register partnered | every register and macro input partnered, outputs proved equal | R11 sign-off | `7abf9cf` |
+| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 pass | R11 sign-off | `7abf9cf` |
+| Clock-domain crossings | every crossing listed | 14 of 14 items pass | R11 sign-off | `7abf9cf` |
+| Scan shift | every chain flushes | 16 of 16 chains of the final netlist, 13,557 scan flops (`make scan-flush`) | R11 | `7abf9cf` |
 | Coverage | 90% of lines and branches | 100% and 100%, two exclusions | R09 sign-off | `ebc40a5` |
 | Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 18 of 20, the same after the third attempt's checks | R09 sign-off, R10 | `ebc40a5`, `1ea29f3` |
 | Starting utilization | 52% | 52.99% in the outline of the frozen netlist (52.03% when it was fixed) | `make check-floorplan`, R10 netlist | `387c311` |
 | Aspect ratio | about 1.5:1 | 1.501 (258.498 x 172.260 um core) | `make check-floorplan`, R10 | `387c311` |
 | Outline | at most 46,500 um2 | 262.818 x 176.580 um, 46,408 um2 | R10 floorplan | `387c311` |
 | Scan chains | 16, one domain each, balanced | hclk 1 x 103, clk_core 13 x 917 to 929, clk_cli 2 x 694 to 695 flops; each domain within 1% of its mean; the longest **9.6% over** the mean of all 16 chains (1,389 before) | `make check-floorplan`, R10 | `387c311` |
-| Final utilization | own figure | 48.45% of the core outside macros | R09, `make checks` | `ebc40a5` |
-| SLVT share | at most 28% | 15.01% of cells | R09, `make checks` | `ebc40a5` |
+| Final utilization | own figure | 49.21% of the core outside macros | R11, `make checks` | `7abf9cf` |
+| SLVT share | at most 28% | 15.07% of cells (15,084 of 100,126) | R11, `make checks` | `7abf9cf` |
 | Cell count | about 50,000 | 82,809 synthesized, 98,775 placed with buffers, taps and tree (99,328 synthesized with ten clients in R01) | R01, R09 | `9641763`, `ebc40a5` |
-| Hold-buffer area | under 10% | 7.19% of standard-cell area (func 7.10%, scan_shift 0.05%, scan_capture 0.04%; SS 2.80%, FF 3.20%, both corners at global route 1.19%); the R09 record lacks 58 buffers (7.23% with them), so the check fails on it | R09, `make check-hold-buffers` | `5c70a5c` |
-| Idle power against full load | at most 20% | 17.2% at TT (leakage 0.384 of 0.286 mW, dynamic 7.338 of 44.512 mW); 88.7% of flops behind gates (clk_cli root gate 8.4%, client branch gates 49.6%, bank gates 30.8%); **22.5% at SS**, 16.9% at FF | R09, `make check-idle-power` | `5c70a5c` |
+| Hold-buffer area | under 10% | 4.83% of standard-cell area (672.0 of 13,908.6 um2; func 4.62%, scan_shift 0.17%, scan_capture 0.04%; SS 1.32%, TT 0.00%, FF 3.31%, SS and FF together 0.21%) | R11, `make check-hold-buffers` | `7abf9cf` |
+| Idle power against full load | at most 20% | 15.8% at TT (idle 7.329 of 46.322 mW; leakage 0.393 and 0.291 mW, dynamic 6.936 and 46.031 mW); 88.8% of flops behind 83 gates (clk_cli root gate 8.3%, client branch gates 49.4%, bank gates 31.0%); the SS figure was not measured on R11 (R09: 22.5% at SS) | R11, `make check-idle-power` | `7abf9cf` |
 | Static IR drop | 3% per rail | VDD 2.43%, VSS 2.56% (ideal supplies on the M7 pins, full-load power), estimate | R09 sign-off | `ebc40a5` |
 | Power at full load | own figure | 139.7 mW at TT on the workload, estimate | R09 sign-off | `ebc40a5` |
 
@@ -81,41 +76,44 @@ run again.
 
 ## Closed and open
 
-The R09 sign-off run ended SIGNOFF FAIL with 22 checks passed. The
-following are closed in R09:
+The R11 sign-off run ended SIGNOFF FAIL with 23 checks passed; the one
+failed check, `rtl`, failed only because its two pending rows had nothing
+left under them (every register and macro input is now partnered), and the
+rows are removed. The following are closed in R11:
 
-* setup of `clk_cli` and `hclk`, capacitance, and the skew at the port
-  registers
-* throughput and latency, the bench on the RTL and on both netlists,
-  coverage and netlist equivalence
-* routing, DRC and LVS, and the clock-domain crossings once their names
-  were corrected
-* the shift through every scan chain
-* utilization, aspect ratio, SLVT share, idle power at TT and static IR
-  drop
+* setup of `clk_cli` and `hclk`, hold at SS and TT
+* throughput and latency, the bench, coverage and netlist equivalence
+* the register comparison with the RTL and the macro inputs (every
+  register and macro pin partnered)
+* routing (6 of 6), DRC (3 of 3), LVS (7 of 7) and gate-level simulation
+  (24 of 24)
+* the clock-domain crossings (14 of 14), the macros (19 of 19), power and
+  static IR drop
+* the shift through every scan chain of the final netlist
+  (`make scan-flush`)
+* utilization, aspect ratio, outline, SLVT share, hold-buffer area and idle
+  power at TT
 
-The following are open, each listed in `signoff/pending` with its figure
-and what R10 changed for it:
+The following are open, each listed in `signoff/pending` with its figure,
+cause and attempts:
 
-* setup of `clk_core` at SS, and hold in every mode
-* slew
-* clock slew at the registers, and the skew and insertion delay of
-  `clk_core` (own clock report)
-* the register comparison with the RTL (19 constant registers and two FIFO
-  write-clock pins), which R10's RTL and tree address
+* setup of `clk_core` (-536.3 ps at SS) and hold at FF (-7.9 ps)
+* slew (1,575 pins at SS) and capacitance (4 pins)
+* the skew and insertion delay of `clk_core` (own clock report: 112.4 ps
+  and 394.8 ps at SS)
+* clock slew at the registers (64.2 ps at TT at 2 pins)
 * mutants, at 25 of 30 after three attempts
-* the port arcs of the hand-off views, which lack the OCV derate
+* the port arcs of the hand-off views, which lack the OCV derate (views
+  not rebuilt on R11)
 
-No sign-off run covers the changes of R10 and R11. The setup miss on
-`clk_core` is now set by the floorplan: the merge network of the
-encapsulator straddles pairs of packet buffers, which block M1 to M4 for
-33.5 um, and four placement and routing changes tried in R11 moved the
-crowding elsewhere without removing it (R11 section 4). A new arrangement
+The setup, hold and slew misses are set by the floorplan: the merge network
+of the encapsulator straddles pairs of packet buffers, which block M1 to M4
+for 33.5 um, and its nets are routed round them at 2 to 4.6 times their
+placed length. Four placement and routing changes tried in R11 moved the
+crowding elsewhere without removing it (R11 section 4); a new arrangement
 of the packet buffers is the next step. No ECO stage has run to the end:
-on the R09 routed database its repair met setup and hold before the route,
-and its detailed route stopped on `DRT-1231` and, with a retry, held at
-2,352 violations. The two figures of the record come from the R09
-database.
+on the R09 routed database its detailed route stopped on `DRT-1231` on a
+net that it had not touched, and, with a retry, held at 2,352 violations.
 
 ## RTL freeze
 
