@@ -2,8 +2,15 @@
 # eco.tcl : timing repair on the routed database
 # ===========================================================================
 
+# The stage runs twice: the first pass from the routed database (ECO_FROM
+# route, ECO_TO eco1), the second from the first's (ECO_FROM eco1, ECO_TO
+# eco). The second repairs what the first pass's own buffers and route
+# changed: on the R09 database one pass left hold at -18.3 ps at FF on a
+# scan input whose driver's net the slew repair had split, timed before the
+# route on the SPEF of the net as it was.
 set ::clock_tree_built 1
-set previous route
+set previous $::env(ECO_FROM)
+set pass     $::env(ECO_TO)
 set corners {slow fast}
 source $::env(FLOW_DIR)/corners.tcl
 set_propagated_clock [all_clocks]
@@ -46,31 +53,15 @@ proc footprint {inst} {
 # ---------------------------------------------------------------------------
 
 # Extraction reorders and merges every wire of the database, after which
-# the detailed router no longer takes the untouched nets as routed (1.9
-# million violations a third of the way into its first pass). Each wire is
-# therefore kept as the net's global wire and put back before the route.
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    [odb::dbWire_create $net 1] append [$net getWire]
-  }
-}
-
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-# With the two scenes of this session defined, extract_parasitics leaves
-# the slow scene without wire parasitics: on the R09 final database the
-# slow scene saw 0.54 fF where sign-off's SPEF has 30.8 fF, and the worst
-# setup read +70 ps against sign-off's -62 ps. The extracted parasitics are
-# therefore written to a SPEF and read back for each scene, which gave
-# -62.4 ps on that database, as sign-off does.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_BUILD)/eco_routed.spef
+# the detailed router no longer takes the untouched nets as routed. The
+# routed database is therefore extracted in a session of its own
+# (eco_extract.tcl), and this one reads the SPEF for each scene.
 foreach corner $corners {
-  read_spef -corner $corner $::env(FLOW_BUILD)/eco_routed.spef
+  read_spef -corner $corner $::env(FLOW_BUILD)/${pass}_input.spef
 }
 report_stage "routed"
 puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
-step_done "extraction"
+step_done "parasitics"
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -108,14 +99,15 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "vt_swap,sizeup"
 step_done "setup repair"
 
 # The record keeps every earlier stage's lines, those of global_route_2
-# too, and drops those of an earlier run of this stage.
+# and of the first pass too, and drops those of an earlier run of this
+# pass.
 set file [open $::env(FLOW_BUILD)/hold_buffers.txt]
-set earlier [lsearch -all -inline -not -regexp [split [read $file] \n] {^$|^\S+_eco(_\S+)? }]
+set earlier [lsearch -all -inline -not -regexp [split [read $file] \n] "^$|^\\S+_$pass "]
 close $file
 set record [open $::env(FLOW_BUILD)/hold_buffers.txt w]
 puts $record [join $earlier \n]
 foreach mode {func scan_shift scan_capture} {
-  repair_hold_in_mode $mode eco $record
+  repair_hold_in_mode $mode $pass $record
 }
 close $record
 step_done "hold repair"
@@ -191,30 +183,12 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets routed again, $wired of them with wires removed"
 
-set restored 0
-foreach net [$block getNets] {
-  set kept [$net getGlobalWire]
-  if {$kept eq "NULL"} {
-    continue
-  }
-  if {![dict exists $touched [$net getName]]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    [odb::dbWire_create $net] append $kept
-    $net setWireOrdered 0
-    incr restored
-  }
-  odb::dbWire_destroy $kept
-}
-puts "ECO: $restored wires put back as routed"
-
 # The incremental router ends with a small overflow beside the new cells
 # (148 edges, at most two tracks over) and would stop there with GRT-0116.
 # The overflow is reported and let pass, and the detailed router's
 # violation count is the check.
 global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $::env(FLOW_BUILD)/eco_congestion.rpt
+  -congestion_report_file $::env(FLOW_BUILD)/${pass}_congestion.rpt
 step_done "incremental global route"
 
 # ---------------------------------------------------------------------------
@@ -232,20 +206,19 @@ global_connect
 check_placement
 
 # The detailed router can stop with DRT-1231, a pin without access point,
-# on a net that the ECO left alone. On the R09 database it stopped half an
-# hour into its first pass (three threads), at the scan-enable pin of an
-# unmoved register whose net, guides, access point and neighbours were
-# those of the routed database; a separate pin_access found an access
-# point on every pin. The router's log is kept, and after such a stop the
-# nets of the pins that it names lose their wires and the route starts
-# again, three times at most. A router that stops otherwise leaves the
-# database unrouted; it is kept for inspection.
+# on a net that the ECO left alone. On the R09 database it stops 40% into
+# its first pass at the scan-enable pin of an unmoved register, with or
+# without the ECO. The routed net meets that pin's M2 bar at both ends.
+# The router's log is kept, and after such a stop the nets of the pins
+# that it names lose their wires and the route starts again, three times
+# at most. A router that stops otherwise leaves the database unrouted; it
+# is kept for inspection.
 set attempt 1
 while {1} {
-  set log $::env(FLOW_BUILD)/eco_route_$attempt.log
+  set log $::env(FLOW_BUILD)/${pass}_route_$attempt.log
   utl::teeFileBegin $log
   set failed [catch {detailed_route \
-                       -output_drc $::env(FLOW_BUILD)/eco_drc.rpt \
+                       -output_drc $::env(FLOW_BUILD)/${pass}_drc.rpt \
                        -droute_end_iter 64 \
                        -verbose 1} message]
   utl::teeFileEnd
@@ -256,13 +229,13 @@ while {1} {
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
   close $file
   if {$attempt == 3 || ![llength $pins]} {
-    write_db $::env(FLOW_BUILD)/eco_unrouted.odb
+    write_db $::env(FLOW_BUILD)/${pass}_unrouted.odb
     error $message
   }
   foreach {line pin} $pins {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      write_db $::env(FLOW_BUILD)/eco_unrouted.odb
+      write_db $::env(FLOW_BUILD)/${pass}_unrouted.odb
       error "ECO: no net on pin $pin, named by DRT-1231"
     }
     set net [$iterm getNet]
@@ -271,6 +244,13 @@ while {1} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+
+  # A stopped route leaves the router's own copy of the design behind, and
+  # the next detailed_route starts from it. On the R09 database the 2,351
+  # violations found before the stop then stayed in the count of every
+  # later iteration. pin_access reads the design again from the database,
+  # after which the second route ended clean.
+  pin_access
   incr attempt
 }
 step_done "detailed route"
@@ -281,19 +261,26 @@ check_antennas
 set violations [detailed_route_num_drvs]
 puts "ECO: $violations routing violations"
 if {$violations > 0} {
-  write_db $::env(FLOW_BUILD)/eco_violations.odb
+  write_db $::env(FLOW_BUILD)/${pass}_violations.odb
   error "ECO: detailed route ended with $violations violations"
 }
-write_db $::env(FLOW_BUILD)/eco.odb
+write_db $::env(FLOW_BUILD)/$pass.odb
 
 # ---------------------------------------------------------------------------
 # Timing after the route
 # ---------------------------------------------------------------------------
 
+# The database is written before this extraction, so the reordered wires
+# are never saved, and the extraction can stay in this session.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+# With the two scenes of this session defined, extract_parasitics leaves
+# the slow scene without wire parasitics (0.54 fF for sign-off's 30.8 fF on
+# the R09 final database), so the SPEF is read back for each scene.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_BUILD)/eco.spef
+write_spef $::env(FLOW_BUILD)/$pass.spef
 foreach corner $corners {
-  read_spef -corner $corner $::env(FLOW_BUILD)/eco.spef
+  read_spef -corner $corner $::env(FLOW_BUILD)/$pass.spef
 }
 report_stage "repaired and routed"
 puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"

@@ -34,10 +34,9 @@ CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
             $(foreach t,$(VT_TAGS),$(ASAP7)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef) \
             $(ADDITIONAL_LEFS)
 
-# The final views are written from the routed database. FINAL_FROM=eco
-# takes them from the ECO stage, whose incremental global route still stops
-# with congestion on this design.
-FINAL_FROM ?= route
+# The final views are written from the ECO stage's second pass.
+# FINAL_FROM=route takes them from the detailed route instead.
+FINAL_FROM ?= eco
 
 export FLOW_DIR FLOW_BUILD KGMP_ROOT FINAL_FROM SLOW_LIBS TYPICAL_LIBS FAST_LIBS CELL_LEFS NUM_CORES KGMP_DONT_USE
 export PLATFORM_DIR = $(ASAP7)
@@ -73,7 +72,8 @@ $(eval $(call stamp,cts,,$(FLOW_BUILD)/place.hash $(SDC_FILE) $(FLOW_DIR)/cts.tc
 $(eval $(call stamp,hold,,$(FLOW_BUILD)/cts.hash $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/hold.tcl))
 $(eval $(call stamp,groute,$(NUM_CORES),$(FLOW_BUILD)/hold.hash $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/hold_stages.tcl))
 $(eval $(call stamp,route,$(NUM_CORES),$(FLOW_BUILD)/groute.hash $(FLOW_DIR)/route.tcl))
-$(eval $(call stamp,eco,$(NUM_CORES),$(FLOW_BUILD)/route.hash $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_stages.tcl))
+$(eval $(call stamp,eco1,$(NUM_CORES),$(FLOW_BUILD)/route.hash $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_stages.tcl))
+$(eval $(call stamp,eco,$(NUM_CORES),$(FLOW_BUILD)/eco1.hash $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_stages.tcl))
 $(eval $(call stamp,final,$(GDS_ALLOW_EMPTY) $(FINAL_FROM),$(FLOW_BUILD)/$(FINAL_FROM).hash $(FLOW_DIR)/final.tcl))
 
 # ---------------------------------------------------------------------------
@@ -140,9 +140,20 @@ $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.hash $(FLOW_BUILD)/hold.odb
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash $(FLOW_BUILD)/groute.odb
 	$(call run_stage,route)
 
-# Timing repair on extracted parasitics, with the touched nets routed again
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/route.odb
-	$(call run_stage,eco)
+# Timing repair on extracted parasitics, with the touched nets routed again,
+# in two passes (eco1 from the routed database, eco from eco1). Each pass's
+# input is extracted in a session of its own; its logs are named
+# PASS_eco_extract.log and PASS_eco.log.
+run_eco = cd $(KGMP_ROOT) && ECO_FROM=$(2) ECO_TO=$(3) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) \
+            $(FLOW_DIR)/$(1).tcl > $(FLOW_BUILD)/$(3)_$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(3)_$(1).log; false; }
+
+$(FLOW_BUILD)/eco1.odb: $(FLOW_BUILD)/eco1.hash $(FLOW_BUILD)/route.odb
+	$(call run_eco,eco_extract,route,eco1)
+	$(call run_eco,eco,route,eco1)
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/eco1.odb
+	$(call run_eco,eco_extract,eco1,eco)
+	$(call run_eco,eco,eco1,eco)
 
 # Database, DEF and netlist of the routed design, then the GDS merged by
 # KLayout from the DEF and the cell layouts. The KLayout technology names

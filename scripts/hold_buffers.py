@@ -18,7 +18,8 @@ STEPS = {
     "fast": ("hold", "FF"),
     "global_route": ("global route", "SS+FF"),
     "global_route_2": ("global route, round 2", "SS+FF"),
-    "eco": ("ECO", "SS+FF"),
+    "eco1": ("ECO, first pass", "SS+FF"),
+    "eco": ("ECO, second pass", "SS+FF"),
 }
 CORNERS = ("SS", "TT", "FF", "SS+FF")
 
