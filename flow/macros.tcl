@@ -47,19 +47,25 @@ proc size_of {inst} {
 # Packet buffers
 # ---------------------------------------------------------------------------
 
-# One row on the south edge, in mirrored pairs whose pins face a shared
-# register channel: MY (pins east), channel, R0 (pins west). The backs of
-# neighbouring pairs meet, and the spare width is split between the ends.
+# Mirrored pairs on the south edge whose pins face a shared register
+# channel: MY (pins east), channel, R0 (pins west). Half of the pairs stand
+# flush with the west end of the core and half with the east end, back to
+# back, so that the middle of the edge is free. With one row across the
+# middle, the encapsulator's merge network was spread across the channels
+# and its nets were routed round the pairs at 2 to 4.6 times their length.
 set buffers [macros_of fakeram_256x128]
 lassign [size_of [lindex $buffers 0]] buffer_w buffer_h
 set pair_w  [expr {2 * $buffer_w + $channel + 0.108}]
 set pairs   [expr {([llength $buffers] + 1) / 2}]
-set row_x   [expr {$core_lx + ($core_ux - $core_lx - $pairs * $pair_w) / 2}]
 set row_y   [expr {$core_ly + $halo}]
 
-set x $row_x
 set index 0
 foreach inst $buffers {
+  if {$index == 0} {
+    set x [expr {$core_lx + $halo}]
+  } elseif {$index == $pairs / 2 * 2} {
+    set x [expr {$core_ux - $halo - ($pairs - $pairs / 2) * $pair_w}]
+  }
   if {$index % 2 == 0} {
     set x [lindex [place_at $inst $x $row_y MY] 0]
     set x [expr {$x + $buffer_w + $channel}]
@@ -95,8 +101,8 @@ foreach inst $slices {
 # Descriptor and trail-trace RAMs
 # ---------------------------------------------------------------------------
 
-# Above the middle of the row, one channel clear of it so that the write
-# bus and the read-return tree pass between. Pins west, each with a channel.
+# Above the middle of the south edge, one channel above the top of the
+# buffers. Pins west, each with a channel.
 set middle [expr {($core_lx + $core_ux) / 2}]
 set above  [expr {$row_top + $channel}]
 
