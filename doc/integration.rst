@@ -91,8 +91,8 @@ south  \-     none                                            0       \-
 =====  =====  ==============================================  ======  ===================================
 
 
-The west and east pins stand above the packet-buffer row, which takes the
-south half of the block (up to y = 90.3 um in R09). On the north edge the
+The west and east pins stand above the packet buffers, which take the
+south half of the block at both ends (up to y = 90.3 um). On the north edge the
 test, clock and reset pins take 20% to 40% of the width and the AHB pins
 40% to 70%. Each pin is a 0.084 x 0.024 um shape on M4 or a 0.024 x 0.084 um
 shape on M5 at the outline.
@@ -396,7 +396,10 @@ Each Liberty model is written in a session with one corner only, because
 the timing model takes its clock-to-output arcs from the slowest corner
 loaded. It is written from constraints without a driving cell on the clock
 ports, because the model would otherwise count that cell's delay into every
-arc. The model leaves out the paths inside the block. A flat timing run of
+arc. The arcs carry the block's own derates (5% on cells and wires, 10% on
+the SRAM macros), early on the hold side and late on the setup side, so
+the top must not derate the model's cell again. The model leaves out the
+paths inside the block. A flat timing run of
 the top reads the netlist and the SPEF of each corner for each instance,
 under the instance's name.
 

@@ -886,7 +886,7 @@ and ``line_valid`` registers therefore stand within about 60 um of the east
 pins, and the line input registers do as well.
 
 The paths expected to bind are the crossbar pointer loop, the read-data
-return along the packet-buffer row, the write-data broadcast to that row,
+return from the packet buffers, the write-data broadcast to them,
 the byte realignment of the encapsulator and the 128-bit scrambler step.
 Long paths are fixed in the RTL before the first full flow run.
 
@@ -924,27 +924,32 @@ following table.
 ==================================  ==============================================
 Object                              Place
 ==================================  ==============================================
-Packet buffers (8)                  one row along the south edge, four mirrored
-                                    pairs (MY then R0), each pair facing a channel
-                                    of about 13 um that holds its address,
-                                    write-data and read-data registers
+Packet buffers (8)                  along the south edge, four mirrored pairs
+                                    (MY then R0), two back to back at the west
+                                    end and two at the east end, each pair facing
+                                    a channel of about 13 um that holds its
+                                    address, write-data and read-data registers
 Crossing-FIFO macros (4)            northwest, two columns of two, each column
                                     with its own register channel
-Descriptor and trail-trace RAMs     above the middle of the packet-buffer row
-Encapsulator, scheduler,            above the middle of the packet-buffer row
-frame builder
+Descriptor and trail-trace RAMs     above the middle of the south edge
+Encapsulator, scheduler,            the middle of the south edge, between the
+frame builder                       two groups of packet buffers, and above it
 Staging, GMP engine, crossbar       northeast, output registers at the east edge
 Registers                           under the AHB pins at the north edge
 ==================================  ==============================================
 
 
-With eight buffers the packet-buffer row is 186 um wide, which leaves about
-36 um at each end of the core (R09). Ten buffers would take 232 um. The
-crossing macros stand in two columns because one column would be 112 um tall
-against about 84 um above the row (R09). A 128-bit write bus runs along the
-top of the row, and the read words return along the row to the
-encapsulator. Every macro has its pins on its left edge on
-M4, so macros are placed R0 or MY and never rotated.
+With eight buffers each group of two pairs is 93 um wide, which leaves
+about 68 um free in the middle of the south edge (R12). In R11 the four
+pairs stood in one row across the middle, 186 um wide, and the
+encapsulator's merge network was spread across the row's channels, whose
+nets were routed round the pairs at 2 to 4.6 times their length. Ten
+buffers would take 232 um, which leaves 22 um in the middle. The crossing
+macros stand in two columns because one column would be 112 um tall
+against about 84 um above the buffers. A 128-bit write bus runs along the
+top of the buffers, and the read words return to the encapsulator in the
+middle. Every macro has its pins on its left edge on M4, so macros are
+placed R0 or MY and never rotated.
 
 13.3 Pins
 ---------
@@ -954,8 +959,8 @@ The pins are placed by interface as given in the following table.
 ==========================================  =======================================
 Pins                                        Edge
 ==========================================  =======================================
-``cli_*``, ``clk_cli``, ``rst_cli_n``       west, above the packet-buffer row
-``line_*``                                  east, above the packet-buffer row
+``cli_*``, ``clk_cli``, ``rst_cli_n``       west, above the packet buffers
+``line_*``                                  east, above the packet buffers
 ``ahb_*``, ``hclk``, ``rst_ahb_n``          north
 ``scan_*``, ``clk_core``, ``rst_core_n``    north
 none                                        south

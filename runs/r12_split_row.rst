@@ -1,0 +1,160 @@
+.. ===========================================================================
+.. r12_split_row.rst : packet buffers split, ECO stage, views with derates
+.. ===========================================================================
+
+=============================================
+R12 Packet buffers at both ends of the edge
+=============================================
+
+1. Runs
+=======
+
+R12 changes the arrangement of the packet buffers that R11 found to be the
+cause of the setup, hold and slew misses, and carries the block from
+placement through sign-off. Beside it, the ECO stage ran in its new form on
+the routed database of R11, and the hand-off views were written with the
+OCV derates in their arcs. The RTL is that of R11 (commit ``5c70a5c``).
+Scratch runs used three or four threads, the detailed routes twelve.
+
+2. Packet buffers at the west and east ends
+===========================================
+
+In R11 the eight packet buffers stood in one row across the middle of the
+south edge, four mirrored pairs back to back, and the encapsulator's merge
+network was spread across the row's channels. Its nets crossed pairs of
+buffers (M1 to M4 blocked for 33.5 um) and were routed at 2 to 4.6 times
+their placed length. In R12 two pairs stand back to back flush with the
+west end of the core and two flush with the east end, which leaves the
+middle of the south edge (x 97 to 166 um) free of macros
+(``flow/macros.tcl``). Each pair keeps its shared channel, and the
+crossing-FIFO, descriptor and trail-trace macros keep their places.
+
+The change was judged as in R11 section 4.4, by a global route straight
+after placement (ideal clocks, merged flow constraints, SS), against the
+same probe on the R11 placement. The following table gives both.
+
+===================================  ==================  ==================
+Figure                               Row across middle   Split row (R12)
+===================================  ==================  ==================
+Setup after the placement stage      +58.3 ps            +56.2 ps
+HPWL after detailed placement        704,910 um          637,684 um
+Extra congestion iterations          12                  9
+Worst setup slack, global route      -600.5 ps           +8.8 ps
+Pins over their slew limit           1,889               487
+Wire length, global route            1,124,680 um        980,936 um
+Usage of M5 / M6 / M7                19.3 / 31.9 / 5.9%  11.0 / 25.6 / 2.1%
+===================================  ==================  ==================
+
+The upper layers lose most of their load, which is the traffic that had
+gone over and round the pairs. The worst path of the probe is now
+``line_data[13]`` at the crossbar's output (+8.8 ps), no longer the merge
+network. ``make check-floorplan`` passes on the new placement.
+
+3. Tree, hold and global route
+==============================
+
+The floorplan, placement, tree, hold and global-route stages ran with the
+committed scripts on four threads in a scratch folder, and their databases
+were put into the build under the stamps that the committed scripts give
+(the global route gave the same figures on four and twelve threads in
+R11). The following table gives the worst ``clk_core`` figures at the end
+of each stage (merged flow constraints) against R11.
+
+=====================================  ==============  ==============  ==============
+Point                                  Setup SS        Hold FF         Slew pins
+=====================================  ==============  ==============  ==============
+Tree and hold stages (placement est.)  +62.2 ps        +5.0 ps         not read
+First global route, before repair      -18.6 ps        -19.5 ps        not read
+End of the global-route stage          +44.8 ps        -2.2 ps         175
+R11, end of the global-route stage     -426.5 ps       -16.1 ps        725
+=====================================  ==============  ==============  ==============
+
+The first route's worst path is ``line_data[13]``, the crossbar's output
+register, and its hold misses are on scan inputs of the encapsulator. The
+repair inserted 250 buffers on 121 nets for slew and 235 hold buffers (234
+in ``func``, one in ``scan_shift``). The first route took nine extra
+congestion iterations and 1,044,339 um of wire, and the full route of the
+repaired design ended without overflow (the stage stops otherwise). The
+stage took 11 minutes
+30 seconds, against about 40 minutes in R11. The worst hold at its end is
+``u_encapsulator.g_context[4].res_data_q[18]/SI`` at FF.
+
+4. ECO stage on the R11 database
+================================
+
+The ECO stage now runs in two passes (``flow/eco.tcl``), each from a
+database extracted in a session of its own (``flow/eco_extract.tcl``),
+and reads pin access again before it routes once more after a
+``DRT-1231`` stop. On a copy of the R09 database one such pass had routed
+without violation in 2 hours 41 minutes and left hold at -18.3 ps at FF on
+a scan input whose driver's net the slew repair had split; the second pass
+repairs on the extraction of the first pass's route.
+
+The first pass ran on the routed database of R11 (twelve threads). Its
+repair steps gave the following figures (``clk_core``, the pass's own
+extraction, before the route).
+
+==========================================  ==========  ==========  ==========
+Step                                        Setup SS    Hold FF     Slew pins
+==========================================  ==========  ==========  ==========
+Routed database (extracted)                 -536.3 ps   -7.9 ps     1,575
+Slew and capacitance (239 buffers)          not read    not read    541
+Setup by Vt swap and sizing (429 cells)     -42.7 ps    not read    not read
+Hold by mode (147 buffers)                  -42.7 ps    +5.0 ps     not read
+==========================================  ==========  ==========  ==========
+
+The figures after the repair rest on the extraction of the nets as they
+were routed, so the split and resized nets are timed with their old wires.
+The incremental global route took 2 minutes for 1,155 nets (704 with wires
+removed). The detailed route found 16,097 violations after its first
+iteration and 1,939 after its second, stopped on ``DRT-1231`` at
+``u_packet_buffers.g_buffer[2].u_ram.wdata[2]/SE`` (a net that the pass had
+not touched) and started again. The run was stopped by hand in that second
+route, about 1 hour in, when the split-row database reached detailed
+route, which needed the twelve threads. The pass therefore did not end,
+and no ECO database of R11 exists.
+
+5. Derates in the timing views
+==============================
+
+The R10 views check failed because the setup and hold arcs of the Liberty
+models came out without the OCV derates. ``write_timing_model`` sets the
+constraints' derates, port delays, clock latencies and port loads aside
+while it builds a model (its symbols ``MakeTimingModel::swapSdcWithBackup``
+and ``Sdc::swapDeratingFactors``), so a model written with the derates and
+one written after ``unset_timing_derate`` are identical. The clock-to-output
+arcs are nominal too. They only looked derated in R10 because the 10 fF
+port load is counted twice: the reduced parasitics keep the load after
+``set_load``, and the model then adds the driver's table step from the bare
+net to the load (+11.9 ps at FF and +27.1 ps at SS on ``line_valid``, close
+to 5% by chance). The statement of R10 section 11 that those arcs carry the
+derates is therefore wrong.
+
+``flow/views.tcl`` now records the derates as the constraints are read,
+makes the check's port reports, then sets the outputs unloaded, reads the
+SPEF again and annotates every arc of the timing graph with its own delay
+times its derate (early on the minimum, late on the maximum, the macros'
+10% on the macros) before it writes the model. With the annotation and no
+derates set, setup and hold at FF equal the derated block's exactly
+(-136.51 ps and -7.88 ps on the R11 database). An SDF round trip was
+tried first and gave up to 1.35 ps of hold error at FF, because it merges
+conditional arcs and check values by edge.
+
+On the R11 routed database the check went from 16 to 54 of 54 port arcs
+within 1% or 0.5 ps:
+
+::
+
+   views: PASS, 540 port bits, LEF 262.818 x 176.58 um, obstructions M1 to
+   M7 cover 99.98% of the die, 54 of 54 port arcs within 1% or 0.5 ps
+
+The setup and hold arcs are within 0.01 ps at every corner; the
+clock-to-output arcs read low by at most 1.95 ps at SS (0.37%), because
+the model adds the driver's step to the load without derate and leaves out
+the port wire's load delay. Only a load near the 10 fF of the constraints
+is checked, and the error grows with a load far from it. The annotation
+reads only global and library-cell derates and stops on any other form,
+and it uses OpenSTA's internal commands (``sta::set_arc_delay``), so a
+tool version that changes them stops the run. The models carry the
+block's derates, so the top must not derate the model's cell again
+(integration notes, section 8.1).
