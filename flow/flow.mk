@@ -34,9 +34,10 @@ CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
             $(foreach t,$(VT_TAGS),$(ASAP7)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef) \
             $(ADDITIONAL_LEFS)
 
-# The final views are written from the ECO stage's second pass.
-# FINAL_FROM=route takes them from the detailed route instead.
-FINAL_FROM ?= eco
+# The final views are written from the ECO stage's first pass.
+# FINAL_FROM=eco takes them from its second pass, FINAL_FROM=route from
+# the detailed route.
+FINAL_FROM ?= eco1
 
 export FLOW_DIR FLOW_BUILD KGMP_ROOT FINAL_FROM SLOW_LIBS TYPICAL_LIBS FAST_LIBS CELL_LEFS NUM_CORES KGMP_DONT_USE
 export PLATFORM_DIR = $(ASAP7)
@@ -198,7 +199,7 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/6_final.gds $(FLOW_DIR)/picture.py
 # ---------------------------------------------------------------------------
 
 .PHONY: synth synth-units floorplan macros pins grid scan place place-report \
-        cts hold groute route eco final final-picture clock-report check-floorplan check-unconstrained FORCE
+        cts hold groute route eco1 eco final final-picture clock-report check-floorplan check-unconstrained FORCE
 
 synth:        $(FLOW_BUILD)/1_synth.v
 synth-units:  $(FLOW_BUILD)/units/synth_stat.txt
@@ -213,6 +214,7 @@ cts:          $(FLOW_BUILD)/cts.odb
 hold:         $(FLOW_BUILD)/hold.odb
 groute:       $(FLOW_BUILD)/groute.odb
 route:        $(FLOW_BUILD)/route.odb
+eco1:         $(FLOW_BUILD)/eco1.odb
 eco:          $(FLOW_BUILD)/eco.odb
 final-picture: $(FLOW_BUILD)/final.png
 final:        $(FLOW_BUILD)/6_final.gds

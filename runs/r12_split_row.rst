@@ -158,3 +158,51 @@ and it uses OpenSTA's internal commands (``sta::set_arc_delay``), so a
 tool version that changes them stops the run. The models carry the
 block's derates, so the top must not derate the model's cell again
 (integration notes, section 8.1).
+
+6. Detailed route
+=================
+
+The detailed route (``flow/route.tcl``, twelve threads) started from the
+global-route stage's database with pin access in 2 minutes 20 seconds. Its
+iterations are given in the following table, with those of R11.
+
+=========  =================  ==========  =================  ==========
+Iteration  Violations (R12)   Time (R12)  Violations (R11)   Time (R11)
+=========  =================  ==========  =================  ==========
+0          49,531             15.2 min    49,426             35 min
+1          12,676             18.6 min    14,017             36 min
+2          12,139             14.5 min    13,277             30 min
+3          1,665              8.1 min     1,568              15 min
+4          474                1.7 min     450                2.8 min
+5          241                1.0 min     175                1.8 min
+6          113                0.9 min     141                1.8 min
+7          61                 0.9 min     106                1.5 min
+8          58                 2.9 min     78                 1.7 min
+9          58                 2.9 min     74                 5.1 min
+10         54                 2.5 min     41                 4.2 min
+11         49                 2.4 min     40                 4.8 min
+12         49                 2.3 min     40                 5.0 min
+13         4                  1.5 min     10                 3.9 min
+14         4                  0.3 min     0                  0.4 min
+15         4                  0.3 min     not run            not run
+16         1                  1.1 min     not run            not run
+17         1                  1.6 min     not run            not run
+18         1                  0.0 min     not run            not run
+19         0                  0.5 min     not run            not run
+=========  =================  ==========  =================  ==========
+
+The route ended without violation after 20 iterations in 1 h 23 min with
+pin access, against 2 h 40 min in R11, on 862,723 um of wire (1,080,651 um
+in R11). Iterations 8 to 12 held 49 to 58 violations (eolKeepOut, shorts,
+metal spacing and end-of-line on M1 to M5, three cut-spacing on V3 and
+V4). The extraction of the routed database gives the following figures
+(``clk_core``, merged flow constraints, the ECO stage's first reading).
+
+==============================  ==============  ==============
+Figure                          R12             R11
+==============================  ==============  ==============
+Worst setup slack at SS         +20.8 ps        -536.3 ps
+Worst hold slack (SS and FF)    -1.4 ps         -7.9 ps
+Pins over their slew limit      906             1,575
+Pins over capacitance           0               3
+==============================  ==============  ==============
