@@ -72,9 +72,9 @@ signoff: final final-picture
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(FINAL_DB) CLOCK_REPORT_RECORD=$(FINAL_RECORD) || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(FINAL_DB) || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DB=$(FINAL_DB) CHECK_RECORD=$(FINAL_RECORD) || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

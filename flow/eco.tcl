@@ -98,13 +98,13 @@ source $::env(FLOW_DIR)/hold_stages.tcl
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "vt_swap,sizeup"
 step_done "setup repair"
 
-# The record keeps every earlier stage's lines, those of global_route_2
-# and of the first pass too, and drops those of an earlier run of this
-# pass.
-set file [open $::env(FLOW_BUILD)/hold_buffers.txt]
-set earlier [lsearch -all -inline -not -regexp [split [read $file] \n] "^$|^\\S+_$pass "]
+# Each pass keeps a record of its own, the input's lines and its own, so
+# that the record of the routed database never names a buffer of the ECO.
+set input_record [expr {$previous eq "route" ? "hold_buffers.txt" : "hold_buffers_$previous.txt"}]
+set file [open $::env(FLOW_BUILD)/$input_record]
+set earlier [lsearch -all -inline -not -regexp [split [read $file] \n] {^$}]
 close $file
-set record [open $::env(FLOW_BUILD)/hold_buffers.txt w]
+set record [open $::env(FLOW_BUILD)/hold_buffers_$pass.txt w]
 puts $record [join $earlier \n]
 foreach mode {func scan_shift scan_capture} {
   repair_hold_in_mode $mode $pass $record

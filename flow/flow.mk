@@ -34,10 +34,11 @@ CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
             $(foreach t,$(VT_TAGS),$(ASAP7)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef) \
             $(ADDITIONAL_LEFS)
 
-# The final views are written from the ECO stage's first pass.
-# FINAL_FROM=eco takes them from its second pass, FINAL_FROM=route from
-# the detailed route.
-FINAL_FROM ?= eco1
+# The final views are written from the detailed route. FINAL_FROM=eco1
+# takes them from the ECO stage's first pass and FINAL_FROM=eco from its
+# second. On the R12 database the first pass took setup at SS from +20.8
+# to -40.3 ps (line_data[98]), so it is not the default.
+FINAL_FROM ?= route
 
 export FLOW_DIR FLOW_BUILD KGMP_ROOT FINAL_FROM SLOW_LIBS TYPICAL_LIBS FAST_LIBS CELL_LEFS NUM_CORES KGMP_DONT_USE
 export PLATFORM_DIR = $(ASAP7)
@@ -173,14 +174,17 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/$(FINAL_FROM).
 	mv $(FLOW_BUILD)/6_final.new.gds $@
 
 # Clock-tree figures at SS, TT and FF, and hold-buffer area by stage, on
-# the latest database of the flow (CLOCK_REPORT_DB)
-CLOCK_REPORT_DB ?= $(FLOW_BUILD)/hold.odb
+# the latest database of the flow (CLOCK_REPORT_DB) and its record of hold
+# buffers (CLOCK_REPORT_RECORD; each ECO pass writes hold_buffers_PASS.txt)
+CLOCK_REPORT_DB     ?= $(FLOW_BUILD)/hold.odb
+CLOCK_REPORT_RECORD ?= $(FLOW_BUILD)/hold_buffers.txt
+FINAL_RECORD         = $(FLOW_BUILD)/hold_buffers$(if $(filter eco1 eco,$(FINAL_FROM)),_$(FINAL_FROM)).txt
 
 clock-report: $(CLOCK_REPORT_DB)
 	cd $(KGMP_ROOT) && KGMP_CHECK_DB=$(CLOCK_REPORT_DB) $(OPENROAD) -no_init -no_splash -exit \
 	  -threads $(NUM_CORES) scripts/clock_tree_report.tcl
 	cd $(KGMP_ROOT) && $(OPENROAD) -no_init -no_splash -exit -python \
-	  scripts/hold_buffers.py $(CLOCK_REPORT_DB) $(FLOW_BUILD)/hold_buffers.txt
+	  scripts/hold_buffers.py $(CLOCK_REPORT_DB) $(CLOCK_REPORT_RECORD)
 
 # Picture of the placed layout, drawn by KLayout from a DEF
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/picture.py
