@@ -76,6 +76,13 @@ reason = "an address phase is taken on ahb_htrans[1] alone (interface 6.1): NONS
 # ---------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["*"]
+to     = ["scan_out"]
+reason = "listed first, so that it takes the scan_out ports before an entry of the register's own crossing does; the scan_out ports carry the last flop of each chain, which the stitching chooses by location, so any register may stand there and none is named; outside shift mode no receiver samples them"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb_regs.cli_ack", "u_ahb_regs.core_ack", "u_ahb_regs.req_cli",
           "u_ahb_regs.req_core", "u_cdc_fifo.g_rd_gray_sync[*].u_sync.d",
@@ -128,13 +135,6 @@ modes  = ["func"]
 from   = ["u_clock_reset.u_cli_in_core.held", "u_clock_reset.u_cli_reset.held", "u_clock_reset.u_core_in_cli.held",
           "u_clock_reset.u_core_reset.held"]
 reason = "a domain's synchronized reset, passed to the other domain's reset synchronizer so that both sides of the crossing FIFO stay in flush together (spec 2.2)"
-
-[[crossing]]
-scheme = "other"
-modes  = ["func"]
-from   = ["*"]
-to     = ["scan_out"]
-reason = "the scan_out ports carry the last flop of each chain, which the stitching chooses by location, so any register may stand there and none is named; outside shift mode no receiver samples them"
 
 # ---------------------------------------------------------------------------
 # Power
