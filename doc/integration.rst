@@ -24,9 +24,11 @@ are listed in the interface reference, section 9. This document gives what
 the top needs to place, supply, clock, constrain and test the block.
 
 
-A figure measured on the layout names the run that made it. R09 is the
-routed pass of the frozen RTL (commit ``a3c1018``), and its database is the
-one described here. The block is not signed off. Its open items stand in the
+A figure measured on the layout names the run that made it. Release 1.0
+is the routed database of run R12 (RTL of commit ``5c70a5c``), and it is
+the one described here. Figures marked R09 come from the routed pass of
+the frozen RTL and were not measured again where the outline, the pins and
+the grid are unchanged. The block is not signed off. Its open items stand in the
 README, section "Closed and open". A figure that rests on the typical-only
 SRAM views is marked as an estimate (section 9).
 
@@ -138,9 +140,9 @@ The power that sets the drop is given in the following table.
 
 
 ============================================  =================================
-Figure                                        Value (R09, TT, 0.70 V)
+Figure                                        Value (release 1.0, TT, 0.70 V)
 ============================================  =================================
-Power at full load (sustained workload)       139.7 mW, estimate
+Power at full load (sustained workload)       138.3 mW, estimate
 Of which in the SRAM macros                   104.8 mW, estimate
 Supply current of one instance                about 200 mA, estimate
 Worst point of the drop                       descriptor RAM, at (117.6, 106.6)
@@ -154,8 +156,8 @@ The share of the 3% limit on each rail is given in the following table.
 Rail    Limit            Block, ideal supplies at its pins  Top's grid, supply to the M7 pins
                                                             of each instance
 ======  ===============  =================================  ==================================
-VDD     3% (21.0 mV)     2.43% (17.0 mV), estimate, R09     at most 0.57% (4.0 mV)
-VSS     3% (21.0 mV)     2.56% (17.9 mV), estimate, R09     at most 0.44% (3.1 mV)
+VDD     3% (21.0 mV)     2.42% (17.0 mV), estimate, R12     at most 0.58% (4.0 mV)
+VSS     3% (21.0 mV)     2.56% (17.9 mV), estimate, R12     at most 0.44% (3.1 mV)
 ======  ===============  =================================  ==================================
 
 The top's share follows the block's measured drop. A later block figure
@@ -188,9 +190,8 @@ Clock port     Frequency  Source                    Edge   Setup           Hold
 Jitter and the top's own clock variation at the block's clock pins must fit
 within these uncertainties.
 
-From R10 on each clock port drives one clock buffer (BUFx16f) inside the
-block, and the Liberty model gives its pin capacitance. In R09 the ports
-meet the test muxes directly. In the scan
+Each clock port drives one clock buffer (BUFx16f) inside the block, and
+the Liberty model gives its pin capacitance. In the scan
 modes a test mux on each functional root selects ``scan_clk``, so the three
 functional clock ports then feed only unselected mux inputs and may run or
 stop.
@@ -206,38 +207,37 @@ registers. The earliest and latest arrival over all registers show the
 spread of the tree behind each pin.
 
 
-==============  ======  ========================  ================  ==============  ============
-Clock           Corner  Mean at port registers    Spread of port    Earliest        Latest
-                        (ps, R09 sign-off)        registers (ps)    register (ps)   register (ps)
-==============  ======  ========================  ================  ==============  ============
-``clk_core``    SS      383                       23                319.5           493.9
-``clk_core``    TT      290                       18                247.3           374.8
-``clk_core``    FF      242                       14                209.8           325.0
-``clk_cli``     SS      309                       17                268.5           350.2
-``clk_cli``     TT      232                       18                199.1           267.9
-``clk_cli``     FF      191                       19                161.8           225.1
-``hclk``        SS      422                       5                 387.8           455.3
-``hclk``        TT      313                       5                 287.3           337.4
-``hclk``        FF      253                       5                 231.4           273.1
-``scan_clk``    SS      426                       91                not measured    not measured
-``scan_clk``    TT      319                       77                not measured    not measured
-``scan_clk``    FF      262                       69                not measured    not measured
-==============  ======  ========================  ================  ==============  ============
+==============  ======  =======================  ==============  ============
+Clock           Corner  Mean clock arrival       Earliest        Latest
+                        (ps, sign-off)           register (ps)   register (ps)
+==============  ======  =======================  ==============  ============
+``clk_core``    SS      319                      272.5           386.7
+``clk_core``    TT      247                      212.4           301.7
+``clk_core``    FF      209                      180.8           256.7
+``clk_cli``     SS      299                      273.3           328.2
+``clk_cli``     TT      225                      205.6           247.6
+``clk_cli``     FF      185                      168.8           204.4
+``hclk``        SS      330                      302.0           358.5
+``hclk``        TT      246                      225.3           267.2
+``hclk``        FF      201                      182.5           218.0
+``scan_clk``    SS      389                      not measured    not measured
+``scan_clk``    TT      293                      not measured    not measured
+``scan_clk``    FF      242                      not measured    not measured
+==============  ======  =======================  ==============  ============
 
 
-The mean and the spread come from the sign-off run of R09, in each mode's
-constraints with extracted parasitics. The earliest and latest register
-come from the block's clock report (``make clock-report``) on the same
-database, with the flow's constraints and its extraction read back for
-each corner; the earliest is the early arrival and the latest the late
-arrival with the 5% derates, which includes the SRAM clock pins. The
-specification's limits are an insertion delay of at most 350 ps on
-``clk_core`` and ``clk_cli`` and a skew of at most 80 ps within each
-domain, and R09 misses both on ``clk_core`` at SS (493.9 ps and
-174.3 ps). The trees of R10 are rebuilt to shorter insertion (425.0 ps on
-``clk_core`` at SS at the tree stage) and have not been routed. The spread of
-``scan_clk`` is that of all three trees together, since the test clock
-reaches every register through them.
+The mean is the sign-off run's clock-arrival figure of release 1.0 (run
+R12), in each
+mode's constraints with extracted parasitics (``scan_clk`` in the scan
+modes). The earliest and latest register come from the block's clock
+report (``make clock-report``) on the same database, with the flow's
+constraints and its extraction read back for each corner; the earliest is
+the early arrival and the latest the late arrival with the 5% derates,
+which includes the SRAM clock pins. The specification's limits are an
+insertion delay of at most 350 ps on ``clk_core`` and ``clk_cli`` and a
+skew of at most 80 ps within each domain, and release 1.0 misses both on
+``clk_core`` at SS (386.7 ps and 114.2 ps) and the skew at TT (89.3 ps).
+The test clock reaches every register through the three trees.
 
 5. Resets
 =========
@@ -347,11 +347,11 @@ longest, which gives the shortest longest chain. No chain starts or ends on
 a synchronizer stage. The scan flops have only an inverted output, so every
 flop inverts the shifted data, and a chain of odd length inverts it from
 input to output. The SRAM macros are not covered by the chains and have no
-built-in self-test. The chains of the R10 placed netlist are given in the
+built-in self-test. The chains of the release 1.0 netlist are given in the
 following table.
 
 ===========  ============  =================
-Chains       Domain        Flops (R10)
+Chains       Domain        Flops (R12)
 ===========  ============  =================
 0            ``hclk``      103
 1 to 12      ``clk_core``  929 each
@@ -359,12 +359,10 @@ Chains       Domain        Flops (R10)
 14, 15       ``clk_cli``   695, 694
 ===========  ============  =================
 
-A full load of the 13,557 scan flops of R10 takes 929 ``scan_clk`` cycles
-(9.3 us at 100 MHz), against 1,389 in R09. Each chain of the final R09
-netlist was flushed in a shift simulation (``make scan-flush``, 16 of 16);
-the R10 chains have been traced on the placed database
-(``make check-floorplan``) but not flushed. No fault coverage has been
-computed.
+A full load of the 13,557 scan flops takes 929 ``scan_clk`` cycles
+(9.3 us at 100 MHz), against 1,389 in R09. Each chain of the release 1.0
+netlist was flushed in a shift simulation (``make scan-flush``, 16 of 16).
+No fault coverage has been computed.
 
 8. Views
 ========
@@ -420,7 +418,8 @@ FF      0.77 V     0 C           hold
 
 
 The platform has one set of extraction rules, so the three SPEF files carry
-the same parasitics (182.2 pF of wire capacitance at every corner in R09),
+the same parasitics (159.5 pF of wire capacitance at every corner in
+release 1.0),
 and the corners differ in their cells only.
 
 9. Estimates

@@ -35,6 +35,10 @@ R10    8          tree       +38.0       0.0       +3.2 FF   not run   not run  
 R10    8          groute     -267        not read  -16.2 FF  0         not run   not measured
 R11    8          groute     -426.5      not read  -16.1 FF  0         not run   not measured
 R11    8          route      -536.3      not read  -7.9 FF   0         0         not measured
+R12    8          placement  +56.2       0.0       not run   not run   not run   not measured
+R12    8          groute     +44.8       not read  -2.2 FF   0         not run   not measured
+R12    8          route      +20.8       0.0       -1.4 FF   0         0         26,205
+R12    8          ECO 1      -40.3       not read  -4.7 FF   0         0         not measured
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
@@ -49,7 +53,12 @@ keeps register names, the second pass to global route) and
 routed database, GDS and full sign-off run of the frozen RTL, own checks)
 and ``r10_closure_pass.rst`` (RTL changes from the R09 reports, fixed
 outline, scan chains, repair margins, rebuilt clock trees, the ECO stage,
-the third mutant attempt, views and the two figures). The first R08 groute
+the third mutant attempt, views and the two figures),
+``r11_routed_pass.rst`` (detours over the packet-buffer row, changes tried
+at global route, the routed pass and its sign-off run),
+``r12_split_row.rst`` (packet buffers at both ends of the south edge, the
+ECO stage, derates in the views) and ``release_1_0.rst`` (the release run
+and the two figures). The first R08 groute
 row is read before repair with clock nets on M4 to M6, the second after
 repair with clock nets on M4 to M7. The R09 groute row is read after the
 second repair round on routed wires (merged flow constraints); the R09 route
@@ -66,4 +75,11 @@ and its route, before the repair rounds, whose stage had not finished.
 The R11 groute row is read at the end of the stage with one repair
 (``r11_routed_pass.rst``: detours over the packet-buffer row, the changes
 tried at global route); its route row is the sign-off run's figure (setup in func at SS,
-hold worst over the modes at FF), with no router violation.
+hold worst over the modes at FF), with no router violation. R12 splits
+the packet buffers into two groups at the ends of the south edge
+(``r12_split_row.rst``); its placement row is read after the placement
+stage's repair as in R10 (a global route straight after placement read
++8.8 ps), its groute row at the end of the stage, its route
+row the sign-off run of release 1.0 (``release_1_0.rst``), and its ECO row
+the first ECO pass's own extraction after its route (worst over SS and
+FF), which was not taken further.

@@ -206,3 +206,95 @@ Worst hold slack (SS and FF)    -1.4 ps         -7.9 ps
 Pins over their slew limit      906             1,575
 Pins over capacitance           0               3
 ==============================  ==============  ==============
+
+7. ECO stage on the R12 database
+================================
+
+The first ECO pass ran on the routed database of R12 (twelve threads,
+1 h 2 min). Its steps gave the following figures (``clk_core``, worst over
+SS and FF; the rows before the route rest on the extraction of the routed
+database, in which the split and resized nets keep their old wires).
+
+==========================================  ==========  ==========  ==========
+Step                                        Setup SS    Hold        Slew pins
+==========================================  ==========  ==========  ==========
+Routed database (extracted)                 +20.8 ps    -1.4 ps     906
+Slew and capacitance (170 buffers)          not read    not read    85
+Setup by Vt swap and sizing                 +39.8 ps    not read    not read
+Hold by mode (157 buffers)                  +39.8 ps    +5.0 ps     not read
+After the pass's route (extracted)          -40.3 ps    -4.7 ps     302
+==========================================  ==========  ==========  ==========
+
+The incremental global route took 3 minutes for 653 nets (326 with wires
+removed). The detailed route stopped on ``DRT-1231`` at
+``stage_slots[774]/SE`` (a net that the pass had not touched) about 2
+minutes into its first iteration, read pin access again, and ended without
+violation after 53 minutes (9,510 violations after its first iteration,
+1,244 after its second). The retry worked as on the R09 database.
+
+The pass made setup worse. Its worst path after the route starts at
+``u_crossbar.g_rotate[1].bytes[2]`` and runs through the select fanout of
+the crossbar: ``_097680_`` (BUFx2) drives 48.2 fF at 392 ps of slew, the
+pass's slew buffer ``load_slew8302`` (BUFx3) drives 59.3 fF, and the
+OAI22x1 behind it takes 310 ps, so ``line_data[98]`` misses by 40.3 ps.
+On the routed database the same endpoint was not among the worst. The
+buffer was placed and sized on the net's old wires, and the net it drives
+was routed again longer than the estimate that repair read, which no step
+of the pass times before its route. The second pass, which repairs on the
+first pass's extraction, was not run, for lack of time before the release
+run. The release is therefore taken from the detailed route
+(``FINAL_FROM=route``), which meets setup, and the ECO stage remains open.
+
+Each pass now keeps its own record of hold buffers
+(``hold_buffers_eco1.txt``, ``hold_buffers_eco.txt``), so that the record of
+the routed database names no ECO buffer, and the final checks read the
+record of the stage that gives the final views.
+
+8. Sign-off and own checks
+==========================
+
+The routed database was taken as the final database (``FINAL_FROM=route``)
+and signed off by the release run (``release_1_0.rst``), ``make signoff``
+at commit ``cbdd3b8``. The following table compares its figures with those
+of R11.
+
+==========================================  ====================  ====================
+Figure                                      R12 (release 1.0)     R11
+==========================================  ====================  ====================
+Setup in func at SS / TT / FF               +20.8 / +275.0 /      -536.3 / -288.8 /
+                                            +316.7 ps             -136.5 ps
+Hold, worst over the modes at FF            -1.4 ps (1 endpoint)  -7.9 ps
+Slew pins over 320 ps at SS / TT / FF       906 / 20 / 5          1,575 / 395 / 280
+Capacitance pins                            0                     4
+Clock slew at the registers                 met                   64.2 ps at 2 pins
+``clk_core`` skew / insertion at SS         114.2 / 386.7 ps      112.4 / 394.8 ps
+Wire length                                 862,723 um            1,080,651 um
+Standard-cell area                          13,593.6 um2          13,908.6 um2
+Hold buffers                                4.55%                 4.83%
+Idle power at TT                            16.2%                 15.8%
+Checks passed in ``signoff run``            23                    23
+==========================================  ====================  ====================
+
+``crossings`` failed in the run because the stitching of the new placement
+ends the ``hclk`` chain on ``u_ahb_regs.u_core_side.wdata``, and the
+qualified entry of the register request, listed before the entry that
+takes every ``scan_out`` port in ``func``, claimed the crossing. With the
+``scan_out`` entry listed first (``88affdb``) the check passes when run
+alone on the same netlist. ``clocks`` failed only because nothing was left
+under its pending row of clock slew, which is removed. The views check
+passes (54 of 54 port arcs), so its pending row is removed too.
+
+9. Not done
+===========
+
+* The ECO stage's second pass was not run on the build, and its first pass
+  made setup worse (section 7). A copy of the second pass ran on four
+  threads beside the release run, from the first pass's database, and had
+  not finished when this record was written.
+* The slew estimate at global route (175 pins) is still short of the
+  extraction (906 pins); why was not read in R12.
+* The ``clk_core`` tree was not changed in R12; its skew and insertion
+  delay stay over the limits.
+* The crossings check with the reordered configuration has run alone, not
+  within a full run.
+* No new mutant attempt was made.

@@ -7,113 +7,115 @@ each of an OPU4, which the line framer pulls 16 bytes per core cycle. The
 block is one flat level, `kelowna_gmp`, in ASAP7 at 1.0 GHz, with three
 asynchronous clocks and a register file behind a 32-bit AHB-Lite slave. It
 is built with eight client contexts (`NUM_CLIENTS` = 8, within the accepted
-8 to 10), which gives 82,809 synthesized cells (R09 sign-off) and 14 SRAM
-macros. The muxponder framer carries two instances, one for each OTU4 line,
-and the Kelowna-GMP transmit mapper integration notes describe the hand-off
-to it.
+8 to 10), which gives 87,277 synthesized cells and 14 SRAM macros
+(release 1.0). The muxponder framer carries two instances, one for each
+OTU4 line, and the Kelowna-GMP transmit mapper integration notes describe
+the hand-off to it.
 
 <img src="runs/final.png" width="450" alt="routed layout">
 
-The routed layout of run R11 (`build/flow/final.png` of the route that
-ended at commit `7abf9cf`): eight packet buffers along the south edge in
-mirrored pairs, the crossing-FIFO macros in the northwest, the descriptor
-and trail-trace RAMs above the middle of the row (drawn by `make
-final-picture` with `flow/picture.py`). The dense upper-layer wiring over
-the two western pairs is the merge network's traffic across the row.
+The routed layout of release 1.0 (run R12, `build/flow/final.png` of the
+release run at commit `cbdd3b8`): the eight packet buffers along the
+south edge in mirrored pairs, two pairs at the west end and two at the east
+end with the encapsulator between them, the crossing-FIFO macros in the
+northwest, and the descriptor and trail-trace RAMs above the middle of the
+south edge (drawn by `make final-picture` with `flow/picture.py`).
 
 ## Targets and results
 
-The design is **not signed off**. The following table gives each target of
-the specification with the measured figure, the run that gave it and the
-commit that records the run. Run R11 (record `runs/r11_routed_pass.rst`)
-took the database of R10 (RTL of commit `5c70a5c`, fixed outline, shared
-scan chains, rebuilt clock trees; record `runs/r10_closure_pass.rst`)
-through global route with one repair, a detailed route that ended without
-violation, the final views from the routed database (`FINAL_FROM=route`,
-no ECO) and the full `signoff run` in every mode at every corner; rows
-named R11 come from it, at commit `7abf9cf`. Its global route read
-**-426.5 ps** at SS, because the encapsulator's merge network lies across
-the channels of the packet-buffer row and its nets detour round the
-buffers. Rows named R09 are from the sign-off run of the frozen RTL (commit
-`a3c1018`, flow of commit `2522653`), for what R11 did not measure. The
-sign-off figures of R11 are in `runs/signoff.csv`.
+The design is **not signed off**. Release 1.0 (tag `v1.0`, record
+`runs/release_1_0.rst`) is the routed database of run R12 (record
+`runs/r12_split_row.rst`), without ECO, and the following table gives each
+target of the specification with the figure of the release run: `make
+signoff` at commit `cbdd3b8` in a checkout without local changes, with
+the earlier stages taken from the build folder by their content stamps.
+Its `signoff run` ended **SIGNOFF FAIL** with 23 checks passed. Its open
+items are hold at FF by 1.4 ps at one endpoint, slew at 906 pins at SS
+and the mutants bar, and the own clock report misses the clock tree's skew
+and insertion delay. Its two failed checks failed on the sign-off
+configuration, not on the design: `crossings` on the order of two entries
+(with the entries reordered at commit `88affdb` the check passes when run
+alone on the same netlist), and `clocks` because nothing was left under
+the pending row of clock slew, which is removed. The sign-off figures are
+in `runs/signoff.csv`.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| clk_core setup at SS, 5% OCV, 3% uncertainty | 1.000 ns | **-536.3 ps** at SS (**-288.8 ps** TT, **-136.5 ps** FF), worst `pb_rd_data[48]` to `u_encapsulator.s5_res_data[96]`, the merge network across the packet-buffer row (R09: -62.4 ps) | R11 sign-off | `7abf9cf` |
-| clk_cli and hclk setup | 2.000 ns, 4.000 ns | met | R11 sign-off | `7abf9cf` |
-| Hold in every mode at every corner | 10 ps uncertainty | met at SS and TT; **-7.9 ps** at FF in func and both scan modes (`s5_res_data[51]` to `s5_res_data[49]`) | R11 sign-off | `7abf9cf` |
-| Slew and capacitance | Liberty and SDC limits | **1,575 pins over slew** at SS (worst 1,057 ps against 320 ps), 395 at TT, 280 at FF; **4 pins over capacitance**; on the nets routed round the packet-buffer row, no ECO | R11 sign-off | `7abf9cf` |
-| Clock skew | 80 ps | **clk_core 112.4 ps** at SS, **91.6 ps** TT, **82.8 ps** FF; clk_cli 52.5 ps, hclk 57.9 ps at SS (R09: 174.3 ps) | R11 routed, `make clock-report` | `7abf9cf` |
-| Insertion delay | 350 ps | **clk_core 394.8 ps** at SS (309.8 TT, 266.4 FF); clk_cli 319.9 ps, hclk 375.8 ps at SS (R09: 493.9 ps) | R11 routed, `make clock-report` | `7abf9cf` |
-| Clock slew at the registers | 60 ps | **64.2 ps** at TT, 2 of 13,575 clock pins over (R09: 79.1 ps at 19 pins) | R11 sign-off | `7abf9cf` |
-| Output on request | 16 bytes per cycle | 16.000 bytes per requested cycle | R09 sign-off, bench `test=workload` | `ebc40a5` |
-| Request-to-data latency | at most 7 cycles | 7 cycles, checked on every word | R09 sign-off, every bench run | `ebc40a5` |
-| Gate-level simulation | every bench run | 24 of 24 items pass on the synthesized and the final netlists | R11 sign-off | `7abf9cf` |
-| Netlist equivalence | final equal to synthesized | 6 of 6 items pass | R11 sign-off | `7abf9cf` |
-| Register comparison with the RTL | every register partnered | every register and macro input partnered, outputs proved equal | R11 sign-off | `7abf9cf` |
-| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 pass | R11 sign-off | `7abf9cf` |
-| Clock-domain crossings | every crossing listed | 14 of 14 items pass | R11 sign-off | `7abf9cf` |
-| Scan shift | every chain flushes | 16 of 16 chains of the final netlist, 13,557 scan flops (`make scan-flush`) | R11 | `7abf9cf` |
-| Coverage | 90% of lines and branches | 100% and 100%, two exclusions | R09 sign-off | `ebc40a5` |
-| Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 18 of 20, the same after the third attempt's checks | R09 sign-off, R10 | `ebc40a5`, `1ea29f3` |
-| Starting utilization | 52% | 52.99% in the outline of the frozen netlist (52.03% when it was fixed) | `make check-floorplan`, R10 netlist | `387c311` |
-| Aspect ratio | about 1.5:1 | 1.501 (258.498 x 172.260 um core) | `make check-floorplan`, R10 | `387c311` |
-| Outline | at most 46,500 um2 | 262.818 x 176.580 um, 46,408 um2 | R10 floorplan | `387c311` |
-| Scan chains | 16, one domain each, balanced | hclk 1 x 103, clk_core 13 x 917 to 929, clk_cli 2 x 694 to 695 flops; each domain within 1% of its mean; the longest **9.6% over** the mean of all 16 chains (1,389 before) | `make check-floorplan`, R10 | `387c311` |
-| Final utilization | own figure | 49.21% of the core outside macros | R11, `make checks` | `7abf9cf` |
-| SLVT share | at most 28% | 15.07% of cells (15,084 of 100,126) | R11, `make checks` | `7abf9cf` |
-| Cell count | about 50,000 | 82,809 synthesized, 98,775 placed with buffers, taps and tree (99,328 synthesized with ten clients in R01) | R01, R09 | `9641763`, `ebc40a5` |
-| Hold-buffer area | under 10% | 4.83% of standard-cell area (672.0 of 13,908.6 um2; func 4.62%, scan_shift 0.17%, scan_capture 0.04%; SS 1.32%, TT 0.00%, FF 3.31%, SS and FF together 0.21%) | R11, `make check-hold-buffers` | `7abf9cf` |
-| Idle power against full load | at most 20% | 15.8% at TT (idle 7.329 of 46.322 mW; leakage 0.393 and 0.291 mW, dynamic 6.936 and 46.031 mW); 88.8% of flops behind 83 gates (clk_cli root gate 8.3%, client branch gates 49.4%, bank gates 31.0%); the SS figure was not measured on R11 (R09: 22.5% at SS) | R11, `make check-idle-power` | `7abf9cf` |
-| Static IR drop | 3% per rail | VDD 2.43%, VSS 2.56% (ideal supplies on the M7 pins, full-load power), estimate | R09 sign-off | `ebc40a5` |
-| Power at full load | own figure | 139.7 mW at TT on the workload, estimate | R09 sign-off | `ebc40a5` |
+| clk_core setup at SS, 5% OCV, 3% uncertainty | 1.000 ns | met: **+20.8 ps** at SS (+275.0 ps TT, +316.7 ps FF); R11 with one row of packet buffers across the middle: -536.3 ps | R12 release run | `cbdd3b8` |
+| clk_cli and hclk setup | 2.000 ns, 4.000 ns | met | R12 release run | `cbdd3b8` |
+| Hold in every mode at every corner | 10 ps uncertainty | met at SS and TT; **-1.4 ps** at FF at one endpoint in func and both scan modes (`u_encapsulator.pli[0]` to `s3_core_header[16]`) | R12 release run | `cbdd3b8` |
+| Slew and capacitance | Liberty and SDC limits | **906 pins over slew** at SS (worst 470 ps against 320 ps), 20 at TT, 5 at FF; capacitance met | R12 release run | `cbdd3b8` |
+| Clock skew | 80 ps | **clk_core 114.2 ps** at SS, **89.3 ps** TT, 75.9 ps FF; clk_cli 54.9 ps, hclk 56.4 ps at SS (R11: 112.4 ps) | R12, `make clock-report` | `cbdd3b8` |
+| Insertion delay | 350 ps | **clk_core 386.7 ps** at SS (301.7 TT, 256.7 FF); clk_cli 328.2 ps, hclk 358.5 ps at SS (R11: 394.8 ps) | R12, `make clock-report` | `cbdd3b8` |
+| Clock slew at the registers | 60 ps | met in every mode at every corner | R12 release run | `cbdd3b8` |
+| Output on request | 16 bytes per cycle | 16.000 bytes per requested cycle | R12 release run, bench `test=workload` | `cbdd3b8` |
+| Request-to-data latency | at most 7 cycles | 7 cycles, checked on every word by every bench run | R12 release run | `cbdd3b8` |
+| Gate-level simulation | every bench run | 24 of 24 items pass on the synthesized and the final netlists | R12 release run | `cbdd3b8` |
+| Netlist equivalence | final equal to synthesized | 6 of 6 items pass | R12 release run | `cbdd3b8` |
+| Register comparison with the RTL | every register partnered | every register and macro input partnered, outputs proved equal (6 of 6) | R12 release run | `cbdd3b8` |
+| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 pass; detailed route without violation | R12 release run | `cbdd3b8` |
+| Clock-domain crossings | every crossing listed | 14 of 14 items pass with the reordered configuration (13 of 14 in the release run, on entry order) | R12, `signoff run --only crossings` | `88affdb` |
+| Scan shift | every chain flushes | 16 of 16 chains of the final netlist, 13,557 scan flops | R12 release run, `make scan-flush` | `cbdd3b8` |
+| Coverage | 90% of lines and branches | 100% and 100%, two exclusions | R12 release run | `cbdd3b8` |
+| Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 18 of 20 control, after three attempts with better tests | R12 release run | `cbdd3b8` |
+| Starting utilization | 52% | 52.99% in the outline of the frozen netlist (52.03% when it was fixed) | `make check-floorplan`, R12 | `88affdb` |
+| Aspect ratio | about 1.5:1 | 1.501 (258.498 x 172.260 um core) | `make check-floorplan`, R12 | `88affdb` |
+| Outline | at most 46,500 um2 | 262.818 x 176.580 um, 46,408 um2 | R12 release run | `cbdd3b8` |
+| Scan chains | 16, one domain each, balanced | hclk 1 x 103, clk_core 13 x 917 to 929, clk_cli 2 x 694 to 695 flops; each domain within 1% of its mean; the longest **9.6% over** the mean of all 16 chains | `make check-floorplan`, R12 | `88affdb` |
+| Final utilization | own figure | 48.64% of the core outside macros | R12 release run, `make checks` | `cbdd3b8` |
+| SLVT share | at most 28% | 15.16% of cells (14,908 of 98,350) | R12 release run, `make checks` | `cbdd3b8` |
+| Cell count | about 50,000 | 87,277 synthesized, 98,350 placed with buffers, taps and tree (99,328 synthesized with ten clients in R01) | R12 release run, R01 | `cbdd3b8`, `9641763` |
+| Hold-buffer area | under 10% | 4.55% of standard-cell area (618.7 of 13,593.6 um2; func 4.39%, scan_shift 0.12%, scan_capture 0.04%; SS 1.37%, TT 0.00%, FF 3.01%, SS and FF together 0.18%) | R12 release run, `make checks` | `cbdd3b8` |
+| Idle power against full load | at most 20% | 16.2% at TT (idle 7.321 of 45.092 mW; leakage 0.390 and 0.290 mW, dynamic 6.930 and 44.801 mW); 88.8% of flops behind 83 gates (clk_cli root gate 8.3%, client branch gates 49.4%, bank gates 31.0%); SS not measured | R12 release run, `make checks` | `cbdd3b8` |
+| Static IR drop | 3% per rail | VDD 2.42%, VSS 2.56% (ideal supplies on the M7 pins, full-load power), estimate | R12 release run | `cbdd3b8` |
+| Power at full load | own figure | 138.3 mW at TT on the workload, estimate | R12 release run | `cbdd3b8` |
+| Hand-off views | views agree, port arcs within 1% or 0.5 ps | PASS: 540 port bits agree across LEF, Liberty, netlist and RTL, LEF the size of the die, 54 of 54 port arcs within 1% or 0.5 ps | R12 release run, `make views` | `cbdd3b8` |
 
 The IR drop and the power rest on the typical-only SRAM views and are
-estimates. The commit that records R09 also renamed three crossing entries
-of the sign-off configuration, after which the crossings check alone was
-run again.
+estimates.
 
 ## Closed and open
 
-The R11 sign-off run ended SIGNOFF FAIL with 23 checks passed; the one
-failed check, `rtl`, failed only because its two pending rows had nothing
-left under them (every register and macro input is now partnered), and the
-rows are removed. The following are closed in R11:
+R12 moved half of the packet buffers to each end of the south edge. With
+one row across the middle (R11), the encapsulator's merge network had been
+spread across the row's channels, and its nets were routed round pairs of
+buffers at 2 to 4.6 times their length; setup missed by 536.3 ps. With the
+middle of the edge free, the first global route after placement met setup,
+the detailed route took 1 h 23 min instead of 2 h 40 min on 20% less wire,
+and the routed block meets setup in every mode at every corner. The
+following are closed in the release run:
 
-* setup of `clk_cli` and `hclk`, hold at SS and TT
+* setup of every clock in every mode at every corner, and hold at SS and
+  TT
+* capacitance and clock slew at the registers
 * throughput and latency, the bench, coverage and netlist equivalence
-* the register comparison with the RTL and the macro inputs (every
-  register and macro pin partnered)
+* the register comparison with the RTL and the macro inputs
 * routing (6 of 6), DRC (3 of 3), LVS (7 of 7) and gate-level simulation
   (24 of 24)
-* the clock-domain crossings (14 of 14), the macros (19 of 19), power and
-  static IR drop
+* the clock-domain crossings (14 of 14 with the reordered configuration),
+  the macros (19 of 19), power and static IR drop
 * the shift through every scan chain of the final netlist
-  (`make scan-flush`)
+* the hand-off views and their check (port arcs now carry the OCV
+  derates)
 * utilization, aspect ratio, outline, SLVT share, hold-buffer area and idle
   power at TT
 
 The following are open, each listed in `signoff/pending` with its figure,
 cause and attempts:
 
-* setup of `clk_core` (-536.3 ps at SS) and hold at FF (-7.9 ps)
-* slew (1,575 pins at SS) and capacitance (4 pins)
-* the skew and insertion delay of `clk_core` (own clock report: 112.4 ps
-  and 394.8 ps at SS)
-* clock slew at the registers (64.2 ps at TT at 2 pins)
+* hold at FF by 1.4 ps at one endpoint (`u_encapsulator.pli[0]` to
+  `s3_core_header[16]`)
+* slew at 906 pins at SS, 20 at TT and 5 at FF
+* the skew and insertion delay of `clk_core` (own clock report: 114.2 ps
+  and 386.7 ps at SS)
 * mutants, at 25 of 30 after three attempts
-* the port arcs of the hand-off views, which lack the OCV derate (views
-  not rebuilt on R11)
 
-The setup, hold and slew misses are set by the floorplan: the merge network
-of the encapsulator straddles pairs of packet buffers, which block M1 to M4
-for 33.5 um, and its nets are routed round them at 2 to 4.6 times their
-placed length. Four placement and routing changes tried in R11 moved the
-crowding elsewhere without removing it (R11 section 4); a new arrangement
-of the packet buffers is the next step. No ECO stage has run to the end:
-on the R09 routed database its detailed route stopped on `DRT-1231` on a
-net that it had not touched, and, with a retry, held at 2,352 violations.
+The ECO stage has run to the end of its first pass on the R12 database
+(its detailed route ended without violation after a `DRT-1231` retry), but
+that pass took setup at SS from +20.8 to -40.3 ps through a slew buffer
+that it placed on the old wires of a crossbar select net (R12 section 7),
+so the release is the routed database and the second pass has not been
+run on the build.
 
 ## RTL freeze
 
@@ -173,7 +175,7 @@ SIGNOFF OPEN.
 | `make scan-flush` | shift simulation of every scan chain of the placed netlist (`SCAN_DB` for another) |
 | `make checks` | own checks on a database (`CHECK_DB`, default the final one): utilization, SLVT share, hold buffers by mode and corner, idle power, four-state reset |
 | `make checks-selftest` | each own check on bad inputs, which must fail |
-| `make signoff` | the flow to GDS, `signoff run` in every mode, the clock and scan reports and the own checks on the final database |
+| `make signoff` | the flow to GDS, `signoff run` in every mode, the views, the clock and scan reports and the own checks on the final database |
 
 Each flow stage saves its database under `build/flow/` and is redone when
 the content of its inputs changes.
