@@ -104,11 +104,17 @@ The following are open, each listed in `signoff/pending` with its figure,
 cause and attempts:
 
 * hold at FF by 1.4 ps at one endpoint (`u_encapsulator.pli[0]` to
-  `s3_core_header[16]`)
-* slew at 906 pins at SS, 20 at TT and 5 at FF
+  `s3_core_header[16]`): the global-route stage repairs hold on its own
+  estimate, and the ECO pass that repairs it on the extracted wires cost
+  setup (below)
+* slew at 906 pins at SS, 20 at TT and 5 at FF (worst 470 ps): the
+  extracted wires carry more capacitance than the global-route estimate on
+  which the stage repaired (175 pins), and the ECO's repair is not applied
 * the skew and insertion delay of `clk_core` (own clock report: 114.2 ps
-  and 386.7 ps at SS)
-* mutants, at 25 of 30 after three attempts
+  and 386.7 ps at SS): the tree of the clock gates (five levels to 185 gate
+  pins) and the delay buffers that match its branches
+* mutants, at 25 of 30 after three attempts: the five survivors change no
+  output in any cycle of the bench and were not decided by the proof
 
 The ECO stage has run to the end of its first pass on the R12 database
 (its detailed route ended without violation after a `DRT-1231` retry), but
