@@ -288,9 +288,9 @@ passes (54 of 54 port arcs), so its pending row is removed too.
 ===========
 
 * The ECO stage's second pass was not run on the build, and its first pass
-  made setup worse (section 7). A copy of the second pass ran on four
-  threads beside the release run, from the first pass's database, and had
-  not finished when this record was written.
+  made setup worse (section 7). A copy of the second pass ran with the
+  committed scripts on four threads beside the release run, from the first
+  pass's database (section 10); it was not signed off.
 * The slew estimate at global route (175 pins) is still short of the
   extraction (906 pins); why was not read in R12.
 * The ``clk_core`` tree was not changed in R12; its skew and insertion
@@ -298,3 +298,32 @@ passes (54 of 54 port arcs), so its pending row is removed too.
 * The crossings check with the reordered configuration has run alone, not
   within a full run.
 * No new mutant attempt was made.
+
+10. Second ECO pass on a copy
+=============================
+
+The second pass read the first pass's extraction: -40.3 ps at SS, -4.7 ps
+of hold and 302 slew pins. Its slew repair inserted 14 buffers and resized
+9 cells on 76 nets (233 pins left on the old wires), after which setup
+repair found no violation, and hold repair inserted five buffers (four in
+``func``, one in ``scan_shift``). It routed 54 nets again (35 with wires
+removed); the detailed route met no ``DRT-1231`` and ended without
+violation after 1 h 33 min on four threads, beside the release run and a
+CI run (1,583 violations after the first iteration, 179 after the second).
+Its own extraction after the route gave the following figures
+(``clk_core``).
+
+==============================  ===============  ===============  ===============
+Figure                          Routed (R12)     First pass       Second pass
+==============================  ===============  ===============  ===============
+Setup at SS                     +20.8 ps         -40.3 ps         +25.0 ps
+Hold at SS / FF                 met / -1.4 ps    +12.9 / -4.7 ps  +17.9 / +5.0 ps
+Slew pins (SS and FF)           906              302              229
+Capacitance pins                0                2                1
+==============================  ===============  ===============  ===============
+
+The two passes together meet setup and hold on the stage's own extraction,
+and the worst setup endpoint is again ``line_data[98]``. The database of
+the copy is not the build's (four threads, where the stage's stamp names
+twelve), so the second pass should run in the build and be signed off
+with ``FINAL_FROM=eco`` before it replaces the release database.

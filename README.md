@@ -121,7 +121,9 @@ The ECO stage has run to the end of its first pass on the R12 database
 that pass took setup at SS from +20.8 to -40.3 ps through a slew buffer
 that it placed on the old wires of a crossbar select net (R12 section 7),
 so the release is the routed database and the second pass has not been
-run on the build.
+run on the build. A copy of the second pass (four threads, R12 section 10)
+ended with setup +25.0 ps at SS, hold +5.0 ps at FF and 229 slew pins on
+its own extraction; it has not been signed off.
 
 ## RTL freeze
 
