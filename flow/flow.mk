@@ -186,6 +186,18 @@ clock-report: $(CLOCK_REPORT_DB)
 	cd $(KGMP_ROOT) && $(OPENROAD) -no_init -no_splash -exit -python \
 	  scripts/hold_buffers.py $(CLOCK_REPORT_DB) $(CLOCK_REPORT_RECORD)
 
+# The global router's estimate against the extracted wires of a routed
+# database, at the slow corner (a reading, not a check). The SPEF of the
+# detailed route is the one that the ECO stage's first pass extracts.
+ESTIMATE_DB   ?= $(FLOW_BUILD)/route.odb
+ESTIMATE_SPEF ?= $(FLOW_BUILD)/eco1_input.spef
+ESTIMATE_OUT  ?= $(FLOW_BUILD)/estimate_reading
+estimate-reading:
+	cd $(KGMP_ROOT) && KGMP_CHECK_DB=$(ESTIMATE_DB) KGMP_SPEF=$(ESTIMATE_SPEF) KGMP_READING_OUT=$(ESTIMATE_OUT) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/estimate_reading.tcl > $(ESTIMATE_OUT).log 2>&1 \
+	  || { grep -v WARNING $(ESTIMATE_OUT).log | tail -20; false; }
+	cd $(KGMP_ROOT) && python3 scripts/estimate_reading.py $(ESTIMATE_OUT) $(ESTIMATE_SPEF)
+
 # Picture of the placed layout, drawn by KLayout from a DEF
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/picture.py
 	$(call run_stage,picture)
@@ -203,7 +215,7 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/6_final.gds $(FLOW_DIR)/picture.py
 # ---------------------------------------------------------------------------
 
 .PHONY: synth synth-units floorplan macros pins grid scan place place-report \
-        cts hold groute route eco1 eco final final-picture clock-report check-floorplan check-unconstrained FORCE
+        cts hold groute route eco1 eco final final-picture clock-report estimate-reading check-floorplan check-unconstrained FORCE
 
 synth:        $(FLOW_BUILD)/1_synth.v
 synth-units:  $(FLOW_BUILD)/units/synth_stat.txt
