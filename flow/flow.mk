@@ -34,11 +34,13 @@ CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
             $(foreach t,$(VT_TAGS),$(ASAP7)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef) \
             $(ADDITIONAL_LEFS)
 
-# The final views are written from the detailed route. FINAL_FROM=eco1
-# takes them from the ECO stage's first pass and FINAL_FROM=eco from its
-# second. On the R12 database the first pass took setup at SS from +20.8
-# to -40.3 ps (line_data[98]), so it is not the default.
-FINAL_FROM ?= route
+# The final views are written from the ECO stage's second pass.
+# FINAL_FROM=route takes them from the detailed route and FINAL_FROM=eco1
+# from the ECO's first pass. On the R12 database the first pass alone took
+# setup at SS from +20.8 to -40.3 ps (line_data[98]); the second, which
+# repairs on the first pass's extraction, ended at +25.0 ps with hold met
+# (run R13).
+FINAL_FROM ?= eco
 
 export FLOW_DIR FLOW_BUILD KGMP_ROOT FINAL_FROM SLOW_LIBS TYPICAL_LIBS FAST_LIBS CELL_LEFS NUM_CORES KGMP_DONT_USE
 export PLATFORM_DIR = $(ASAP7)
