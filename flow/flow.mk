@@ -78,6 +78,7 @@ $(eval $(call stamp,groute,$(NUM_CORES),$(FLOW_BUILD)/hold.hash $(FLOW_DIR)/grou
 $(eval $(call stamp,route,$(NUM_CORES),$(FLOW_BUILD)/groute.hash $(FLOW_DIR)/route.tcl))
 $(eval $(call stamp,eco1,$(NUM_CORES),$(FLOW_BUILD)/route.hash $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_stages.tcl))
 $(eval $(call stamp,eco,$(NUM_CORES),$(FLOW_BUILD)/eco1.hash $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_stages.tcl))
+$(eval $(call stamp,reroute,$(REROUTE_CORES),$(FLOW_BUILD)/eco.hash $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/reroute.tcl))
 $(eval $(call stamp,final,$(GDS_ALLOW_EMPTY) $(FINAL_FROM),$(FLOW_BUILD)/$(FINAL_FROM).hash $(FLOW_DIR)/final.tcl))
 
 # ---------------------------------------------------------------------------
@@ -159,6 +160,14 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/eco1.odb
 	$(call run_eco,eco_extract,eco1,eco)
 	$(call run_eco,eco,eco1,eco)
 
+# The detoured nets of the ECO's database with a slew or capacitance miss,
+# routed again on seven threads (the stage runs beside a sign-off run of
+# eight).
+REROUTE_CORES = 7
+$(FLOW_BUILD)/reroute.odb: $(FLOW_BUILD)/reroute.hash $(FLOW_BUILD)/eco.odb
+	cd $(KGMP_ROOT) && $(OPENROAD) -no_init -no_splash -exit -threads $(REROUTE_CORES) \
+	  $(FLOW_DIR)/reroute.tcl > $(FLOW_BUILD)/reroute.log 2>&1 || { tail -30 $(FLOW_BUILD)/reroute.log; false; }
+
 # Database, DEF and netlist of the routed design, then the GDS merged by
 # KLayout from the DEF and the cell layouts. The KLayout technology names
 # its LEFs relative to the DEF's folder, else the streamed vias are lost.
@@ -180,7 +189,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/$(FINAL_FROM).
 # buffers (CLOCK_REPORT_RECORD; each ECO pass writes hold_buffers_PASS.txt)
 CLOCK_REPORT_DB     ?= $(FLOW_BUILD)/hold.odb
 CLOCK_REPORT_RECORD ?= $(FLOW_BUILD)/hold_buffers.txt
-FINAL_RECORD         = $(FLOW_BUILD)/hold_buffers$(if $(filter eco1 eco,$(FINAL_FROM)),_$(FINAL_FROM)).txt
+FINAL_RECORD         = $(FLOW_BUILD)/hold_buffers$(if $(filter eco1 eco,$(FINAL_FROM)),_$(FINAL_FROM))$(if $(filter reroute,$(FINAL_FROM)),_eco).txt
 
 clock-report: $(CLOCK_REPORT_DB)
 	cd $(KGMP_ROOT) && KGMP_CHECK_DB=$(CLOCK_REPORT_DB) $(OPENROAD) -no_init -no_splash -exit \
@@ -217,7 +226,7 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/6_final.gds $(FLOW_DIR)/picture.py
 # ---------------------------------------------------------------------------
 
 .PHONY: synth synth-units floorplan macros pins grid scan place place-report \
-        cts hold groute route eco1 eco final final-picture clock-report estimate-reading check-floorplan check-unconstrained FORCE
+        cts hold groute route eco1 eco reroute final final-picture clock-report estimate-reading check-floorplan check-unconstrained FORCE
 
 synth:        $(FLOW_BUILD)/1_synth.v
 synth-units:  $(FLOW_BUILD)/units/synth_stat.txt
@@ -234,6 +243,7 @@ groute:       $(FLOW_BUILD)/groute.odb
 route:        $(FLOW_BUILD)/route.odb
 eco1:         $(FLOW_BUILD)/eco1.odb
 eco:          $(FLOW_BUILD)/eco.odb
+reroute:      $(FLOW_BUILD)/reroute.odb
 final-picture: $(FLOW_BUILD)/final.png
 final:        $(FLOW_BUILD)/6_final.gds
 

@@ -39,6 +39,8 @@ R12    8          placement  +56.2       0.0       not run   not run   not run  
 R12    8          groute     +44.8       not read  -2.2 FF   0         not run   not measured
 R12    8          route      +20.8       0.0       -1.4 FF   0         0         26,205
 R12    8          ECO 1      -40.3       not read  -4.7 FF   0         0         not measured
+R13    8          ECO 2      +25.0       not read  +4.2 FF   0         0         not measured
+R13    8          release    +25.0       0.0       +4.0 FF   0         0         26,236
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
@@ -57,8 +59,11 @@ the third mutant attempt, views and the two figures),
 ``r11_routed_pass.rst`` (detours over the packet-buffer row, changes tried
 at global route, the routed pass and its sign-off run),
 ``r12_split_row.rst`` (packet buffers at both ends of the south edge, the
-ECO stage, derates in the views) and ``release_1_0.rst`` (the release run
-and the two figures). The first R08 groute
+ECO stage, derates in the views), ``release_1_0.rst`` (the release run
+and the two figures), ``r13_eco_release.rst`` (both ECO passes in the
+build, the slew estimate against the extraction, the slew misses after
+the ECO) and ``release_1_1.rst`` (the release run of the ECO database and
+the two figures). The first R08 groute
 row is read before repair with clock nets on M4 to M6, the second after
 repair with clock nets on M4 to M7. The R09 groute row is read after the
 second repair round on routed wires (merged flow constraints); the R09 route
@@ -82,4 +87,8 @@ stage's repair as in R10 (a global route straight after placement read
 +8.8 ps), its groute row at the end of the stage, its route
 row the sign-off run of release 1.0 (``release_1_0.rst``), and its ECO row
 the first ECO pass's own extraction after its route (worst over SS and
-FF), which was not taken further.
+FF), which was not taken further. R13 runs both ECO passes on the R12
+routed database in the build (``r13_eco_release.rst``); its ECO 2 row is
+the second pass's own extraction after its route (worst over SS and FF),
+and its release row the sign-off run of release 1.1 (``release_1_1.rst``;
+hold worst over the modes, area standard cells and macros).

@@ -8,14 +8,14 @@ block is one flat level, `kelowna_gmp`, in ASAP7 at 1.0 GHz, with three
 asynchronous clocks and a register file behind a 32-bit AHB-Lite slave. It
 is built with eight client contexts (`NUM_CLIENTS` = 8, within the accepted
 8 to 10), which gives 87,277 synthesized cells and 14 SRAM macros
-(release 1.0). The muxponder framer carries two instances, one for each
+(release 1.1). The muxponder framer carries two instances, one for each
 OTU4 line, and the Kelowna-GMP transmit mapper integration notes describe
 the hand-off to it.
 
 <img src="runs/final.png" width="450" alt="routed layout">
 
-The routed layout of release 1.0 (run R12, `build/flow/final.png` of the
-release run at commit `cbdd3b8`): the eight packet buffers along the
+The routed layout of release 1.1 (run R13, `build/flow/final.png` of the
+release run at commit `b4b50ab`): the eight packet buffers along the
 south edge in mirrored pairs, two pairs at the west end and two at the east
 end with the encapsulator between them, the crossing-FIFO macros in the
 northwest, and the descriptor and trail-trace RAMs above the middle of the
@@ -23,53 +23,50 @@ south edge (drawn by `make final-picture` with `flow/picture.py`).
 
 ## Targets and results
 
-The design is **not signed off**. Release 1.0 (tag `v1.0`, record
-`runs/release_1_0.rst`) is the routed database of run R12 (record
-`runs/r12_split_row.rst`), without ECO, and the following table gives each
-target of the specification with the figure of the release run: `make
-signoff` at commit `cbdd3b8` in a checkout without local changes, with
-the earlier stages taken from the build folder by their content stamps.
-Its `signoff run` ended **SIGNOFF FAIL** with 23 checks passed. Its open
-items are hold at FF by 1.4 ps at one endpoint, slew at 906 pins at SS
-and the mutants bar, and the own clock report misses the clock tree's skew
-and insertion delay. Its two failed checks failed on the sign-off
-configuration, not on the design: `crossings` on the order of two entries
-(with the entries reordered at commit `88affdb` the check passes when run
-alone on the same netlist), and `clocks` because nothing was left under
-the pending row of clock slew, which is removed. The sign-off figures are
-in `runs/signoff.csv`.
+The design is **not signed off**. Release 1.1 (tag `v1.1`, record
+`runs/release_1_1.rst`) is the routed database of run R12 after both
+passes of the ECO stage (record `runs/r13_eco_release.rst`), and the
+following table gives each target of the specification with the figure of
+the release run: `make signoff` at commit `b4b50ab` in a checkout without
+local changes, with the earlier stages taken from the build folder by
+their content stamps. Its `signoff run` ended **SIGNOFF OPEN** with 26
+checks passed: every failing item stands in `signoff/pending`. Its open
+items are slew (229 pins at SS, 120 at TT, 113 at FF) and capacitance
+(one pin), and the mutants bar; the own clock report misses the clock
+tree's skew and insertion delay. The sign-off figures are in
+`runs/signoff.csv`.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| clk_core setup at SS, 5% OCV, 3% uncertainty | 1.000 ns | met: **+20.8 ps** at SS (+275.0 ps TT, +316.7 ps FF); R11 with one row of packet buffers across the middle: -536.3 ps | R12 release run | `cbdd3b8` |
-| clk_cli and hclk setup | 2.000 ns, 4.000 ns | met | R12 release run | `cbdd3b8` |
-| Hold in every mode at every corner | 10 ps uncertainty | met at SS and TT; **-1.4 ps** at FF at one endpoint in func and both scan modes (`u_encapsulator.pli[0]` to `s3_core_header[16]`) | R12 release run | `cbdd3b8` |
-| Slew and capacitance | Liberty and SDC limits | **906 pins over slew** at SS (worst 470 ps against 320 ps), 20 at TT, 5 at FF; capacitance met | R12 release run | `cbdd3b8` |
-| Clock skew | 80 ps | **clk_core 114.2 ps** at SS, **89.3 ps** TT, 75.9 ps FF; clk_cli 54.9 ps, hclk 56.4 ps at SS (R11: 112.4 ps) | R12, `make clock-report` | `cbdd3b8` |
-| Insertion delay | 350 ps | **clk_core 386.7 ps** at SS (301.7 TT, 256.7 FF); clk_cli 328.2 ps, hclk 358.5 ps at SS (R11: 394.8 ps) | R12, `make clock-report` | `cbdd3b8` |
-| Clock slew at the registers | 60 ps | met in every mode at every corner | R12 release run | `cbdd3b8` |
-| Output on request | 16 bytes per cycle | 16.000 bytes per requested cycle | R12 release run, bench `test=workload` | `cbdd3b8` |
-| Request-to-data latency | at most 7 cycles | 7 cycles, checked on every word by every bench run | R12 release run | `cbdd3b8` |
-| Gate-level simulation | every bench run | 24 of 24 items pass on the synthesized and the final netlists | R12 release run | `cbdd3b8` |
-| Netlist equivalence | final equal to synthesized | 6 of 6 items pass | R12 release run | `cbdd3b8` |
-| Register comparison with the RTL | every register partnered | every register and macro input partnered, outputs proved equal (6 of 6) | R12 release run | `cbdd3b8` |
-| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 pass; detailed route without violation | R12 release run | `cbdd3b8` |
-| Clock-domain crossings | every crossing listed | 14 of 14 items pass with the reordered configuration (13 of 14 in the release run, on entry order) | R12, `signoff run --only crossings` | `88affdb` |
-| Scan shift | every chain flushes | 16 of 16 chains of the final netlist, 13,557 scan flops | R12 release run, `make scan-flush` | `cbdd3b8` |
-| Coverage | 90% of lines and branches | 100% and 100%, two exclusions | R12 release run | `cbdd3b8` |
-| Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 18 of 20 control, after three attempts with better tests | R12 release run | `cbdd3b8` |
+| clk_core setup at SS, 5% OCV, 3% uncertainty | 1.000 ns | met: **+25.0 ps** at SS (+216.7 ps TT, +283.6 ps FF); release 1.0 without ECO +20.8 ps; R11 with one row of packet buffers across the middle: -536.3 ps | R13 release run | `b4b50ab` |
+| clk_cli and hclk setup | 2.000 ns, 4.000 ns | met | R13 release run | `b4b50ab` |
+| Hold in every mode at every corner | 10 ps uncertainty | met: func +17.9 / +9.8 / +5.0 ps at SS / TT / FF, scan modes +4.0 ps at FF (release 1.0: -1.4 ps at FF) | R13 release run | `b4b50ab` |
+| Slew and capacitance | Liberty and SDC limits | **229 pins over slew** at SS (worst 859 ps against 320 ps), **120** at TT, **113** at FF; **one pin over capacitance** (47.2 fF against 46.08 fF); release 1.0: 906, 20 and 5 pins, capacitance met | R13 release run | `b4b50ab` |
+| Clock skew | 80 ps | **clk_core 114.5 ps** at SS, **89.4 ps** TT, 75.8 ps FF; clk_cli 54.9 ps, hclk 56.4 ps at SS (R11: 112.4 ps) | R13 release run, `make clock-report` | `b4b50ab` |
+| Insertion delay | 350 ps | **clk_core 387.0 ps** at SS (301.8 TT, 256.6 FF); clk_cli 328.2 ps, hclk 358.6 ps at SS (R11: 394.8 ps) | R13 release run, `make clock-report` | `b4b50ab` |
+| Clock slew at the registers | 60 ps | met in every mode at every corner (27.1 ps) | R13 release run | `b4b50ab` |
+| Output on request | 16 bytes per cycle | 16.000 bytes per requested cycle | R13 release run, bench `test=workload` | `b4b50ab` |
+| Request-to-data latency | at most 7 cycles | 7 cycles, checked on every word by every bench run | R13 release run | `b4b50ab` |
+| Gate-level simulation | every bench run | 24 of 24 items pass on the synthesized and the final netlists | R13 release run | `b4b50ab` |
+| Netlist equivalence | final equal to synthesized | 6 of 6 items pass | R13 release run | `b4b50ab` |
+| Register comparison with the RTL | every register partnered | every register and macro input partnered, outputs proved equal (6 of 6) | R13 release run | `b4b50ab` |
+| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 pass; detailed route without violation | R13 release run | `b4b50ab` |
+| Clock-domain crossings | every crossing listed | 14 of 14 items pass | R13 release run | `b4b50ab` |
+| Scan shift | every chain flushes | 16 of 16 chains of the final netlist, 13,557 scan flops | R13 release run, `make scan-flush` | `b4b50ab` |
+| Coverage | 90% of lines and branches | 100% and 100%, two exclusions | R13 release run | `b4b50ab` |
+| Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 18 of 20 control, after three attempts with better tests | R13 release run | `b4b50ab` |
 | Starting utilization | 52% | 52.99% in the outline of the frozen netlist (52.03% when it was fixed) | `make check-floorplan`, R12 | `88affdb` |
 | Aspect ratio | about 1.5:1 | 1.501 (258.498 x 172.260 um core) | `make check-floorplan`, R12 | `88affdb` |
-| Outline | at most 46,500 um2 | 262.818 x 176.580 um, 46,408 um2 | R12 release run | `cbdd3b8` |
+| Outline | at most 46,500 um2 | 262.818 x 176.580 um, 46,408 um2 | R13 release run | `b4b50ab` |
 | Scan chains | 16, one domain each, balanced | hclk 1 x 103, clk_core 13 x 917 to 929, clk_cli 2 x 694 to 695 flops; each domain within 1% of its mean; the longest **9.6% over** the mean of all 16 chains | `make check-floorplan`, R12 | `88affdb` |
-| Final utilization | own figure | 48.64% of the core outside macros | R12 release run, `make checks` | `cbdd3b8` |
-| SLVT share | at most 28% | 15.16% of cells (14,908 of 98,350) | R12 release run, `make checks` | `cbdd3b8` |
-| Cell count | about 50,000 | 87,277 synthesized, 98,350 placed with buffers, taps and tree (99,328 synthesized with ten clients in R01) | R12 release run, R01 | `cbdd3b8`, `9641763` |
-| Hold-buffer area | under 10% | 4.55% of standard-cell area (618.7 of 13,593.6 um2; func 4.39%, scan_shift 0.12%, scan_capture 0.04%; SS 1.37%, TT 0.00%, FF 3.01%, SS and FF together 0.18%) | R12 release run, `make checks` | `cbdd3b8` |
-| Idle power against full load | at most 20% | 16.2% at TT (idle 7.321 of 45.092 mW; leakage 0.390 and 0.290 mW, dynamic 6.930 and 44.801 mW); 88.8% of flops behind 83 gates (clk_cli root gate 8.3%, client branch gates 49.4%, bank gates 31.0%); SS not measured | R12 release run, `make checks` | `cbdd3b8` |
-| Static IR drop | 3% per rail | VDD 2.42%, VSS 2.56% (ideal supplies on the M7 pins, full-load power), estimate | R12 release run | `cbdd3b8` |
-| Power at full load | own figure | 138.3 mW at TT on the workload, estimate | R12 release run | `cbdd3b8` |
-| Hand-off views | views agree, port arcs within 1% or 0.5 ps | PASS: 540 port bits agree across LEF, Liberty, netlist and RTL, LEF the size of the die, 54 of 54 port arcs within 1% or 0.5 ps | R12 release run, `make views` | `cbdd3b8` |
+| Final utilization | own figure | 48.75% of the core outside macros | R13 release run, `make checks` | `b4b50ab` |
+| SLVT share | at most 28% | 15.16% of cells (14,962 of 98,696) | R13 release run, `make checks` | `b4b50ab` |
+| Cell count | about 50,000 | 87,277 synthesized, 98,696 placed with buffers, taps and tree (99,328 synthesized with ten clients in R01) | R13 release run, R01 | `b4b50ab`, `9641763` |
+| Hold-buffer area | under 10% | 4.66% of standard-cell area (635.2 of 13,624.9 um2; func 4.49%, scan_shift 0.13%, scan_capture 0.04%; SS 1.36%, TT 0.00%, FF 3.00%, SS and FF together 0.30%, of which the ECO 0.12%) | R13 release run, `make checks` | `b4b50ab` |
+| Idle power against full load | at most 20% | 16.2% at TT (idle 7.323 of 45.128 mW; leakage 0.391 and 0.291 mW, dynamic 6.932 and 44.837 mW); **21.5% at SS** (idle 8.672 of 40.392 mW, leakage 2.625 of the idle 8.672 mW), judged at TT; 88.8% of flops behind 83 gates (clk_cli root gate 8.3%, client branch gates 49.4%, bank gates 31.0%) | R13 release run, `make checks`; SS by `make check-idle-power POWER_CORNER=slow` | `b4b50ab`, `fac941b` |
+| Static IR drop | 3% per rail | VDD 2.42%, VSS 2.56% (ideal supplies on the M7 pins, full-load power), estimate | R13 release run | `b4b50ab` |
+| Power at full load | own figure | 138.3 mW at TT on the workload, estimate | R13 release run | `b4b50ab` |
+| Hand-off views | views agree, port arcs within 1% or 0.5 ps | PASS: 540 port bits agree across LEF, Liberty, netlist and RTL, LEF the size of the die, 54 of 54 port arcs within 1% or 0.5 ps | R13 release run, `make views` | `b4b50ab` |
 
 The IR drop and the power rest on the typical-only SRAM views and are
 estimates.
@@ -80,50 +77,45 @@ R12 moved half of the packet buffers to each end of the south edge. With
 one row across the middle (R11), the encapsulator's merge network had been
 spread across the row's channels, and its nets were routed round pairs of
 buffers at 2 to 4.6 times their length; setup missed by 536.3 ps. With the
-middle of the edge free, the first global route after placement met setup,
-the detailed route took 1 h 23 min instead of 2 h 40 min on 20% less wire,
-and the routed block meets setup in every mode at every corner. The
-following are closed in the release run:
+middle of the edge free, the routed block met setup in every mode at every
+corner (release 1.0). R13 ran both passes of the ECO stage on that
+database in the build: the first repairs slew, setup and hold on the
+extracted wires and routes the touched nets again, and the second repairs
+what the first pass's own buffers and routes changed. The following are
+closed in the release run:
 
-* setup of every clock in every mode at every corner, and hold at SS and
-  TT
-* capacitance and clock slew at the registers
+* setup and hold of every clock in every mode at every corner
+* clock slew at the registers
 * throughput and latency, the bench, coverage and netlist equivalence
 * the register comparison with the RTL and the macro inputs
 * routing (6 of 6), DRC (3 of 3), LVS (7 of 7) and gate-level simulation
   (24 of 24)
-* the clock-domain crossings (14 of 14 with the reordered configuration),
-  the macros (19 of 19), power and static IR drop
+* the clock-domain crossings (14 of 14), the macros (19 of 19), power and
+  static IR drop
 * the shift through every scan chain of the final netlist
-* the hand-off views and their check (port arcs now carry the OCV
-  derates)
+* the hand-off views and their check
 * utilization, aspect ratio, outline, SLVT share, hold-buffer area and idle
   power at TT
 
 The following are open, each listed in `signoff/pending` with its figure,
 cause and attempts:
 
-* hold at FF by 1.4 ps at one endpoint (`u_encapsulator.pli[0]` to
-  `s3_core_header[16]`): the global-route stage repairs hold on its own
-  estimate, and the ECO pass that repairs it on the extracted wires cost
-  setup (below)
-* slew at 906 pins at SS, 20 at TT and 5 at FF (worst 470 ps): the
-  extracted wires carry more capacitance than the global-route estimate on
-  which the stage repaired (175 pins), and the ECO's repair is not applied
-* the skew and insertion delay of `clk_core` (own clock report: 114.2 ps
-  and 386.7 ps at SS): the tree of the clock gates (five levels to 185 gate
+* slew at 229 pins at SS, 120 at TT and 113 at FF (worst 859 ps) and
+  capacitance at one pin: 62 of the 65 nets that carry them are routed at
+  more than twice their pins' half-perimeter, in the crossbar's fanout,
+  where the ECO's first pass overflowed its incremental global route
+  (R13 section 4). Before the ECO, the global-route estimate read about
+  10% less wire capacitance than the extraction on the long nets, which
+  made 175 estimated misses 906 (R13 section 3, `make estimate-reading`)
+* the skew and insertion delay of `clk_core` (own clock report: 114.5 ps
+  and 387.0 ps at SS): the tree of the clock gates (five levels to 185 gate
   pins) and the delay buffers that match its branches
 * mutants, at 25 of 30 after three attempts: the five survivors change no
   output in any cycle of the bench and were not decided by the proof
 
-The ECO stage has run to the end of its first pass on the R12 database
-(its detailed route ended without violation after a `DRT-1231` retry), but
-that pass took setup at SS from +20.8 to -40.3 ps through a slew buffer
-that it placed on the old wires of a crossbar select net (R12 section 7),
-so the release is the routed database and the second pass has not been
-run on the build. A copy of the second pass (four threads, R12 section 10)
-ended with setup +25.0 ps at SS, hold +5.0 ps at FF and 229 slew pins on
-its own extraction; it has not been signed off.
+Idle power is 16.2% of full load at TT, where the own check and the
+sign-off power check judge it, and 21.5% at SS, where leakage is 30% of
+idle power (`runs/release_1_1.rst`, section 5).
 
 ## RTL freeze
 
@@ -179,6 +171,8 @@ SIGNOFF OPEN.
 | `make final` | final database, DEF, netlist and GDS from the ECO stage's second pass (`FINAL_FROM=route` or `eco1` takes them from the detailed route or the first ECO pass) |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and the SDC of each mode, compared by `scripts/check_views.py` |
 | `make eco1 eco` | repair on extracted parasitics in two passes (slew and capacitance, setup by Vt swap and sizing, hold by mode), each with the touched nets routed again and its input extracted in a session of its own |
+| `make reroute` | the ECO database's detoured nets with a slew or capacitance miss routed again (`FINAL_FROM=reroute` takes the final views from it; not the default) |
+| `make estimate-reading` | the global router's estimate against the extracted wires of the routed database at SS: slew misses, capacitance by net size, length and capacitance by layer |
 | `make clock-report` | skew and insertion at SS, TT and FF |
 | `make scan-flush` | shift simulation of every scan chain of the placed netlist (`SCAN_DB` for another) |
 | `make checks` | own checks on a database (`CHECK_DB`, default the final one): utilization, SLVT share, hold buffers by mode and corner, idle power, four-state reset |
