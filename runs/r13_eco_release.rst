@@ -201,3 +201,61 @@ Idle power at TT / SS                       16.2% / 21.5%         16.2% / not me
 The ECO closes timing in every mode at every corner and takes the slew
 misses at SS from 906 to 229 pins, but its routes of its own nets add
 misses at TT and FF and one capacitance pin (section 4).
+
+6. Detoured nets routed again
+=============================
+
+A new stage, ``make reroute`` (``flow/reroute.tcl``, seven threads beside
+the release run), took the second pass's database and extraction, chose
+the nets with a slew or capacitance miss at SS or FF that are routed at
+more than twice their pins' half-perimeter (61 of 65 nets), removed their
+wires, gave them a global route of their own and routed them again in
+detail. No cell was added, resized or moved.
+
+The incremental global route, which the ECO passes use, did not serve:
+with the wires removed and the driver disconnected and connected again it
+rerouted 0 of 61 nets, and with a cell of each of two nets moved by one
+site it rerouted 1 net, since it keeps the route of a net whose pins stay
+in their global-route cells. A global route of the 61 nets alone
+(``set_nets_to_route``) needed 38 extra congestion iterations to end
+without overflow, so the region is full at the global router's level too:
+it gave 10,574 um of guides against the 14,220 um of the old wires, and
+``net8421`` kept its detour (366 um of guides for 48 um of span) while
+``net8286`` went from 310 um to 63 um. The detailed route ended without
+violation after 43 minutes (3,862 violations after the first iteration),
+and the 61 nets took 8,864 um in place of 14,220 um, none longer than
+before. The stage's own extraction gave the following figures
+(``clk_core``, worst over SS and FF; not signed off).
+
+==============================  ===============  ===============
+Figure                          ECO second pass  Routed again
+==============================  ===============  ===============
+Setup at SS                     +25.0 ps         **-12.7 ps**
+Hold (SS and FF)                +4.2 ps          +4.8 ps
+Slew pins (SS and FF)           229              73
+Capacitance pins                1                0
+==============================  ===============  ===============
+
+The route took slew and capacitance most of the way, but cost setup. The
+worst path, ``u_crossbar.g_rotate[3].bytes[31]`` to ``line_data[47]``,
+had +85.8 ps on the second pass's database: the net of the slew buffer
+``load_slew8413``, one of the 61, now carries 43.9 fF where it carried
+50.4 fF, but its branch to ``_098086_`` adds about 119 ps (the delay at
+``_098086_/Y`` went from 162.9 to 281.7 ps with the same load and output
+slew), so the new route is shorter in total and more resistive to that
+pin. The stage is therefore not the source of the final views. A next
+attempt would leave out nets on paths within about 100 ps of the setup
+limit, or repair setup by sizing on the stage's extraction and route the
+touched nets once more, as the ECO's second pass does.
+
+7. Not done
+===========
+
+* Release 1.1 was signed off on the second ECO pass's database; the
+  rerouted database (section 6) was not signed off.
+* The fix for the estimate (section 3) was not run; it changes the
+  global-route stage and everything after it.
+* The ``clk_core`` tree was not changed in R13; its skew and insertion
+  delay stay over the limits.
+* No new mutant attempt was made.
+* The release run was not made from an empty build folder.
