@@ -20,6 +20,12 @@ set_propagated_clock [all_clocks]
 
 set detour_ratio 2.0
 
+# A rerouted net can come out shorter in total but more resistive to one
+# pin: in R13 the first run of this stage took line_data[47] from +85.8 to
+# -12.7 ps at SS through one rerouted branch (about 119 ps). Nets whose
+# worst setup slack at SS is under this margin keep their wires.
+set setup_margin 100.0
+
 proc report_stage {stage} {
   puts "$stage"
   report_worst_slack -max
@@ -94,7 +100,10 @@ dict for {name unused} $missed {
     error "reroute: no routed length for net $name"
   }
   set length [dict get $routed $name]
-  if {$length > $detour_ratio * max($span, 1.0)} {
+  set slack [get_property [get_pins -of_objects [get_nets $name] -filter "direction==output"] slack_max]
+  if {$length > $detour_ratio * max($span, 1.0) && $slack < $setup_margin} {
+    puts [format "reroute: %s kept, worst setup slack %.1f ps" $name $slack]
+  } elseif {$length > $detour_ratio * max($span, 1.0)} {
     lappend chosen $net
     puts [format "reroute: %s routed %.1f um for %.1f um of half-perimeter" $name $length $span]
   }
