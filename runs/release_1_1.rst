@@ -183,7 +183,34 @@ on the clock ports), the netlist, the SPEF and the SDC of each mode to
    views: PASS, 540 port bits, LEF 262.818 x 176.58 um, obstructions M1 to
    M7 cover 99.98% of the die, 54 of 54 port arcs within 1% or 0.5 ps
 
-7. Not run and open
+7. Worst paths
+==============
+
+The worst path of each kind in the release run (``signoff run``, items of
+the ``slack`` check, extracted parasitics, 5% derates) is given in the
+following table. The scan modes' setup paths have over 3.3 ns to spare
+and are left out.
+
+=================  ======  ===========  ==============================================================
+Check              Corner  Slack        Path
+=================  ======  ===========  ==============================================================
+setup, func        SS      +25.0 ps     ``u_crossbar.g_rotate[1].bytes[2]`` QN to ``line_data[98]`` D
+output, func       SS      +78.8 ps     ``line_data[43]`` QN to port ``line_data[43]``
+setup, func        TT      +255.4 ps    port ``line_mfas[5]`` to ``u_gmp_engine.mfas_q[5]`` D
+output, func       TT      +216.7 ps    ``line_data[43]`` QN to port ``line_data[43]``
+output, func       FF      +283.6 ps    ``line_data[43]`` QN to port ``line_data[43]``
+hold, func         SS      +17.9 ps     ``u_encapsulator.g_context[7].res_data_q[54]`` to
+                                        ``g_context[5].res_data_q[56]`` SI
+hold, func         TT      +9.8 ps      ``u_encapsulator.g_context[7].res_data_q[50]`` to
+                                        ``g_context[5].res_data_q[51]`` SI
+hold, func         FF      +5.0 ps      ``u_packet_buffers.g_buffer[1].u_ram.wdata[57]`` to
+                                        ``pb_wr_data[53]`` SI
+hold, scan modes   SS      +5.9 ps      port ``scan_in[15]`` to ``u_cdc_fifo.side_mem[58][1]`` SI
+hold, scan modes   FF      +4.0 ps      port ``scan_in[2]`` to ``u_packet_buffers.g_buffer[2].u_ram.wdata[0]`` SI
+removal, scan      FF      +10.3 ps     port ``rst_ahb_n`` to ``u_clock_reset.u_ahb_in_core.meta`` RESETN
+=================  ======  ===========  ==============================================================
+
+8. Not run and open
 ===================
 
 * ``signoff run --release``: not run, since items are pending.

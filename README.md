@@ -115,6 +115,10 @@ cause and attempts:
   pins) and the delay buffers that match its branches
 * mutants, at 25 of 30 after three attempts: the five survivors change no
   output in any cycle of the bench and were not decided by the proof
+* the longest scan chain, 929 flops, 9.6% over the mean of all 16 chains
+  against a goal of 5%: with one domain a chain and the 103 `hclk` flops
+  on a chain of their own, no sharing comes below 5.9% (R10 section 2);
+  each domain's chains are within 1% of their own mean
 
 Idle power is 16.2% of full load at TT, where the own check and the
 sign-off power check judge it, and 21.5% at SS, where leakage is 30% of
