@@ -27,6 +27,11 @@ run`` in every mode at SS, TT and FF with ``--record``, and then ``make
 views``, ``make clock-report``, ``make scan-flush`` and ``make checks`` on
 the final database. It was not run from an empty build folder.
 
+The commits after ``b4b50ab`` change the records and documents, add text
+to the pending rows (the reroute attempt of R13 section 6 and a row for
+the scan-chain balance, which no check of ``signoff`` judges), and add the
+``make reroute`` stage, which is not the source of the final views.
+
 A first ``make signoff`` at commit ``fac941b`` (04:28 to 05:18) on the same
 database gave the same figures and ended **SIGNOFF FAIL** only because
 nothing failed under the pending row of slack, which commit ``b4b50ab``
