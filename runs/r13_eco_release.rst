@@ -243,16 +243,43 @@ had +85.8 ps on the second pass's database: the net of the slew buffer
 50.4 fF, but its branch to ``_098086_`` adds about 119 ps (the delay at
 ``_098086_/Y`` went from 162.9 to 281.7 ps with the same load and output
 slew), so the new route is shorter in total and more resistive to that
-pin. The stage is therefore not the source of the final views. A next
-attempt would leave out nets on paths within about 100 ps of the setup
-limit, or repair setup by sizing on the stage's extraction and route the
-touched nets once more, as the ECO's second pass does.
+pin. That database is not the source of the final views.
+
+The stage then kept the wires of every chosen net whose worst setup slack
+at SS is under 100 ps (commit ``cf81664``): 16 of the 61 kept their wires,
+among them ``net8421``, ``net8359``, ``net8286`` and ``_008643_``, and 45
+were routed again. Their global route needed 12 extra congestion
+iterations (7,621 um of guides); the detailed route ended without
+violation after 51 minutes on seven threads (06:35 to 07:36, beside the
+records), and the 45 nets took 6,492 um in place of 10,034 um (one came
+out longer). The stage's own extraction gave the following figures
+(``clk_core``, worst over SS and FF).
+
+==============================  ===============  ===============  ===============
+Figure                          ECO second pass  All 61 nets      45 nets
+==============================  ===============  ===============  ===============
+Setup at SS                     +25.0 ps         -12.7 ps         **+31.9 ps**
+Hold (SS and FF)                +4.2 ps          +4.8 ps          +4.5 ps
+Slew pins (SS and FF)           229              73               **74**
+Capacitance pins                1                0                1
+==============================  ===============  ===============  ===============
+
+With the near-critical nets left alone, setup improves (``line_data[98]``,
++31.9 ps) and the slew misses fall to 74 pins on the stage's own
+extraction; the capacitance pin stays on ``_008643_``, whose wires were
+kept. This database was ready too late for a sign-off run before the
+release records; it is not signed off, and the release stays on the
+second ECO pass. Next: ``make signoff FINAL_FROM=reroute`` and, if its
+figures hold, make it the default; the 16 kept nets, which carry the worst
+slews, need a repair of their own (a buffer near the loads, then their
+route).
 
 7. Not done
 ===========
 
-* Release 1.1 was signed off on the second ECO pass's database; the
-  rerouted database (section 6) was not signed off.
+* Release 1.1 was signed off on the second ECO pass's database; neither
+  rerouted database (section 6) was signed off, though the second meets
+  setup and hold with 74 slew pins on its own extraction.
 * The fix for the estimate (section 3) was not run; it changes the
   global-route stage and everything after it.
 * The ``clk_core`` tree was not changed in R13; its skew and insertion

@@ -104,10 +104,10 @@ cause and attempts:
   capacitance at one pin: 62 of the 65 nets that carry them are routed at
   more than twice their pins' half-perimeter, in the crossbar's fanout,
   where the ECO's first pass overflowed its incremental global route
-  (R13 section 4). Routing those nets again (`make reroute`) took the
-  misses to 73 pins and the capacitance pin away on the stage's own
-  extraction, but cost setup (-12.7 ps at SS), so it is not in the release
-  (R13 section 6). Before the ECO, the global-route estimate read about
+  (R13 section 4). Routing those nets again (`make reroute`), except the
+  16 within 100 ps of the setup limit, took the misses to 74 pins on the
+  stage's own extraction with setup +31.9 ps and hold met; that database
+  was not signed off and is not in the release (R13 section 6). Before the ECO, the global-route estimate read about
   10% less wire capacitance than the extraction on the long nets, which
   made 175 estimated misses 906 (R13 section 3, `make estimate-reading`)
 * the skew and insertion delay of `clk_core` (own clock report: 114.5 ps
