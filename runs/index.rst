@@ -41,6 +41,7 @@ R12    8          route      +20.8       0.0       -1.4 FF   0         0        
 R12    8          ECO 1      -40.3       not read  -4.7 FF   0         0         not measured
 R13    8          ECO 2      +25.0       not read  +4.2 FF   0         0         not measured
 R13    8          release    +25.0       0.0       +4.0 FF   0         0         26,236
+R13    8          reroute    +31.9       not read  +4.5      0         0         not measured
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
@@ -91,4 +92,6 @@ FF), which was not taken further. R13 runs both ECO passes on the R12
 routed database in the build (``r13_eco_release.rst``); its ECO 2 row is
 the second pass's own extraction after its route (worst over SS and FF),
 and its release row the sign-off run of release 1.1 (``release_1_1.rst``;
-hold worst over the modes, area standard cells and macros).
+hold worst over the modes, area standard cells and macros); its reroute
+row is the second ``make reroute`` run's own extraction (worst over SS and
+FF), which was not signed off.
