@@ -42,6 +42,7 @@ R12    8          ECO 1      -40.3       not read  -4.7 FF   0         0        
 R13    8          ECO 2      +25.0       not read  +4.2 FF   0         0         not measured
 R13    8          release    +25.0       0.0       +4.0 FF   0         0         26,236
 R13    8          reroute    +31.9       not read  +4.5      0         0         not measured
+R14    8          rebuild    met         0.0       met       0         0         not measured
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
@@ -95,3 +96,5 @@ and its release row the sign-off run of release 1.1 (``release_1_1.rst``;
 hold worst over the modes, area standard cells and macros); its reroute
 row is the second ``make reroute`` run's own extraction (worst over SS and
 FF), which was not signed off.
+R14 is ``make signoff`` from an empty build folder (``r14_rebuild.rst``);
+its row is the sign-off run (slack passed in every mode and corner).
