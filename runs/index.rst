@@ -43,6 +43,7 @@ R13    8          ECO 2      +25.0       not read  +4.2 FF   0         0        
 R13    8          release    +25.0       0.0       +4.0 FF   0         0         26,236
 R13    8          reroute    +31.9       not read  +4.5      0         0         not measured
 R14    8          rebuild    met         0.0       met       0         0         not measured
+R15    8          route      +4.8        not read  -4.8      0         0         not measured
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
@@ -98,3 +99,8 @@ row is the second ``make reroute`` run's own extraction (worst over SS and
 FF), which was not signed off.
 R14 is ``make signoff`` from an empty build folder (``r14_rebuild.rst``);
 its row is the sign-off run (slack passed in every mode and corner).
+R15 is a second ``make signoff`` from an empty build folder
+(``r15_rebuild.rst``), which failed in the ECO stage's first pass on three
+``DRT-1231`` stops; its row is the routed database as the first ECO pass
+extracted it (worst over SS and FF). Its record also gives the stages
+that do not repeat from run to run (synthesis and ``optimize_mirroring``).

@@ -1,0 +1,176 @@
+.. ===========================================================================
+.. r15_rebuild.rst : second make signoff from an empty build folder, and
+..                   where two builds of the same commit part
+.. ===========================================================================
+
+===========================================================
+R15 second rebuild, and where two builds of one commit part
+===========================================================
+
+1. Run
+======
+
+R15 is ``make signoff`` in the checkout of commit ``96572a7`` with no local
+change, on a machine whose build folder was empty (AMD EPYC, 15 cores).
+The flow scripts, constraints and RTL are those of R14 and of release 1.1
+(the commits after ``9b5f989`` change records and pending rows only).
+``make signoff`` was to run every stage from synthesis to the ECO
+stage's second pass, the final views, the GDS, ``signoff run`` in every
+mode at SS, TT and FF with ``--record``, and the own checks, from the
+committed files, on twelve threads (the default ``NUM_CORES``) with eight
+for the sign-off command.
+
+**The run failed in the ECO stage's first pass** (``make`` exit status 2
+at 20:12, after 2 h 41 min): its detailed route stopped three times on
+``DRT-1231``, and the stage, which starts the route again at most three
+times, ended with an error (section 4). No final database, sign-off run
+or own check of R15 exists. The stages ended as follows.
+
+======================  ===============  ===========
+Stage                   Ended            Took
+======================  ===============  ===========
+Synthesis               17:34            2 min
+Floorplan to placement  17:37            3 min
+Clock tree              17:43            5 min
+Hold                    17:45            3 min
+Global route            17:55            10 min
+Detailed route          19:12            1 h 17 min
+ECO, first pass         20:12 (failed)   1 h
+======================  ===============  ===========
+
+While the flow ran, the determinism tests of section 3 ran beside it on
+the spare cores, which lengthened the detailed route by a few minutes.
+
+2. Against R14 and the release 1.1 build
+========================================
+
+The following table gives, for the three builds of the same scripts and
+RTL, the points that their records read (``clk_core``; the rows after a
+route rest on that stage's own extraction, worst over SS and FF). R14 and
+R15 are ``make signoff`` from an empty build folder; the release 1.1 build
+is R12 and R13.
+
+============================================  ================  ================  ================
+Point                                         Release 1.1       R14               R15
+============================================  ================  ================  ================
+Synthesized cells (flow statistics)           not recorded      87,291            87,291
+Global route, first route: setup SS           -18.6 ps          -9.6 ps           -18.6 ps
+End of global route: worst setup (hold        +44.8 ps          +3.4 ps           +45.9 ps
+stage's report)
+End of global route: hold FF                  -2.2 ps           -5.0 ps           -2.9 ps
+Slew repair at global route: pins found       not recorded      119               119
+End of global route: slew pins (estimate)     175               not recorded      144
+Routed database (extracted): setup / hold     +20.8 / -1.4 ps   +10.9 / -7.7 ps   +4.8 / -4.8 ps
+Routed database: slew pins                    906               917               949
+First ECO pass, after its route: setup        -40.3 ps          -34.7 ps          not reached
+Second ECO pass, after its route: setup       +25.0 ps          +4.6 ps           not reached
+Second ECO pass: hold / slew pins             +4.2 ps / 229     +4.0 ps / 150     not reached
+============================================  ================  ================  ================
+
+R14's record gives 119 slew pins at the end of global route; in R15's log
+119 is the number that the stage's slew repair found
+(``RSZ-0034``), and the stage's closing count is 144, so R14's figure is
+taken here as the repair's count. The release 1.1 figures of global route
+are those of R12 (``r12_split_row.rst``, section 3).
+
+3. Where two builds part
+========================
+
+The stages of R15 were run a second time, beside the flow, each from the
+same input database and with the same scripts, and their logs (without the
+lines of run time and memory) and databases compared:
+
+==================  ===============================  ===================================================
+Stage               Input                            Result
+==================  ===============================  ===================================================
+Synthesis           committed RTL, 12 threads        same cell statistics (87,291 cells), but the
+                                                     netlists differ in 1,696 lines: internal net
+                                                     numbers, and the technology-map source named in
+                                                     some cells' attributes; sorted, with the
+                                                     attributes left out, 63 lines differ
+Floorplan to scan   R15's netlist, 12 threads        logs equal, ``grid.odb`` and ``scan.odb`` equal byte
+                                                     for byte
+Placement           R15's ``scan.odb``, 12 threads   logs equal up to ``optimize_mirroring``, which
+                                                     mirrored 33,810 instances against 33,812 (HPWL
+                                                     637,683.0 against 637,683.1 um); the databases
+                                                     differ
+Placement, again    the same, 6 threads, address     33,812 and 33,811 instances mirrored; logs before
+(twice)             randomization off                the mirroring equal to the 12-thread run's
+Placement, again    the same, 6 and 3 threads, one   33,812, 33,812, 33,811 and 33,813 instances
+(four times)        thread for the mirroring         mirrored; HPWL before the mirroring 645,161.2 um in
+                                                     each
+Clock tree, hold    one placed database, twice,      ``cts.odb`` and ``hold.odb`` equal byte for byte
+                    6 threads
+Global route        R15's ``hold.odb``, 12 threads   log equal, ``groute.odb`` equal byte for byte
+==================  ===============================  ===================================================
+
+The flow parts at two points. Synthesis gives a netlist with the same
+statistics but other internal net numbers and, in some cells, another
+line of the technology map as source; whether the logic differs as well
+was not established (no equivalence check was run between the two
+netlists), and the later stages of the table were run from one netlist.
+The second point is ``optimize_mirroring``, the last command of the
+placement stage: on the same legalized placement (HPWL 645,161.2 um in
+every run) it flips a different set of instances from run to run, and
+neither a single thread nor a fixed address-space layout makes it repeat.
+The floorplan to scan stages, the placement stage before it, and the
+clock tree, hold and global-route stages given the same input, repeat
+byte for byte. A change of a few mirrored
+cells moves the clock tree's sink wires (average 34.64 against 34.63 um in
+the two placements of the table) and from there every later figure, which
+accounts for the spread of the three builds in section 2 (global route
+setup from +3.4 to +45.9 ps, slew pins on the routed database from 906 to
+949) without any change of script, setting or tool. The detailed route
+and the ECO passes were not run twice, so whether they repeat given the
+same input is not known.
+
+The fixes at the causes are to leave ``optimize_mirroring`` out of the
+placement stage (1.2% of HPWL at placement in R15) or replace it with a
+step that repeats, and to find the synthesis pass whose order varies. Neither
+was made: a change of the placement or synthesis stage moves every later
+result, and a full build with it (about four and a half hours) did not
+fit in the run's time.
+
+4. The ECO stage's first pass
+=============================
+
+The first pass repaired on the routed database's extraction (setup
++4.8 ps, hold -4.8 ps, 949 slew pins at SS): 172 buffers in 154 nets and
+11 cells resized for slew (90 slew pins left on the old wires), no setup
+violation found, 155 hold buffers in ``func`` and one in
+``scan_capture``; 657 nets were to be routed again, 329 of them with
+wires removed. The detailed route then stopped as follows.
+
+=======  ==================================  ============================================  ========
+Route    Stopped at                          Progress                                      Ended
+=======  ==================================  ============================================  ========
+1        ``stage_slots[1012]/SE``            40% of the first iteration (2,506             19:26
+                                             violations)
+2        ``stage_slots[1256]/SE``            after 70% of the first iteration (3,974       19:41
+                                             violations)
+3        ``stage_slots[924]/SI``             10% of the third iteration (1,119             20:12
+                                             violations after the first)
+=======  ==================================  ============================================  ========
+
+Each stop names a scan pin of a register of the staging unit. After each
+stop the stage removes the wires of the named pin's net, reads pin access
+again and routes again; after the third it writes ``eco1_unrouted.odb``
+and fails. Pin access run on that database (``pin_access``, then every
+pin of every signal net read back) gives a preferred access point to
+every standard-cell pin; the 3,108 pins without one are all macro pins.
+The stop therefore does not come from a pin without an access pattern in
+the database, but from inside the router's run, and its cause was not
+found. The release 1.1 build met one such stop in its first pass
+(``stage_slots[774]/SE``) and ended after the route started again; R14's
+passes ended without failing (its record does not say whether they
+stopped).
+
+
+5. Not done
+===========
+
+* R15 did not reach the final database: no sign-off run, no own check
+  and no figure after the detailed route exists for it.
+* The flow was not changed to repeat (section 3); the detailed route and
+  the ECO passes were not run twice.
+* The cause of the ``DRT-1231`` stops inside the router was not found.

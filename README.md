@@ -33,8 +33,21 @@ their content stamps. Its `signoff run` ended **SIGNOFF OPEN** with 26
 checks passed: every failing item stands in `signoff/pending`. Its open
 items are slew (229 pins at SS, 120 at TT, 113 at FF) and capacitance
 (one pin), and the mutants bar; the own clock report misses the clock
-tree's skew and insertion delay. The sign-off figures are in
-`runs/signoff.csv`.
+tree's skew and insertion delay.
+
+Two later runs of `make signoff` from an empty build folder, with the
+scripts and RTL of the release, did not repeat it. R14 (commit `9b5f989`,
+`runs/r14_rebuild.rst`) ended **SIGNOFF OPEN** with 26 checks passed and
+the same open checks: setup and hold met in every mode at every corner,
+slew over its limit at 150 pins at SS, 74 at TT and 59 at FF and no
+capacitance pin, `clk_core` skew 103.2 ps and insertion 373.7 ps at SS in
+the own clock report; `runs/signoff.csv` is from R14. R15 (commit
+`96572a7`, `runs/r15_rebuild.rst`) **failed in the ECO stage's first
+pass**: its detailed route stopped three times on `DRT-1231` (a scan pin
+without access point, inside the router), and the stage gives up after
+three routes. Builds of one commit differ because synthesis and the
+placement stage's `optimize_mirroring` do not repeat from run to run
+(R15, section 3). The table below stays that of release 1.1.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -113,6 +126,11 @@ cause and attempts:
 * the skew and insertion delay of `clk_core` (own clock report: 114.5 ps
   and 387.0 ps at SS): the tree of the clock gates (five levels to 185 gate
   pins) and the delay buffers that match its branches
+* `make signoff` from an empty build folder does not always reach the
+  final database: in R15 the ECO stage's first pass stopped three times
+  on `DRT-1231` and failed; R14 and the release 1.1 build passed through
+  it. The flow does not repeat from run to run (synthesis and
+  `optimize_mirroring`), so which build meets the stop is not foreseen
 * mutants, at 25 of 30 after three attempts: the five survivors change no
   output in any cycle of the bench and were not decided by the proof
 * the longest scan chain, 929 flops, 9.6% over the mean of all 16 chains
