@@ -55,8 +55,7 @@ Point                                         Release 1.1       R14             
 ============================================  ================  ================  ================
 Synthesized cells (flow statistics)           not recorded      87,291            87,291
 Global route, first route: setup SS           -18.6 ps          -9.6 ps           -18.6 ps
-End of global route: worst setup (hold        +44.8 ps          +3.4 ps           +45.9 ps
-stage's report)
+End of global route: worst setup             +44.8 ps          +3.4 ps           +45.9 ps (a)
 End of global route: hold FF                  -2.2 ps           -5.0 ps           -2.9 ps
 Slew repair at global route: pins found       not recorded      119               119
 End of global route: slew pins (estimate)     175               not recorded      144
@@ -66,6 +65,11 @@ First ECO pass, after its route: setup        -40.3 ps          -34.7 ps        
 Second ECO pass, after its route: setup       +25.0 ps          +4.6 ps           not reached
 Second ECO pass: hold / slew pins             +4.2 ps / 229     +4.0 ps / 150     not reached
 ============================================  ================  ================  ================
+
+(a) The worst setup slack that the hold repair reports at the end of the
+stage; the stage's closing report gives +30.3 ps for ``clk_core`` at SS
+(``line_data[13]``). The records of R12 and R14 do not say which of the
+two lines they read.
 
 R14's record gives 119 slew pins at the end of global route; in R15's log
 119 is the number that the stage's slew repair found
