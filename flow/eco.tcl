@@ -210,9 +210,13 @@ check_placement
 # its first pass at the scan-enable pin of an unmoved register, with or
 # without the ECO. The routed net meets that pin's M2 bar at both ends.
 # The router's log is kept, and after such a stop the nets of the pins
-# that it names lose their wires and the route starts again, three times
-# at most. A router that stops otherwise leaves the database unrouted; it
-# is kept for inspection.
+# that it names lose their wires and the route starts again, five times
+# at most (six routes). In run R15 the first pass stopped three times, on
+# three scan pins of staging registers, and the fourth route ended without
+# violation; a limit of three routes had failed the stage. The stops
+# repeat exactly when the pass is run again on the same database. A
+# router that stops otherwise leaves the database unrouted; it is kept
+# for inspection.
 set attempt 1
 while {1} {
   set log $::env(FLOW_BUILD)/${pass}_route_$attempt.log
@@ -228,7 +232,7 @@ while {1} {
   set file [open $log]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
   close $file
-  if {$attempt == 3 || ![llength $pins]} {
+  if {$attempt == 6 || ![llength $pins]} {
     write_db $::env(FLOW_BUILD)/${pass}_unrouted.odb
     error $message
   }

@@ -125,8 +125,8 @@ the two placements of the table) and from there every later figure, which
 accounts for the spread of the three builds in section 2 (global route
 setup from +3.4 to +45.9 ps, slew pins on the routed database from 906 to
 949) without any change of script, setting or tool. The detailed route
-and the ECO passes were not run twice, so whether they repeat given the
-same input is not known.
+was not run twice; the ECO stage's first pass was, and repeats given the
+same input (section 4).
 
 The fixes at the causes are to leave ``optimize_mirroring`` out of the
 placement stage (1.2% of HPWL at placement in R15) or replace it with a
@@ -169,6 +169,34 @@ found. The release 1.1 build met one such stop in its first pass
 passes ended without failing (its record does not say whether they
 stopped).
 
+The first pass was then run again on R15's routed database and its
+extraction, with the same script except that the route could start again
+up to seven times (a copy of the checkout, twelve threads, 20:38 to
+22:40). Its repair steps gave the same counts (657 nets to route, 329
+with wires removed), and its first three routes stopped at the same three
+pins at the same points, so the pass repeats exactly on one database. The
+fourth route ran on and ended without violation after 43 minutes (8,218
+violations after its first iteration, 1,134 after the second, 85 after
+the seventh, none at the end); the detailed-route step took 1 h 53 min in all. The pass's own
+extraction after the route gave the following figures (``clk_core``).
+
+===========================================  ================
+Point                                        R15, first pass
+===========================================  ================
+Setup at SS                                  -27.4 ps (``line_data[38]``)
+Hold at FF                                   -11.1 ps (``line_data[14]`` SI)
+Hold at SS                                   +10.4 ps
+Slew pins (SS)                               246
+Capacitance pins                             0
+===========================================  ================
+
+These are of the kind that the second pass repairs: the release 1.1 build
+read -40.3 ps, -4.7 ps and 302 pins at the same point, and R14 -34.7 ps,
++3.1 ps and 192 pins. The second pass, the final database and the
+sign-off run were not run on it in this run's time. After this trial
+``flow/eco.tcl`` allows six routes (five restarts) instead of three; no
+full ``make signoff`` has run with that change.
+
 
 5. Not done
 ===========
@@ -176,5 +204,9 @@ stopped).
 * R15 did not reach the final database: no sign-off run, no own check
   and no figure after the detailed route exists for it.
 * The flow was not changed to repeat (section 3); the detailed route and
-  the ECO passes were not run twice.
-* The cause of the ``DRT-1231`` stops inside the router was not found.
+  the ECO stage's second pass were not run twice.
+* The cause of the ``DRT-1231`` stops inside the router was not found;
+  the stage now routes up to six times, which R15's first pass needed
+  four of, and which can cost about half an hour a route.
+* The second ECO pass, the final database and the sign-off run were not
+  run on the trial's first pass.

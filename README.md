@@ -44,8 +44,11 @@ capacitance pin, `clk_core` skew 103.2 ps and insertion 373.7 ps at SS in
 the own clock report; `runs/signoff.csv` is from R14. R15 (commit
 `96572a7`, `runs/r15_rebuild.rst`) **failed in the ECO stage's first
 pass**: its detailed route stopped three times on `DRT-1231` (a scan pin
-without access point, inside the router), and the stage gives up after
-three routes. Builds of one commit differ because synthesis and the
+without access point, inside the router), and the stage then gave up
+after three routes. Run again on the same database with more routes
+allowed, the pass repeated the three stops and its fourth route ended
+without violation; the stage now allows six routes, and no full
+`make signoff` has run with that change. Builds of one commit differ because synthesis and the
 placement stage's `optimize_mirroring` do not repeat from run to run
 (R15, section 3). The table below stays that of release 1.1.
 
@@ -128,8 +131,8 @@ cause and attempts:
   pins) and the delay buffers that match its branches
 * `make signoff` from an empty build folder does not always reach the
   final database: in R15 the ECO stage's first pass stopped three times
-  on `DRT-1231` and failed; R14 and the release 1.1 build passed through
-  it. The flow does not repeat from run to run (synthesis and
+  on `DRT-1231` and failed (with six routes allowed, the fourth ended
+  clean); R14 and the release 1.1 build passed through it. The flow does not repeat from run to run (synthesis and
   `optimize_mirroring`), so which build meets the stop is not foreseen
 * mutants, at 25 of 30 after three attempts: the five survivors change no
   output in any cycle of the bench and were not decided by the proof
