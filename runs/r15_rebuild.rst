@@ -197,6 +197,18 @@ sign-off run were not run on it in this run's time. After this trial
 ``flow/eco.tcl`` allows six routes (five restarts) instead of three; no
 full ``make signoff`` has run with that change.
 
+The second pass was started on the trial's first pass at 22:42 (same copy
+of the checkout). Its repair steps found 59 slew nets (15 buffers, five
+cells resized; 178 slew pins left on the old wires), one setup endpoint
+(one cell swapped to a faster Vt; worst setup +11.0 ps on the old wires)
+and ten hold endpoints in ``func`` (ten buffers), and it routed 58 nets
+again (33 with wires removed). Its first route stopped on ``DRT-1231`` at
+``stage_slots[1256]/SE`` again, the pin of the first pass's second stop,
+whose net that pass had already routed again; the stop therefore sticks
+to certain pins rather than to the nets that a pass touches. The second
+route was still running when this record was written, so the pass has no
+figures after its route.
+
 
 5. Not done
 ===========
@@ -208,5 +220,5 @@ full ``make signoff`` has run with that change.
 * The cause of the ``DRT-1231`` stops inside the router was not found;
   the stage now routes up to six times, which R15's first pass needed
   four of, and which can cost about half an hour a route.
-* The second ECO pass, the final database and the sign-off run were not
-  run on the trial's first pass.
+* The second ECO pass on the trial's first pass did not finish in this
+  run's time; the final database and the sign-off run were not run on it.
