@@ -55,7 +55,7 @@ Point                                         Release 1.1       R14             
 ============================================  ================  ================  ================
 Synthesized cells (flow statistics)           not recorded      87,291            87,291
 Global route, first route: setup SS           -18.6 ps          -9.6 ps           -18.6 ps
-End of global route: worst setup             +44.8 ps          +3.4 ps           +45.9 ps (a)
+End of global route: worst setup              +44.8 ps          +3.4 ps           +45.9 ps (a)
 End of global route: hold FF                  -2.2 ps           -5.0 ps           -2.9 ps
 Slew repair at global route: pins found       not recorded      119               119
 End of global route: slew pins (estimate)     175               not recorded      144
