@@ -46,6 +46,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_SCRIPT           = $(KGMP_ROOT)/flow/synth.tcl
 
+# Yosys runs some passes (opt_clean among them) on a pool of threads, and
+# with more than one thread the netlist differs from run to run: which of
+# two equal cells survives, and so the internal net numbers. With one
+# thread two runs give the same netlist byte for byte (run R16), for about
+# one more minute of synthesis.
+export YOSYS_MAX_THREADS      = 1
+
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS after this
 # file is read, so the flow passes this list on make's command line.
 KGMP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

@@ -52,7 +52,10 @@ repair_timing -setup -setup_margin 50 -repair_tns 100
 global_connect
 
 detailed_placement
-optimize_mirroring
 check_placement
 
-write_db $::env(FLOW_BUILD)/place.odb
+# Cells are mirrored in a session of their own (mirror.tcl): run here,
+# optimize_mirroring flipped a different set of cells from run to run
+# (33,810 to 33,813 of them in run R15) on a legalized placement that was
+# the same byte for byte.
+write_db $::env(FLOW_BUILD)/place_legal.odb

@@ -104,3 +104,6 @@ R15 is a second ``make signoff`` from an empty build folder
 ``DRT-1231`` stops; its row is the routed database as the first ECO pass
 extracted it (worst over SS and FF). Its record also gives the stages
 that do not repeat from run to run (synthesis and ``optimize_mirroring``).
+R16 (``r16_repeatable_flow.rst``) makes both repeat: synthesis on one
+Yosys thread, and the mirroring in a session of its own; it has no row,
+since its placement was not taken further.

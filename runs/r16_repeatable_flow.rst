@@ -1,0 +1,95 @@
+.. ===========================================================================
+.. r16_repeatable_flow.rst : synthesis and placement made to repeat
+.. ===========================================================================
+
+=============================================
+R16 synthesis and placement made to repeat
+=============================================
+
+1. Why
+======
+
+R15 (``r15_rebuild.rst``, section 3) found two stages that give another
+result from run to run on the same input: synthesis (same statistics,
+other internal net numbers and, in some cells, another technology-map
+line named as source) and ``optimize_mirroring`` at the end of the
+placement stage (33,810 to 33,813 cells flipped on the same legalized
+placement). Every later stage repeats given the same input, so these two
+alone made two builds of one commit differ, and with them which build
+meets the ``DRT-1231`` stops of the ECO stage. R16 finds the causes and
+changes the two stages. All runs below use the committed RTL, constraints
+and scripts of this record's commit on the machine of R15 (AMD EPYC, 15
+cores), beside R15's ECO stage on twelve threads, and compare the files
+with ``cmp`` or ``md5sum``.
+
+2. Synthesis
+============
+
+Yosys 0.69 runs some passes (``opt_clean`` among them) on a pool of
+threads whose size it takes from the machine unless ``YOSYS_MAX_THREADS``
+is set; ORFS's ``NUM_CORES`` does not bound it. The runs:
+
+=====================================  ===============================  ==========================================
+Runs (folder)                          Setting                          Result
+=====================================  ===============================  ==========================================
+syn1, syn2 (side by side)              as committed before, one core    netlists differ (1,614 lines of ``diff``);
+                                       for ORFS                         ``1_1_yosys_canonicalize.rtlil`` equal
+syn3, syn4 (side by side)              the same under ``setarch -R``    netlists differ at the same line
+                                       (no address randomization)
+syn5, syn6 (side by side)              ``YOSYS_MAX_THREADS=1``          netlists equal byte for byte
+d16a, d16b (side by side; ``make      ``export YOSYS_MAX_THREADS = 1``  netlists equal byte for byte; against
+place`` with ``NUM_CORES`` 2 and 1)    in ``flow/config.mk``            syn5 one ``src`` attribute differs (which
+                                                                        of two technology-map lines is named for
+                                                                        one cell); ``floorplan.odb`` from syn5's
+                                                                        netlist equals d16a's and d16b's byte for
+                                                                        byte
+=====================================  ===============================  ==========================================
+
+The input of the mapping script was already the same in every run; the
+threads of Yosys's own passes made the difference, and address
+randomization did not. With one thread the cell statistics are those of
+R15 (87,291 cells, 23,329.3 um2) and synthesis takes about 3 minutes
+instead of 2. The one ``src`` attribute that still differed between two
+pairs of runs does not reach the floorplan database (OpenROAD's netlist
+reader does not keep it); its cause was not traced.
+
+3. Mirroring
+============
+
+The runs of placement up to ``detailed_placement``, without the
+mirroring, wrote the same database byte for byte on three, two and one
+thread(s), so the placement before the mirroring repeats. The mirroring
+was then run on that database in sessions of their own:
+
+=================================================  ======================  ================================
+Runs                                               Cells mirrored          ``place.odb``
+=================================================  ======================  ================================
+R15's placement, mirroring read from the database  33,813 and 33,813       equal (one thread each)
+d16a's placement, own session, two threads, x3     33,759 each             equal in all three
+d16a's placement, own session, one thread, x2      33,758 each             equal, other than two threads'
+d16a's placement, own session, twelve threads, x2  33,760 each             equal
+=================================================  ======================  ================================
+
+In its own session, ``optimize_mirroring`` repeats at a given thread
+count and gives another set of cells at another count; at the end of the
+placement session it did not repeat even on one thread (R15). The
+placement stage therefore now writes ``place_legal.odb`` after
+``detailed_placement``, and ``flow/mirror.tcl``, run by the same make
+rule in a session of its own, mirrors the cells and writes
+``place.odb``. The flow runs every stage on ``NUM_CORES`` threads (12 by
+default), so two builds with the same setting repeat; a build with
+another ``NUM_CORES`` gives another placement. The mirroring gains 1.2%
+of HPWL as before (644,327.3 to 636,878.6 um in d16a).
+
+4. Not done
+===========
+
+* No full build has run with the two changes: the clock tree, hold and
+  global-route stages were shown to repeat on one input in R15, but the
+  chain from synthesis to global route was not run twice end to end, and
+  the detailed route and the ECO stage were never run twice from the
+  start. The ECO stage's first pass repeated on one routed database
+  (R15, section 4).
+* The new placement (a new netlist numbering and another mirrored set)
+  was not taken to global route, so its timing is not compared with
+  R15's.
