@@ -70,7 +70,7 @@ $(eval $(call stamp,macros,$(STAGE_SETTINGS),$(FLOW_BUILD)/floorplan.hash $(FLOW
 $(eval $(call stamp,pins,$(STAGE_SETTINGS),$(FLOW_BUILD)/macros.hash $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pin_sides.tcl))
 $(eval $(call stamp,grid,$(STAGE_SETTINGS),$(FLOW_BUILD)/pins.hash $(FLOW_DIR)/grid.tcl))
 $(eval $(call stamp,scan,$(STAGE_SETTINGS),$(FLOW_BUILD)/grid.hash $(FLOW_DIR)/scan.tcl))
-$(eval $(call stamp,place,$(STAGE_SETTINGS),$(FLOW_BUILD)/scan.hash $(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/pin_sides.tcl $(FLOW_DIR)/mirror.tcl))
+$(eval $(call stamp,place,$(STAGE_SETTINGS) $(NUM_CORES),$(FLOW_BUILD)/scan.hash $(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/pin_sides.tcl $(FLOW_DIR)/mirror.tcl))
 $(eval $(call stamp,place_report,,$(FLOW_BUILD)/place.hash $(FLOW_DIR)/place_report.tcl))
 $(eval $(call stamp,cts,,$(FLOW_BUILD)/place.hash $(SDC_FILE) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/hold_stages.tcl))
 $(eval $(call stamp,hold,,$(FLOW_BUILD)/cts.hash $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/hold.tcl))

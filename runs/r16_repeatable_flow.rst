@@ -78,7 +78,9 @@ placement stage therefore now writes ``place_legal.odb`` after
 rule in a session of its own, mirrors the cells and writes
 ``place.odb``. The flow runs every stage on ``NUM_CORES`` threads (12 by
 default), so two builds with the same setting repeat; a build with
-another ``NUM_CORES`` gives another placement. The mirroring gains 1.2%
+another ``NUM_CORES`` gives another placement; the placement stage's
+content stamp therefore holds ``NUM_CORES``, as those of the routing
+stages already did. The mirroring gains 1.2%
 of HPWL as before (644,327.3 to 636,878.6 um in d16a).
 
 4. Not done
