@@ -48,9 +48,13 @@ without access point, inside the router), and the stage then gave up
 after three routes. Run again on the same database with more routes
 allowed, the pass repeated the three stops and its fourth route ended
 without violation; the stage now allows six routes, and no full
-`make signoff` has run with that change. Builds of one commit differ because synthesis and the
-placement stage's `optimize_mirroring` do not repeat from run to run
-(R15, section 3). The table below stays that of release 1.1.
+`make signoff` has run with that change. Builds of one commit differed because synthesis and the
+placement stage's `optimize_mirroring` did not repeat from run to run
+(R15, section 3). Since R16 (`runs/r16_repeatable_flow.rst`) synthesis
+runs on one Yosys thread and the mirroring in a session of its own, and
+both give the same database byte for byte from run to run at a given
+`NUM_CORES`; no full build has run with that change. The table below
+stays that of release 1.1.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -132,8 +136,10 @@ cause and attempts:
 * `make signoff` from an empty build folder does not always reach the
   final database: in R15 the ECO stage's first pass stopped three times
   on `DRT-1231` and failed (with six routes allowed, the fourth ended
-  clean); R14 and the release 1.1 build passed through it. The flow does not repeat from run to run (synthesis and
-  `optimize_mirroring`), so which build meets the stop is not foreseen
+  clean); R14 and the release 1.1 build passed through it. Until R16
+  the flow did not repeat from run to run (synthesis and
+  `optimize_mirroring`), so which build met the stop was not foreseen;
+  the stages now repeat, but no full build has shown it end to end
 * mutants, at 25 of 30 after three attempts: the five survivors change no
   output in any cycle of the bench and were not decided by the proof
 * the longest scan chain, 929 flops, 9.6% over the mean of all 16 chains
