@@ -83,15 +83,42 @@ content stamp therefore holds ``NUM_CORES``, as those of the routing
 stages already did. The mirroring gains 1.2%
 of HPWL as before (644,327.3 to 636,878.6 um in d16a).
 
-4. Not done
+4. Synthesis to global route, twice
+===================================
+
+With both changes committed, ``make groute`` ran twice side by side from
+empty build folders (r16a and r16b, ``NUM_CORES`` = 3, 01:07 to 01:34,
+beside R15's sign-off run). Every database of the two runs is equal byte
+for byte: ``1_synth.v``, ``floorplan.odb``, ``scan.odb``,
+``place_legal.odb``, ``place.odb`` (33,760 cells mirrored in both),
+``cts.odb``, ``hold.odb`` and ``groute.odb``; the global-route logs differ
+only in run times and memory. The following table sets its global route
+beside R15's (twelve threads, the netlist and mirroring of R15); the
+figures are ``clk_core`` on the stage's own estimate.
+
+============================================  ================  ================
+Point                                         R15               R16 (3 threads)
+============================================  ================  ================
+Global route, first route: setup SS           -18.6 ps          -9.4 ps
+Hold repair at global route: worst before     -18.9 ps          -27.3 ps
+Hold repair at global route: buffers (func)   242               268
+End of global route: setup SS (closing)       +30.3 ps          +37.3 ps
+Slew repair at global route: pins found       119               109
+End of global route: slew pins (estimate)     144               188
+Overflow                                      0                 0
+============================================  ================  ================
+
+These are two samples of one flow on two netlists, not a comparison of
+settings; a build at the default twelve threads gives another placement
+again.
+
+5. Not done
 ===========
 
-* No full build has run with the two changes: the clock tree, hold and
-  global-route stages were shown to repeat on one input in R15, but the
-  chain from synthesis to global route was not run twice end to end, and
-  the detailed route and the ECO stage were never run twice from the
-  start. The ECO stage's first pass repeated on one routed database
-  (R15, section 4).
-* The new placement (a new netlist numbering and another mirrored set)
-  was not taken to global route, so its timing is not compared with
-  R15's.
+* No full build has run with the two changes: the detailed route and
+  the ECO stage were not run from the R16 databases, and no ``make
+  signoff`` has run at this record's commit. The ECO stage's first pass
+  repeated on one routed database (R15, section 4); the detailed route
+  was never run twice on one input.
+* The chain to global route was run twice at three threads only; at
+  twelve threads only the mirroring was run twice (section 3).
