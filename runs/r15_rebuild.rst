@@ -210,15 +210,85 @@ route was still running when this record was written, so the pass has no
 figures after its route.
 
 
-5. Not done
+5. The run completed
+====================
+
+R15 was taken to the final database and signed off afterwards, in the
+same build folder: ``make signoff`` in the checkout of commit ``889298f``
+with no local change (the scripts of ``96572a7`` except that
+``flow/eco.tcl`` allows six routes), from 00:00 to 02:05 on twelve
+threads, with eight for the sign-off command. Synthesis to the detailed
+route were taken from R15's databases by their content stamps. The
+first ECO pass was **not run by this make**: since ``flow/eco.tcl``
+changed, make would have run it again, and instead the database, SPEF,
+logs and hold-buffer record of the trial of section 4 (the same script
+but for its route limit of eight and the comments; it used four routes,
+and the pass was shown to repeat exactly on that database) were copied
+into the build folder and given a newer date, so that make took them.
+Every later stage ran in this make.
+
+======================  ===============  ===========
+Stage                   Ended            Took
+======================  ===============  ===========
+ECO, second pass        01:01            1 h 1 min
+Final views and GDS     01:04            3 min
+Sign-off                01:44            40 min
+Own checks              02:05            21 min
+======================  ===============  ===========
+
+The second pass found 59 slew nets (15 buffers, five cells resized), one
+setup endpoint (one cell to a faster Vt) and ten hold endpoints (ten
+buffers), and routed 58 nets again (33 with wires removed). Its first
+route stopped on ``DRT-1231`` at ``stage_slots[1256]/SE`` at 00:19, as in
+the trial; the second ended without violation at 00:59 (detailed-route
+step 54 minutes). Its own extraction read (``clk_core``) setup +10.7 ps at
+SS (``line_data[40]``, output), hold +0.3 ps at FF
+(``u_crossbar.g_rotate[7].bytes[20]`` SI) and +18.5 ps at SS, 185 slew
+pins at SS and no capacitance pin.
+
+``signoff run`` ended ``SIGNOFF OPEN kelowna_gmp (not signed off): 26
+passed; open: mutants, electrical``, as R14 and release 1.1 did.
+
+==========================================  ====================  ====================  ====================
+Point (sign-off run unless named)           Release 1.1           R14                   R15
+==========================================  ====================  ====================  ====================
+Setup, worst (func, SS)                     +25.0 ps              +4.6 ps               +14.7 ps (output
+                                                                                        ``line_data[40]``)
+Hold, worst (every mode)                    +4.0 ps FF            +4.0 ps               +0.3 ps FF (func and
+                                                                                        scan modes)
+Slew pins SS / TT / FF                      229 / 120 / 113       150 / 74 / 59         185 / 86 / 76 (worst
+                                                                                        788.1 ps,
+                                                                                        ``_100314_/A1``)
+Capacitance pins                            1                     0                     0
+``clk_core`` skew / insertion at SS         114.5 / 387.0 ps      103.2 / 373.7 ps      113.3 / 389.7 ps
+``clk_core`` skew at TT / FF                89.4 / 75.8 ps        84.9 ps / not read    88.0 / 77.9 ps
+Mutants                                     25 of 30              25 of 30              25 of 30
+Views, scan flush                           PASS, PASS            PASS, PASS            PASS, PASS
+Utilization, SLVT share                     48.75%, 15.16%        48.81%, 15.07%        48.75%, 15.17%
+Hold-buffer area                            4.66%                 4.86%                 4.67%
+Idle power at TT                            16.2%                 15.8%                 16.2%
+Wire length                                 not read              873,034 um            876,282 um
+==========================================  ====================  ====================  ====================
+
+The R14 setup and hold rows are from its ``runs/signoff.csv`` (the
+sign-off run's recorded figures). The own checks: views
+PASS (54 of 54 port arcs), clock report FAIL on three limits
+(``clk_core`` skew 113.3 ps and insertion 389.7 ps at SS, skew 88.0 ps at
+TT; ``clk_cli`` 55.7 ps and ``hclk`` 56.8 ps of skew at SS), scan flush
+PASS (16 chains, 13,557 flops; longest 929), utilization, SLVT share,
+hold-buffer area, idle power and the four-state reset check PASS. ``make signoff`` therefore ended
+with exit status 2, from the clock report. R15's figures lie between those
+of release 1.1 and R14 on slew, and its hold at FF is thinner than
+either.
+
+6. Not done
 ===========
 
-* R15 did not reach the final database: no sign-off run, no own check
-  and no figure after the detailed route exists for it.
-* The flow was not changed to repeat (section 3); the detailed route and
-  the ECO stage's second pass were not run twice.
+* R15's first ECO pass in the final database is the trial's (section 4),
+  copied into the build folder; the completed R15 is therefore not a
+  ``make signoff`` from an empty build folder.
+* The flow was not changed to repeat in R15 (R16 does it afterwards); the
+  detailed route was not run twice.
 * The cause of the ``DRT-1231`` stops inside the router was not found;
-  the stage now routes up to six times, which R15's first pass needed
-  four of, and which can cost about half an hour a route.
-* The second ECO pass on the trial's first pass did not finish in this
-  run's time; the final database and the sign-off run were not run on it.
+  the stage routes up to six times, which R15's passes needed four and
+  two of, at about 15 to 30 minutes a route.
