@@ -47,8 +47,13 @@ pass**: its detailed route stopped three times on `DRT-1231` (a scan pin
 without access point, inside the router), and the stage then gave up
 after three routes. Run again on the same database with more routes
 allowed, the pass repeated the three stops and its fourth route ended
-without violation; the stage now allows six routes, and no full
-`make signoff` has run with that change. Builds of one commit differed because synthesis and the
+without violation; the stage now allows six routes. R15 was then taken
+on in its build folder with that trial's first pass copied in (so not
+from an empty folder): its second pass stopped once and routed clean,
+and `signoff run` ended **SIGNOFF OPEN** with 26 checks passed (setup
++14.7 ps, hold +0.3 ps at FF, slew over its limit at 185, 86 and 76
+pins, no capacitance pin; `clk_core` skew 113.3 ps and insertion
+389.7 ps at SS). Builds of one commit differed because synthesis and the
 placement stage's `optimize_mirroring` did not repeat from run to run
 (R15, section 3). Since R16 (`runs/r16_repeatable_flow.rst`) synthesis
 runs on one Yosys thread and the mirroring in a session of its own, and
