@@ -34,13 +34,16 @@ CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
             $(foreach t,$(VT_TAGS),$(ASAP7)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef) \
             $(ADDITIONAL_LEFS)
 
-# The final views are written from the ECO stage's second pass.
-# FINAL_FROM=route takes them from the detailed route and FINAL_FROM=eco1
-# from the ECO's first pass. On the R12 database the first pass alone took
-# setup at SS from +20.8 to -40.3 ps (line_data[98]); the second, which
-# repairs on the first pass's extraction, ended at +25.0 ps with hold met
-# (run R13).
-FINAL_FROM ?= eco
+# The final views are written from the reroute stage, which routes again
+# the detoured nets of the ECO stage's second pass that miss slew or
+# capacitance. On R15's database it took slew over its limit from 185, 86
+# and 76 pins at SS, TT and FF to 90, 36 and 31, with setup and hold met in
+# every mode at every corner (release 1.2). FINAL_FROM=eco takes the views
+# from the ECO's second pass, eco1 from its first and route from the
+# detailed route. On the R12 database the first pass alone took setup at
+# SS from +20.8 to -40.3 ps (line_data[98]); the second, which repairs on
+# the first pass's extraction, ended at +25.0 ps with hold met (run R13).
+FINAL_FROM ?= reroute
 
 export FLOW_DIR FLOW_BUILD KGMP_ROOT FINAL_FROM SLOW_LIBS TYPICAL_LIBS FAST_LIBS CELL_LEFS NUM_CORES KGMP_DONT_USE
 export PLATFORM_DIR = $(ASAP7)
@@ -162,9 +165,9 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/eco1.odb
 	$(call run_eco,eco,eco1,eco)
 
 # The detoured nets of the ECO's database with a slew or capacitance miss,
-# routed again on seven threads (the stage runs beside a sign-off run of
-# eight).
-REROUTE_CORES = 7
+# routed again. The stage ran on seven threads beside a sign-off run when
+# it was tried (R13, R15); in the flow it runs alone, on NUM_CORES.
+REROUTE_CORES = $(NUM_CORES)
 $(FLOW_BUILD)/reroute.odb: $(FLOW_BUILD)/reroute.hash $(FLOW_BUILD)/eco.odb
 	cd $(KGMP_ROOT) && $(OPENROAD) -no_init -no_splash -exit -threads $(REROUTE_CORES) \
 	  $(FLOW_DIR)/reroute.tcl > $(FLOW_BUILD)/reroute.log 2>&1 || { tail -30 $(FLOW_BUILD)/reroute.log; false; }

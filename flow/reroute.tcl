@@ -138,7 +138,7 @@ report_wire_length -net $names -global_route -file $::env(FLOW_BUILD)/reroute_le
 
 # The router's stop on DRT-1231 is handled as in eco.tcl: the nets of the
 # named pins lose their wires, pin access is read again, and the route
-# starts again, three times at most.
+# starts again, five times at most (six routes), as in eco.tcl.
 set attempt 1
 while {1} {
   set log $::env(FLOW_BUILD)/reroute_route_$attempt.log
@@ -154,7 +154,7 @@ while {1} {
   set file [open $log]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
   close $file
-  if {$attempt == 3 || ![llength $pins]} {
+  if {$attempt == 6 || ![llength $pins]} {
     write_db $::env(FLOW_BUILD)/reroute_unrouted.odb
     error $message
   }

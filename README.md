@@ -207,10 +207,10 @@ SIGNOFF OPEN.
 | `make coverage` | sign-off's coverage of the RTL by the testbench |
 | `make cts hold` | clock trees with port buffers, setup repair with 50 ps margin, hold repair by mode at SS and then at FF |
 | `make groute route` | global route, one repair on the routed wires (slew and capacitance, setup with 25 ps margin, hold by mode) and a full route of the repaired design, antennas and fill; detailed route |
-| `make final` | final database, DEF, netlist and GDS from the ECO stage's second pass (`FINAL_FROM=route` or `eco1` takes them from the detailed route or the first ECO pass) |
+| `make final` | final database, DEF, netlist and GDS from the reroute stage (`FINAL_FROM=eco`, `eco1` or `route` takes them from the ECO stage's second or first pass or from the detailed route) |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and the SDC of each mode, compared by `scripts/check_views.py` |
 | `make eco1 eco` | repair on extracted parasitics in two passes (slew and capacitance, setup by Vt swap and sizing, hold by mode), each with the touched nets routed again and its input extracted in a session of its own |
-| `make reroute` | the ECO database's detoured nets with a slew or capacitance miss routed again (`FINAL_FROM=reroute` takes the final views from it; not the default) |
+| `make reroute` | the ECO database's detoured nets with a slew or capacitance miss routed again; the final views come from it |
 | `make estimate-reading` | the global router's estimate against the extracted wires of the routed database at SS: slew misses, capacitance by net size, length and capacitance by layer |
 | `make clock-report` | skew and insertion at SS, TT and FF |
 | `make scan-flush` | shift simulation of every scan chain of the placed netlist (`SCAN_DB` for another) |
