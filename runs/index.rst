@@ -44,6 +44,7 @@ R13    8          release    +25.0       0.0       +4.0 FF   0         0        
 R13    8          reroute    +31.9       not read  +4.5      0         0         not measured
 R14    8          rebuild    met         0.0       met       0         0         not measured
 R15    8          route      +4.8        not read  -4.8      0         0         not measured
+R15    8          release    +19.8       0.0       +0.3 FF   0         0         26,236
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
@@ -104,6 +105,9 @@ R15 is a second ``make signoff`` from an empty build folder
 ``DRT-1231`` stops; its row is the routed database as the first ECO pass
 extracted it (worst over SS and FF). Its record also gives the stages
 that do not repeat from run to run (synthesis and ``optimize_mirroring``).
+R15's run was then completed (its section 5) and its ECO database routed
+again by ``make reroute``; the rerouted database, signed off, is release
+1.2 (``release_1_2.rst``); its row is that sign-off run.
 R16 (``r16_repeatable_flow.rst``) makes both repeat: synthesis on one
 Yosys thread, and the mirroring in a session of its own; it has no row,
 since its placement was not taken further.

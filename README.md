@@ -8,90 +8,86 @@ block is one flat level, `kelowna_gmp`, in ASAP7 at 1.0 GHz, with three
 asynchronous clocks and a register file behind a 32-bit AHB-Lite slave. It
 is built with eight client contexts (`NUM_CLIENTS` = 8, within the accepted
 8 to 10), which gives 87,277 synthesized cells and 14 SRAM macros
-(release 1.1). The muxponder framer carries two instances, one for each
+(release 1.2). The muxponder framer carries two instances, one for each
 OTU4 line, and the Kelowna-GMP transmit mapper integration notes describe
 the hand-off to it.
 
 <img src="runs/final.png" width="450" alt="routed layout">
 
-The routed layout of release 1.1 (run R13, `build/flow/final.png` of the
-release run at commit `b4b50ab`): the eight packet buffers along the
-south edge in mirrored pairs, two pairs at the west end and two at the east
-end with the encapsulator between them, the crossing-FIFO macros in the
-northwest, and the descriptor and trail-trace RAMs above the middle of the
-south edge (drawn by `make final-picture` with `flow/picture.py`).
+The routed layout of release 1.2 (run R15 after the reroute stage,
+`build/flow/final.png` of the release run at commit `889298f`): the eight
+packet buffers along the south edge in mirrored pairs, two pairs at the
+west end and two at the east end with the encapsulator between them, the
+crossing-FIFO macros in the northwest, and the descriptor and trail-trace
+RAMs above the middle of the south edge (drawn by `make final-picture`
+with `flow/picture.py`).
 
 ## Targets and results
 
-The design is **not signed off**. Release 1.1 (tag `v1.1`, record
-`runs/release_1_1.rst`) is the routed database of run R12 after both
-passes of the ECO stage (record `runs/r13_eco_release.rst`), and the
-following table gives each target of the specification with the figure of
-the release run: `make signoff` at commit `b4b50ab` in a checkout without
-local changes, with the earlier stages taken from the build folder by
-their content stamps. Its `signoff run` ended **SIGNOFF OPEN** with 26
-checks passed: every failing item stands in `signoff/pending`. Its open
-items are slew (229 pins at SS, 120 at TT, 113 at FF) and capacitance
-(one pin), and the mutants bar; the own clock report misses the clock
-tree's skew and insertion delay.
+The design is **not signed off**. Release 1.2 (record
+`runs/release_1_2.rst`) is the routed database of run R15 after both
+passes of the ECO stage and the reroute stage, which routes again the
+detoured nets that miss slew. The following table gives each target of
+the specification with the figure of the release run: `make signoff
+FINAL_FROM=reroute` at commit `889298f` in a checkout without local
+changes, with the earlier stages taken from the build folder by their
+content stamps (R15's `make signoff` from an empty build folder, whose
+first ECO pass was copied in from a trial of the same pass;
+`runs/r15_rebuild.rst`). Its `signoff run` ended **SIGNOFF OPEN** with 26
+checks passed: every failing item stands in `signoff/pending`. Setup and
+hold are met in every mode at every corner; the open items are slew (90
+pins at SS, 36 at TT, 31 at FF) and the mutants bar, and the own clock
+report misses the clock tree's skew and insertion delay.
+`runs/signoff.csv` is from the release run. Since the release the final
+views come from the reroute stage by default.
 
-Two later runs of `make signoff` from an empty build folder, with the
-scripts and RTL of the release, did not repeat it. R14 (commit `9b5f989`,
-`runs/r14_rebuild.rst`) ended **SIGNOFF OPEN** with 26 checks passed and
-the same open checks: setup and hold met in every mode at every corner,
-slew over its limit at 150 pins at SS, 74 at TT and 59 at FF and no
-capacitance pin, `clk_core` skew 103.2 ps and insertion 373.7 ps at SS in
-the own clock report; `runs/signoff.csv` is from R14. R15 (commit
-`96572a7`, `runs/r15_rebuild.rst`) **failed in the ECO stage's first
-pass**: its detailed route stopped three times on `DRT-1231` (a scan pin
-without access point, inside the router), and the stage then gave up
-after three routes. Run again on the same database with more routes
-allowed, the pass repeated the three stops and its fourth route ended
-without violation; the stage now allows six routes. R15 was then taken
-on in its build folder with that trial's first pass copied in (so not
-from an empty folder): its second pass stopped once and routed clean,
-and `signoff run` ended **SIGNOFF OPEN** with 26 checks passed (setup
-+14.7 ps, hold +0.3 ps at FF, slew over its limit at 185, 86 and 76
-pins, no capacitance pin; `clk_core` skew 113.3 ps and insertion
-389.7 ps at SS). Builds of one commit differed because synthesis and the
+Earlier builds of the same RTL: release 1.1 (run R13,
+`runs/release_1_1.rst`) ended SIGNOFF OPEN with slew over its limit at
+229, 120 and 113 pins and one capacitance pin; R14 (`make signoff` from an
+empty build folder, `runs/r14_rebuild.rst`) at 150, 74 and 59 pins; R15's
+ECO database, before the reroute stage, at 185, 86 and 76 pins. R15's
+first ECO pass stopped three times on `DRT-1231` (a scan pin without
+access point, inside the router) and failed the stage, which then gave up
+after three routes; the stage now allows six, and with them the pass
+routed clean. Builds of one commit differed because synthesis and the
 placement stage's `optimize_mirroring` did not repeat from run to run
 (R15, section 3). Since R16 (`runs/r16_repeatable_flow.rst`) synthesis
 runs on one Yosys thread and the mirroring in a session of its own, and
-both give the same database byte for byte from run to run at a given
-`NUM_CORES`; no full build has run with that change. The table below
-stays that of release 1.1.
+the databases from synthesis to global route repeat byte for byte at a
+given `NUM_CORES`; no full build has run with that change or with the
+reroute stage as default.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| clk_core setup at SS, 5% OCV, 3% uncertainty | 1.000 ns | met: **+25.0 ps** at SS (+216.7 ps TT, +283.6 ps FF); release 1.0 without ECO +20.8 ps; R11 with one row of packet buffers across the middle: -536.3 ps | R13 release run | `b4b50ab` |
-| clk_cli and hclk setup | 2.000 ns, 4.000 ns | met | R13 release run | `b4b50ab` |
-| Hold in every mode at every corner | 10 ps uncertainty | met: func +17.9 / +9.8 / +5.0 ps at SS / TT / FF, scan modes +4.0 ps at FF (release 1.0: -1.4 ps at FF) | R13 release run | `b4b50ab` |
-| Slew and capacitance | Liberty and SDC limits | **229 pins over slew** at SS (worst 859 ps against 320 ps), **120** at TT, **113** at FF; **one pin over capacitance** (47.2 fF against 46.08 fF); release 1.0: 906, 20 and 5 pins, capacitance met | R13 release run | `b4b50ab` |
-| Clock skew | 80 ps | **clk_core 114.5 ps** at SS, **89.4 ps** TT, 75.8 ps FF; clk_cli 54.9 ps, hclk 56.4 ps at SS (R11: 112.4 ps) | R13 release run, `make clock-report` | `b4b50ab` |
-| Insertion delay | 350 ps | **clk_core 387.0 ps** at SS (301.8 TT, 256.6 FF); clk_cli 328.2 ps, hclk 358.6 ps at SS (R11: 394.8 ps) | R13 release run, `make clock-report` | `b4b50ab` |
-| Clock slew at the registers | 60 ps | met in every mode at every corner (27.1 ps) | R13 release run | `b4b50ab` |
-| Output on request | 16 bytes per cycle | 16.000 bytes per requested cycle | R13 release run, bench `test=workload` | `b4b50ab` |
-| Request-to-data latency | at most 7 cycles | 7 cycles, checked on every word by every bench run | R13 release run | `b4b50ab` |
-| Gate-level simulation | every bench run | 24 of 24 items pass on the synthesized and the final netlists | R13 release run | `b4b50ab` |
-| Netlist equivalence | final equal to synthesized | 6 of 6 items pass | R13 release run | `b4b50ab` |
-| Register comparison with the RTL | every register partnered | every register and macro input partnered, outputs proved equal (6 of 6) | R13 release run | `b4b50ab` |
-| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 pass; detailed route without violation | R13 release run | `b4b50ab` |
-| Clock-domain crossings | every crossing listed | 14 of 14 items pass | R13 release run | `b4b50ab` |
-| Scan shift | every chain flushes | 16 of 16 chains of the final netlist, 13,557 scan flops | R13 release run, `make scan-flush` | `b4b50ab` |
-| Coverage | 90% of lines and branches | 100% and 100%, two exclusions | R13 release run | `b4b50ab` |
-| Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 18 of 20 control, after three attempts with better tests | R13 release run | `b4b50ab` |
+| clk_core setup at SS, 5% OCV, 3% uncertainty | 1.000 ns | met: **+19.8 ps** at SS (+171.5 ps TT, +227.9 ps FF); release 1.1 +25.0 ps; R11 with one row of packet buffers across the middle: -536.3 ps | R15 release run | `889298f` |
+| clk_cli and hclk setup | 2.000 ns, 4.000 ns | met | R15 release run | `889298f` |
+| Hold in every mode at every corner | 10 ps uncertainty | met: func +18.5 / +10.1 / **+0.3** ps at SS / TT / FF, scan modes +2.6 / +3.4 / +0.3 ps (release 1.1: +5.0 ps func at FF) | R15 release run | `889298f` |
+| Slew and capacitance | Liberty and SDC limits | **90 pins over slew** at SS (worst 782.6 ps against 320 ps), **36** at TT, **31** at FF; capacitance met; release 1.1: 229, 120 and 113 pins and one capacitance pin | R15 release run | `889298f` |
+| Clock skew | 80 ps | **clk_core 113.1 ps** at SS, **87.8 ps** TT, 77.9 ps FF; clk_cli 55.7 ps, hclk 56.8 ps at SS (release 1.1: 114.5 ps; best R14: 103.2 ps) | R15 release run, `make clock-report` | `889298f` |
+| Insertion delay | 350 ps | **clk_core 389.5 ps** at SS (304.0 TT, 260.4 FF); clk_cli 328.7 ps, hclk 359.3 ps at SS (release 1.1: 387.0 ps) | R15 release run, `make clock-report` | `889298f` |
+| Clock slew at the registers | 60 ps | met in every mode at every corner (26.8 ps) | R15 release run | `889298f` |
+| Output on request | 16 bytes per cycle | 16.000 bytes per requested cycle | R15 release run, bench `test=workload` | `889298f` |
+| Request-to-data latency | at most 7 cycles | 7 cycles, checked on every word by every bench run | R15 release run | `889298f` |
+| Gate-level simulation | every bench run | 24 of 24 items pass on the synthesized and the final netlists | R15 release run | `889298f` |
+| Netlist equivalence | final equal to synthesized | 6 of 6 items pass | R15 release run | `889298f` |
+| Register comparison with the RTL | every register partnered | every register and macro input partnered, outputs proved equal (6 of 6) | R15 release run | `889298f` |
+| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 pass; detailed route without violation | R15 release run | `889298f` |
+| Clock-domain crossings | every crossing listed | 14 of 14 items pass | R15 release run | `889298f` |
+| Scan shift | every chain flushes | 16 of 16 chains of the final netlist, 13,557 scan flops | R15 release run, `make scan-flush` | `889298f` |
+| Coverage | 90% of lines and branches | 100% and 100%, two exclusions | R15 release run | `889298f` |
+| Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 18 of 20 control, after three attempts with better tests | R15 release run | `889298f` |
 | Starting utilization | 52% | 52.99% in the outline of the frozen netlist (52.03% when it was fixed) | `make check-floorplan`, R12 | `88affdb` |
 | Aspect ratio | about 1.5:1 | 1.501 (258.498 x 172.260 um core) | `make check-floorplan`, R12 | `88affdb` |
-| Outline | at most 46,500 um2 | 262.818 x 176.580 um, 46,408 um2 | R13 release run | `b4b50ab` |
+| Outline | at most 46,500 um2 | 262.818 x 176.580 um, 46,408 um2 | R15 release run | `889298f` |
 | Scan chains | 16, one domain each, balanced | hclk 1 x 103, clk_core 13 x 917 to 929, clk_cli 2 x 694 to 695 flops; each domain within 1% of its mean; the longest **9.6% over** the mean of all 16 chains | `make check-floorplan`, R12 | `88affdb` |
-| Final utilization | own figure | 48.75% of the core outside macros | R13 release run, `make checks` | `b4b50ab` |
-| SLVT share | at most 28% | 15.16% of cells (14,962 of 98,696) | R13 release run, `make checks` | `b4b50ab` |
-| Cell count | about 50,000 | 87,277 synthesized, 98,696 placed with buffers, taps and tree (99,328 synthesized with ten clients in R01) | R13 release run, R01 | `b4b50ab`, `9641763` |
-| Hold-buffer area | under 10% | 4.66% of standard-cell area (635.2 of 13,624.9 um2; func 4.49%, scan_shift 0.13%, scan_capture 0.04%; SS 1.36%, TT 0.00%, FF 3.00%, SS and FF together 0.30%, of which the ECO 0.12%) | R13 release run, `make checks` | `b4b50ab` |
-| Idle power against full load | at most 20% | 16.2% at TT (idle 7.323 of 45.128 mW; leakage 0.391 and 0.291 mW, dynamic 6.932 and 44.837 mW); **21.5% at SS** (idle 8.672 of 40.392 mW, leakage 2.625 of the idle 8.672 mW), judged at TT; 88.8% of flops behind 83 gates (clk_cli root gate 8.3%, client branch gates 49.4%, bank gates 31.0%) | R13 release run, `make checks`; SS by `make check-idle-power POWER_CORNER=slow` | `b4b50ab`, `fac941b` |
-| Static IR drop | 3% per rail | VDD 2.42%, VSS 2.56% (ideal supplies on the M7 pins, full-load power), estimate | R13 release run | `b4b50ab` |
-| Power at full load | own figure | 138.3 mW at TT on the workload, estimate | R13 release run | `b4b50ab` |
-| Hand-off views | views agree, port arcs within 1% or 0.5 ps | PASS: 540 port bits agree across LEF, Liberty, netlist and RTL, LEF the size of the die, 54 of 54 port arcs within 1% or 0.5 ps | R13 release run, `make views` | `b4b50ab` |
+| Final utilization | own figure | 48.75% of the core outside macros | R15 release run, `make checks` | `889298f` |
+| SLVT share | at most 28% | 15.17% of cells (14,970 of 98,706) | R15 release run, `make checks` | `889298f` |
+| Cell count | about 50,000 | 87,277 synthesized, 98,706 placed with buffers, taps and tree (99,328 synthesized with ten clients in R01) | R15 release run, R01 | `889298f`, `9641763` |
+| Hold-buffer area | under 10% | 4.67% of standard-cell area (636.3 of 13,625.4 um2; func 4.51%, scan_shift 0.12%, scan_capture 0.04%; SS 1.36%, TT 0.00%, FF 3.00%, SS and FF together 0.31%) | R15 release run, `make checks` | `889298f` |
+| Idle power against full load | at most 20% | 16.2% at TT (idle 7.322 of 45.132 mW; leakage 0.391 and 0.291 mW, dynamic 6.931 and 44.841 mW); 88.8% of flops behind 83 gates (clk_cli root gate 8.3%, client branch gates 49.4%, bank gates 31.0%); **21.5% at SS** on the release 1.1 database (`make check-idle-power POWER_CORNER=slow`), not measured on release 1.2; judged at TT | R15 release run, `make checks`; SS R13 | `889298f`, `fac941b` |
+| Static IR drop | 3% per rail | VDD 2.42%, VSS 2.56% (ideal supplies on the M7 pins, full-load power), estimate | R15 release run | `889298f` |
+| Power at full load | own figure | 138.3 mW at TT on the workload, estimate | R15 release run | `889298f` |
+| Hand-off views | views agree, port arcs within 1% or 0.5 ps | PASS: 540 port bits agree across LEF, Liberty, netlist and RTL, LEF the size of the die, 54 of 54 port arcs within 1% or 0.5 ps | R15 release run, `make views` | `889298f` |
 
 The IR drop and the power rest on the typical-only SRAM views and are
 estimates.
@@ -106,8 +102,10 @@ middle of the edge free, the routed block met setup in every mode at every
 corner (release 1.0). R13 ran both passes of the ECO stage on that
 database in the build: the first repairs slew, setup and hold on the
 extracted wires and routes the touched nets again, and the second repairs
-what the first pass's own buffers and routes changed. The following are
-closed in the release run:
+what the first pass's own buffers and routes changed. Release 1.2 adds
+the reroute stage on R15's ECO database: the detoured nets that miss slew
+are routed again from a global route of their own. The following are
+closed in the release 1.2 run:
 
 * setup and hold of every clock in every mode at every corner
 * clock slew at the registers
@@ -125,23 +123,23 @@ closed in the release run:
 The following are open, each listed in `signoff/pending` with its figure,
 cause and attempts:
 
-* slew at 229 pins at SS, 120 at TT and 113 at FF (worst 859 ps) and
-  capacitance at one pin: 62 of the 65 nets that carry them are routed at
-  more than twice their pins' half-perimeter, in the crossbar's fanout,
-  where the ECO's first pass overflowed its incremental global route
-  (R13 section 4). Routing those nets again (`make reroute`), except the
-  16 within 100 ps of the setup limit, took the misses to 74 pins on the
-  stage's own extraction with setup +31.9 ps and hold met; that database
-  was not signed off and is not in the release (R13 section 6). Before the ECO, the global-route estimate read about
-  10% less wire capacitance than the extraction on the long nets, which
-  made 175 estimated misses 906 (R13 section 3, `make estimate-reading`)
-* the skew and insertion delay of `clk_core` (own clock report: 114.5 ps
-  and 387.0 ps at SS): the tree of the clock gates (five levels to 185 gate
+* slew at 90 pins at SS, 36 at TT and 31 at FF (worst 782.6 ps): the
+  misses sit on nets that the ECO's routes took round the crossbar's
+  fanout (R13 section 4). The reroute stage routed 33 such nets again
+  (185, 86 and 76 pins before it) and kept 14 more whose setup slack at SS
+  was under 100 ps, among them `net8375`, which carries the two worst
+  pins (release 1.2, section 3). Before the ECO, the global-route estimate
+  read about 10% less wire capacitance than the extraction on the long
+  nets, which made 175 estimated misses 906 (R13 section 3, `make
+  estimate-reading`)
+* the skew and insertion delay of `clk_core` (own clock report: 113.1 ps
+  and 389.5 ps at SS; best R14, 103.2 ps and 373.7 ps): the tree of the clock gates (five levels to 185 gate
   pins) and the delay buffers that match its branches
 * `make signoff` from an empty build folder does not always reach the
   final database: in R15 the ECO stage's first pass stopped three times
   on `DRT-1231` and failed (with six routes allowed, the fourth ended
-  clean); R14 and the release 1.1 build passed through it. Until R16
+  clean, and the stage now allows six routes); R14 and the release 1.1
+  build passed through it. Until R16
   the flow did not repeat from run to run (synthesis and
   `optimize_mirroring`), so which build met the stop was not foreseen;
   the stages now repeat, but no full build has shown it end to end
@@ -154,7 +152,8 @@ cause and attempts:
 
 Idle power is 16.2% of full load at TT, where the own check and the
 sign-off power check judge it, and 21.5% at SS, where leakage is 30% of
-idle power (`runs/release_1_1.rst`, section 5).
+idle power (release 1.1 database, `runs/release_1_1.rst`, section 5; not
+measured at SS on release 1.2).
 
 ## RTL freeze
 
