@@ -14,7 +14,8 @@ passes of the ECO stage and the reroute stage: the detoured nets of the
 ECO's second pass that miss slew or capacitance, routed again from a
 global route of their own. The RTL is that of release 1.1 (frozen RTL of
 commit ``5c70a5c``); the flow scripts are those of commit ``889298f``. The
-block is **not signed off**.
+block is **not signed off**. The release is tagged ``v1.2`` (on commit
+``889298f``).
 
 The release run was ``make signoff FINAL_FROM=reroute`` in the checkout
 of commit ``889298f`` with no local change, from 02:46 to 03:42,
