@@ -24,7 +24,7 @@ with `flow/picture.py`).
 
 ## Targets and results
 
-The design is **not signed off**. Release 1.2 (record
+The design is **not signed off**. Release 1.2 (tag `v1.2`, record
 `runs/release_1_2.rst`) is the routed database of run R15 after both
 passes of the ECO stage and the reroute stage, which routes again the
 detoured nets that miss slew. The following table gives each target of
