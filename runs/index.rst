@@ -108,6 +108,9 @@ that do not repeat from run to run (synthesis and ``optimize_mirroring``).
 R15's run was then completed (its section 5) and its ECO database routed
 again by ``make reroute``; the rerouted database, signed off, is release
 1.2 (``release_1_2.rst``); its row is that sign-off run.
-R16 (``r16_repeatable_flow.rst``) makes both repeat: synthesis on one
-Yosys thread, and the mirroring in a session of its own; it has no row,
-since its placement was not taken further.
+R16 (``r16_repeatable_flow.rst``) runs synthesis on one Yosys thread and
+the mirroring in a session of its own: the mirroring then repeats at a
+given thread count, and synthesis repeats between runs side by side but
+not in general (its section 5, from R17, a build from an empty folder
+that the session's end cut off during its detailed route). Neither has a
+row.

@@ -46,8 +46,9 @@ place`` with ``NUM_CORES`` 2 and 1)    in ``flow/config.mk``            syn5 one
 =====================================  ===============================  ==========================================
 
 The input of the mapping script was already the same in every run; the
-threads of Yosys's own passes made the difference, and address
-randomization did not. With one thread the cell statistics are those of
+threads of Yosys's own passes made the difference between two runs side
+by side, and address randomization did not. Between runs at other times
+or in other folders a difference remains (section 5). With one thread the cell statistics are those of
 R15 (87,291 cells, 23,329.3 um2) and synthesis takes about 3 minutes
 instead of 2. The one ``src`` attribute that still differed between two
 pairs of runs does not reach the floorplan database (OpenROAD's netlist
@@ -112,7 +113,29 @@ These are two samples of one flow on two netlists, not a comparison of
 settings; a build at the default twelve threads gives another placement
 again.
 
-5. Not done
+5. A build from an empty folder at twelve threads
+=================================================
+
+``make signoff`` at commit ``f678ecb`` from an empty build folder (twelve
+threads, the default) was started at 03:53 as run R17, beside CI; the
+session ended during its detailed route, so it has no figures after
+global route. Its synthesis gave the same statistics (87,291 cells) but
+**not the same netlist** as d16a: 160 lines of ``diff`` outside the
+``src`` attributes, all internal net numbers. With the one-attribute
+difference between syn5 and d16a (section 2), this shows that one Yosys
+thread removed the differences between two runs side by side (three
+pairs: syn5 and syn6, d16a and d16b, r16a and r16b) but not between runs
+made at other times, in other folders or with another ``NUM_CORES``; the
+cause of that remaining difference was not found (the ABC step's
+temporary folder and constraint-file path are candidates, not tested).
+Synthesis therefore does not yet repeat in general, and two builds of
+one commit can still part at synthesis. R17's global route read
+(``clk_core`` at SS): first route -18.6 ps, hold before repair -19.5 ps
+(231 buffers), closing setup +38.2 ps at ``line_data[13]``, slew repair
+found 121 pins, closing estimate 144 pins, no overflow; its placement
+mirrored 33,811 cells.
+
+6. Not done
 ===========
 
 * No full build has run with the two changes: the detailed route and

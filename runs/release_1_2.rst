@@ -33,9 +33,10 @@ clock-report``, ``make scan-flush`` and ``make checks`` on the final
 database. It was not run from an empty build folder.
 
 Since this release the flow takes the final views from the reroute stage
-by default (commit ``2179b1c``), and synthesis and placement repeat from
-run to run (run R16, ``r16_repeatable_flow.rst``); no build has run with
-those changes to the end.
+by default (commit ``2179b1c``), and synthesis runs on one Yosys thread
+and the mirroring in a session of its own (run R16,
+``r16_repeatable_flow.rst``; synthesis does not yet repeat in general);
+no build has run with those changes to the end.
 
 2. Verdict
 ==========

@@ -52,10 +52,12 @@ after three routes; the stage now allows six, and with them the pass
 routed clean. Builds of one commit differed because synthesis and the
 placement stage's `optimize_mirroring` did not repeat from run to run
 (R15, section 3). Since R16 (`runs/r16_repeatable_flow.rst`) synthesis
-runs on one Yosys thread and the mirroring in a session of its own, and
-the databases from synthesis to global route repeat byte for byte at a
-given `NUM_CORES`; no full build has run with that change or with the
-reroute stage as default.
+runs on one Yosys thread and the mirroring in a session of its own: two
+builds side by side gave the same databases from synthesis to global
+route byte for byte, but a later build (R17) synthesized other net
+numbers, so synthesis does not yet repeat in general (R16, section 5).
+No full build has run with these changes or with the reroute stage as
+default.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -142,7 +144,8 @@ cause and attempts:
   build passed through it. Until R16
   the flow did not repeat from run to run (synthesis and
   `optimize_mirroring`), so which build met the stop was not foreseen;
-  the stages now repeat, but no full build has shown it end to end
+  the mirroring now repeats at a given thread count, and synthesis repeats
+  between runs side by side but not yet in general (R16, section 5)
 * mutants, at 25 of 30 after three attempts: the five survivors change no
   output in any cycle of the bench and were not decided by the proof
 * the longest scan chain, 929 flops, 9.6% over the mean of all 16 chains
