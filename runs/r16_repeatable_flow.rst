@@ -118,8 +118,8 @@ again.
 
 ``make signoff`` at commit ``f678ecb`` from an empty build folder (twelve
 threads, the default) was started at 03:53 as run R17, beside CI; the
-session ended during its detailed route, so it has no figures after
-global route. Its synthesis gave the same statistics (87,291 cells) but
+run was stopped during its detailed route when this work was landed,
+so it has no figures after global route. Its synthesis gave the same statistics (87,291 cells) but
 **not the same netlist** as d16a: 160 lines of ``diff`` outside the
 ``src`` attributes, all internal net numbers. With the one-attribute
 difference between syn5 and d16a (section 2), this shows that one Yosys
