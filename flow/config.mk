@@ -50,9 +50,9 @@ export SYNTH_SCRIPT           = $(KGMP_ROOT)/flow/synth.tcl
 # with more than one thread the netlist differs from run to run: which of
 # two equal cells survives, and so the internal net numbers. With one
 # thread two runs side by side give the same netlist byte for byte (run
-# R16), for about one more minute of synthesis; runs at other times or in
-# other folders can still differ in net numbers (R16, section 5), for a
-# reason not yet found.
+# R16), for about one more minute of synthesis. Runs in other folders
+# also differed, through submod's port order (R16, section 6), which the
+# mapping script now fixes.
 export YOSYS_MAX_THREADS      = 1
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS after this

@@ -112,5 +112,7 @@ R16 (``r16_repeatable_flow.rst``) runs synthesis on one Yosys thread and
 the mirroring in a session of its own: the mirroring then repeats at a
 given thread count, and synthesis repeats between runs side by side but
 not in general (its section 5, from R17, a build from an empty folder
-that was stopped during its detailed route). Neither has a
-row.
+that was stopped during its detailed route). Its section 6 finds the
+cause (the order of ``submod``'s ports follows memory addresses) and
+records the change that made three synthesis runs in other folders
+equal. Neither has a row.

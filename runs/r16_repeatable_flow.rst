@@ -47,12 +47,12 @@ place`` with ``NUM_CORES`` 2 and 1)    in ``flow/config.mk``            syn5 one
 
 The input of the mapping script was already the same in every run; the
 threads of Yosys's own passes made the difference between two runs side
-by side, and address randomization did not. Between runs at other times
-or in other folders a difference remains (section 5). With one thread the cell statistics are those of
+by side, and address randomization did not. Between runs in other folders a
+difference remained (sections 5 and 6). With one thread the cell statistics are those of
 R15 (87,291 cells, 23,329.3 um2) and synthesis takes about 3 minutes
 instead of 2. The one ``src`` attribute that still differed between two
 pairs of runs does not reach the floorplan database (OpenROAD's netlist
-reader does not keep it); its cause was not traced.
+reader does not keep it); it has the cause of section 6.
 
 3. Mirroring
 ============
@@ -125,17 +125,68 @@ so it has no figures after global route. Its synthesis gave the same statistics 
 difference between syn5 and d16a (section 2), this shows that one Yosys
 thread removed the differences between two runs side by side (three
 pairs: syn5 and syn6, d16a and d16b, r16a and r16b) but not between runs
-made at other times, in other folders or with another ``NUM_CORES``; the
-cause of that remaining difference was not found (the ABC step's
-temporary folder and constraint-file path are candidates, not tested).
-Synthesis therefore does not yet repeat in general, and two builds of
-one commit can still part at synthesis. R17's global route read
+made at other times, in other folders or with another ``NUM_CORES``;
+section 6 gives the cause (the order of ``submod``'s ports) and the
+change that removes it. R17's global route read
 (``clk_core`` at SS): first route -18.6 ps, hold before repair -19.5 ps
 (231 buffers), closing setup +38.2 ps at ``line_data[13]``, slew repair
 found 121 pins, closing estimate 144 pins, no overflow; its placement
 mirrored 33,811 cells.
 
-6. Not done
+6. The remaining difference: submod and the memory layout
+==========================================================
+
+Runs of ``make synth`` at commit ``3080f0c`` located the difference of
+section 5 (all from empty folders under ``/var/cache/kelowna_gmp``; the
+``sy`` runs with ``write_rtlil`` added after each step of the script):
+
+==============================================  =====================================
+Runs                                            Result
+==============================================  =====================================
+R18's synthesis (``build/flow``, 12 threads)    equal to R17's byte for byte (same
+and R17's, 90 minutes apart                     folder, other time)
+``sx1`` (``NUM_CORES=3``), ``sx2`` (12)         equal to each other, not to R17's
+``sxlonger1`` (3), path 6 characters longer     differs from ``sx1``
+``sy1`` again, with one unused environment      differs from ``sy1`` from the
+variable of 300 characters added                mapping script's first ``submod``
+                                                on
+==============================================  =====================================
+
+``NUM_CORES`` and the time of the run do not matter; the length of the
+folder's path and of the environment do. With ``write_rtlil`` after each
+step of ``flow/synth.tcl``, the canonicalized input and the design after
+the generic synthesis were equal in every run, the selection of each
+bank's flops was equal, and the first difference was the sixth bank's
+``submod``: the same ports, numbered ``n0``, ``n1`` and so on in another
+order (one port moved from ``n147`` to ``n128``). Yosys's hash containers
+key its objects by a creation index, so the order that changes with the
+environment is the order of the moved cells' addresses in memory:
+address randomization shifts the whole heap and keeps that order, which
+is why two runs side by side agreed, but a longer path or environment
+changes the sizes of earlier allocations and so the order. The numbered
+ports then gave other hidden names after ``flatten`` and other net
+numbers after ABC.
+
+The mapping script now calls ``submod -hidden``, whose ports take the
+names of the nets they carry, and ``sort`` (objects of every module in
+the order of their names) after the bank loop and after the flattened
+design is cleaned. Three runs of that script (uncommitted edit, then
+committed unchanged): ``sz1`` (3 threads), ``szlongername_test`` (12
+threads, a 15 characters longer path) and a copy of the checkout in
+another folder with a 500-character unused environment variable gave
+one netlist: the first two equal byte for byte, the third equal after
+removing the ``src`` attributes, which name the RTL files by their path.
+A sort alone, without ``-hidden``, made the run with the added variable
+equal but not the longer path.
+
+The new netlist has 87,558 cells and 23,351.7 um2 (R15 to R18: 87,291
+cells, 23,329.3 um2): every flop with an RTL name is the same as before;
+the 276 flops and 74 clock gates with generated names keep their cell types
+under other numbers. No flow stage after synthesis has run on it
+(section 7); R18 (``make signoff`` at ``3080f0c``, started before this
+change) builds the earlier netlist.
+
+7. Not done
 ===========
 
 * No full build has run with the two changes: the detailed route and
@@ -145,3 +196,6 @@ mirrored 33,811 cells.
   was never run twice on one input.
 * The chain to global route was run twice at three threads only; at
   twelve threads only the mirroring was run twice (section 3).
+* With the change of section 6 only synthesis was run (three times); no
+  placement, route or sign-off has used its netlist. Other passes may
+  still visit objects by address; the three runs found none.

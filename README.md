@@ -54,10 +54,14 @@ placement stage's `optimize_mirroring` did not repeat from run to run
 (R15, section 3). Since R16 (`runs/r16_repeatable_flow.rst`) synthesis
 runs on one Yosys thread and the mirroring in a session of its own: two
 builds side by side gave the same databases from synthesis to global
-route byte for byte, but a later build (R17) synthesized other net
-numbers, so synthesis does not yet repeat in general (R16, section 5).
-No full build has run with these changes or with the reroute stage as
-default.
+route byte for byte, but builds in other folders synthesized other net
+numbers (R16, section 5), because `submod` numbered the clock-gate
+banks' ports in the order of their memory addresses. The mapping script
+now names those ports by their nets and sorts the design (R16, section
+6): three builds in other folders and environments gave one netlist, but
+no stage after synthesis has yet run on it.
+No full build has yet ended with these changes or with the reroute stage
+as default.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -144,8 +148,9 @@ cause and attempts:
   build passed through it. Until R16
   the flow did not repeat from run to run (synthesis and
   `optimize_mirroring`), so which build met the stop was not foreseen;
-  the mirroring now repeats at a given thread count, and synthesis repeats
-  between runs side by side but not yet in general (R16, section 5)
+  the mirroring now repeats at a given thread count, and synthesis
+  repeated in three folders after the change of R16, section 6 (not yet
+  run past synthesis)
 * mutants, at 25 of 30 after three attempts: the five survivors change no
   output in any cycle of the bench and were not decided by the proof
 * the longest scan chain, 929 flops, 9.6% over the mean of all 16 chains
