@@ -195,11 +195,15 @@ CLOCK_REPORT_DB     ?= $(FLOW_BUILD)/hold.odb
 CLOCK_REPORT_RECORD ?= $(FLOW_BUILD)/hold_buffers.txt
 FINAL_RECORD         = $(FLOW_BUILD)/hold_buffers$(if $(filter eco1 eco,$(FINAL_FROM)),_$(FINAL_FROM))$(if $(filter reroute,$(FINAL_FROM)),_eco).txt
 
+# Both parts run when the first fails (a skew or insertion miss), and the
+# target fails if either did.
 clock-report: $(CLOCK_REPORT_DB)
-	cd $(KGMP_ROOT) && KGMP_CHECK_DB=$(CLOCK_REPORT_DB) $(OPENROAD) -no_init -no_splash -exit \
-	  -threads $(NUM_CORES) scripts/clock_tree_report.tcl
-	cd $(KGMP_ROOT) && $(OPENROAD) -no_init -no_splash -exit -python \
-	  scripts/hold_buffers.py $(CLOCK_REPORT_DB) $(CLOCK_REPORT_RECORD)
+	@status=0; cd $(KGMP_ROOT); \
+	KGMP_CHECK_DB=$(CLOCK_REPORT_DB) $(OPENROAD) -no_init -no_splash -exit \
+	  -threads $(NUM_CORES) scripts/clock_tree_report.tcl || status=1; \
+	$(OPENROAD) -no_init -no_splash -exit -python \
+	  scripts/hold_buffers.py $(CLOCK_REPORT_DB) $(CLOCK_REPORT_RECORD) || status=1; \
+	exit $$status
 
 # The global router's estimate against the extracted wires of a routed
 # database, at the slow corner (a reading, not a check). The SPEF of the

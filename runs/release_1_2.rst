@@ -131,9 +131,30 @@ worst pins.
 
 The clock report (``make clock-report``) failed on three limits
 (``clk_core`` skew 113.1 ps and insertion 389.5 ps at SS, skew 87.8 ps at
-TT), and make stops the report's recipe there, so its table of hold
+TT), and make stopped the report's recipe there, so its table of hold
 buffers by stage was not written in this run; the by-mode and by-corner
-shares above are those of ``make checks``. ``make scan-flush`` passed on
+shares above are those of ``make checks``. The recipe now runs both
+parts and then fails; run afterwards on the release database (commit
+after ``f4424a6``, two threads, the ECO record), it repeated the three
+misses and wrote the table:
+
+::
+
+   mode        corner  stage              buffers  area um2   share
+   func        SS      tree                  1748     178.4   1.31%
+   func        FF      hold                  3860     394.0   2.89%
+   func        SS+FF   global route           242      24.7   0.18%
+   func        SS+FF   ECO, first pass        155      15.8   0.12%
+   func        SS+FF   ECO, second pass        10       1.0   0.01%
+   scan_shift  SS      tree                    65       6.6   0.05%
+   scan_shift  FF      hold                    98      10.0   0.07%
+   scan_capture SS     tree                     6       0.6   0.00%
+   scan_capture FF     hold                    50       5.1   0.04%
+   scan_capture SS+FF  ECO, first pass          1       0.1   0.00%
+   total                                     6235     636.3   4.67%
+
+(excerpt of ``scripts/hold_buffers.py``'s table; the record-stage column
+is left out). ``make scan-flush`` passed on
 all 16 chains (13,557 flops; chains of 103, twelve of 929, 917, 695 and
 694 flops).
 
@@ -189,7 +210,8 @@ removal, scan      FF      +11.4 ps     port ``rst_ahb_n`` to ``u_clock_reset.u_
 * The release run was not made from an empty build folder; the stages up
   to the reroute were taken from the build folder by their content stamps,
   and the first ECO pass was copied in from a trial of the same pass.
-* The table of hold buffers by stage was not written (section 4).
+* The table of hold buffers by stage was not written in the release run;
+  it was written afterwards on the same database (section 4).
 * Open at release: slew at 90, 36 and 31 pins at SS, TT and FF, the
   ``clk_core`` skew and insertion delay, and the mutants bar (25 of 30).
   Each stands in ``signoff/pending`` with its attempts.
