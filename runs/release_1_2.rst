@@ -135,7 +135,7 @@ TT), and make stopped the report's recipe there, so its table of hold
 buffers by stage was not written in this run; the by-mode and by-corner
 shares above are those of ``make checks``. The recipe now runs both
 parts and then fails; run afterwards on the release database (commit
-after ``f4424a6``, two threads, the ECO record), it repeated the three
+``5bcd762``, two threads, the ECO record), it repeated the three
 misses and wrote the table:
 
 ::
@@ -161,8 +161,13 @@ all 16 chains (13,557 flops; chains of 103, twelve of 929, 917, 695 and
 Idle power (``make checks``, TT): idle 7.322 mW, 16.2% of the 45.132 mW
 under the sustained workload (limit 20%); dynamic 6.931 of 44.841 mW,
 leakage 0.391 of 0.291 mW; 12,051 of 13,575 flops (88.8%) behind 83 clock
-gates. The idle figure at SS was not measured on this database (21.5% on
-release 1.1's, ``release_1_1.rst`` section 5). The four-state reset check
+gates. At SS (``make check-idle-power POWER_CORNER=slow``, run afterwards
+on this database at commit ``5bcd762``, two threads) the check fails:
+idle 8.672 mW is 21.5% of the 40.396 mW full load (limit 20%); dynamic
+6.046 of 38.442 mW (15.7%), leakage 2.626 of 1.954 mW, so leakage is 30%
+of idle power and higher when idle than under load (the idle state holds
+other values in the flops and their logic). Release 1.1's database gave
+the same 21.5% (``release_1_1.rst`` section 5). The four-state reset check
 (``make xcheck``) passed: 5,481 cycles with every output known.
 
 5. Hand-off views

@@ -90,7 +90,7 @@ as default.
 | SLVT share | at most 28% | 15.17% of cells (14,970 of 98,706) | R15 release run, `make checks` | `889298f` |
 | Cell count | about 50,000 | 87,277 synthesized, 98,706 placed with buffers, taps and tree (99,328 synthesized with ten clients in R01) | R15 release run, R01 | `889298f`, `9641763` |
 | Hold-buffer area | under 10% | 4.67% of standard-cell area (636.3 of 13,625.4 um2; func 4.51%, scan_shift 0.12%, scan_capture 0.04%; SS 1.36%, TT 0.00%, FF 3.00%, SS and FF together 0.31%) | R15 release run, `make checks` | `889298f` |
-| Idle power against full load | at most 20% | 16.2% at TT (idle 7.322 of 45.132 mW; leakage 0.391 and 0.291 mW, dynamic 6.931 and 44.841 mW); 88.8% of flops behind 83 gates (clk_cli root gate 8.3%, client branch gates 49.4%, bank gates 31.0%); **21.5% at SS** on the release 1.1 database (`make check-idle-power POWER_CORNER=slow`), not measured on release 1.2; judged at TT | R15 release run, `make checks`; SS R13 | `889298f`, `fac941b` |
+| Idle power against full load | at most 20% | 16.2% at TT (idle 7.322 of 45.132 mW; leakage 0.391 and 0.291 mW, dynamic 6.931 and 44.841 mW); 88.8% of flops behind 83 gates (clk_cli root gate 8.3%, client branch gates 49.4%, bank gates 31.0%); **21.5% at SS** on the release 1.2 database (idle 8.672 of 40.396 mW; `make check-idle-power POWER_CORNER=slow`, run after the release, `runs/release_1_2.rst` section 4), as on release 1.1; judged at TT | R15 release run, `make checks`; SS after the release | `889298f`, `5bcd762` |
 | Static IR drop | 3% per rail | VDD 2.42%, VSS 2.56% (ideal supplies on the M7 pins, full-load power), estimate | R15 release run | `889298f` |
 | Power at full load | own figure | 138.3 mW at TT on the workload, estimate | R15 release run | `889298f` |
 | Hand-off views | views agree, port arcs within 1% or 0.5 ps | PASS: 540 port bits agree across LEF, Liberty, netlist and RTL, LEF the size of the die, 54 of 54 port arcs within 1% or 0.5 ps | R15 release run, `make views` | `889298f` |
@@ -157,11 +157,14 @@ cause and attempts:
   against a goal of 5%: with one domain a chain and the 103 `hclk` flops
   on a chain of their own, no sharing comes below 5.9% (R10 section 2);
   each domain's chains are within 1% of their own mean
+* idle power at SS, 21.5% of full load against 20% (release 1.2): met at
+  TT (16.2%), where it is judged; at SS idle leakage (2.626 mW) exceeds
+  the leakage under load, and no attempt has been made at SS
 
 Idle power is 16.2% of full load at TT, where the own check and the
 sign-off power check judge it, and 21.5% at SS, where leakage is 30% of
-idle power (release 1.1 database, `runs/release_1_1.rst`, section 5; not
-measured at SS on release 1.2).
+idle power and higher when idle than under load (release 1.2 database,
+`runs/release_1_2.rst`, section 4; release 1.1 gave the same figure).
 
 ## RTL freeze
 
