@@ -42,10 +42,8 @@ select -clear
 # which change with the length of the build folder's path and of the
 # environment: with numbered ports (n0, n1, ...) two builds of one commit
 # in two folders gave two netlists (run R16, section 6). With -hidden the
-# ports take the names of the nets they carry, and sort puts every
-# module's objects in the order of their names, so that the passes after
-# it visit them in one order in any folder.
-sort
+# ports take the names of the nets they carry, and the netlist no longer
+# depends on that order.
 
 # SE is tied low here and joined to scan_en when the flops are swapped.
 if {$bank > 0} {
@@ -69,7 +67,6 @@ flatten
 # names, so that the flops keep the names of their RTL registers.
 yosys rename -hide w:*.kgmp_gated_bank_*
 opt -purge
-sort
 
 # ---------------------------------------------------------------------------
 # Cell mapping

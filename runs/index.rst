@@ -114,5 +114,5 @@ given thread count, and synthesis repeats between runs side by side but
 not in general (its section 5, from R17, a build from an empty folder
 that was stopped during its detailed route). Its section 6 finds the
 cause (the order of ``submod``'s ports follows memory addresses) and
-records the change that made three synthesis runs in other folders
-equal. Neither has a row.
+records the change that made five synthesis runs in other folders and
+environments equal. Neither has a row.

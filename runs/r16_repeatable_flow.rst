@@ -147,9 +147,10 @@ R18's synthesis (``build/flow``, 12 threads)    equal to R17's byte for byte (sa
 and R17's, 90 minutes apart                     folder, other time)
 ``sx1`` (``NUM_CORES=3``), ``sx2`` (12)         equal to each other, not to R17's
 ``sxlonger1`` (3), path 6 characters longer     differs from ``sx1``
-``sy1`` again, with one unused environment      differs from ``sy1`` from the
-variable of 300 characters added                mapping script's first ``submod``
-                                                on
+``sy1`` and ``sz2`` again, with one unused      differ from the runs without it
+environment variable of 300 characters added    from the bank loop on (``sz2``:
+                                                first at the sixth bank's
+                                                ``submod``)
 ==============================================  =====================================
 
 ``NUM_CORES`` and the time of the run do not matter; the length of the
@@ -168,23 +169,35 @@ ports then gave other hidden names after ``flatten`` and other net
 numbers after ABC.
 
 The mapping script now calls ``submod -hidden``, whose ports take the
-names of the nets they carry, and ``sort`` (objects of every module in
-the order of their names) after the bank loop and after the flattened
-design is cleaned. Three runs of that script (uncommitted edit, then
-committed unchanged): ``sz1`` (3 threads), ``szlongername_test`` (12
-threads, a 15 characters longer path) and a copy of the checkout in
-another folder with a 500-character unused environment variable gave
-one netlist: the first two equal byte for byte, the third equal after
-removing the ``src`` attributes, which name the RTL files by their path.
-A sort alone, without ``-hidden``, made the run with the added variable
-equal but not the longer path.
+names of the nets they carry. Two versions were run:
 
-The new netlist has 87,558 cells and 23,351.7 um2 (R15 to R18: 87,291
-cells, 23,329.3 um2): every flop with an RTL name is the same as before;
-the 276 flops and 74 clock gates with generated names keep their cell types
-under other numbers. No flow stage after synthesis has run on it
-(section 7); R18 (``make signoff`` at ``3080f0c``, started before this
-change) builds the earlier netlist.
+* ``submod -hidden`` with ``sort`` (objects of every module in the order
+  of their names) after the bank loop and after the flattened design is
+  cleaned, committed as ``f4424a6``: three runs (``sz1`` at 3 threads,
+  ``szlongername_test`` at 12 threads with a 15 characters longer path,
+  and a copy of the checkout in another folder with a 500-character
+  unused variable) gave one netlist, the third equal after removing the
+  ``src`` attributes, which name the RTL files by their path. A sort
+  alone, without ``-hidden``, made the run with the added variable equal
+  but not the longer path. But the sorted order gave ABC another input
+  and a larger netlist, 87,558 cells and 23,351.7 um2 (R15 to R18: 87,291
+  cells, 23,329.3 um2), which the frozen outline holds at 53.04% at
+  floorplan; CI from a clean clone of ``f4424a6`` failed
+  ``check-floorplan`` (planned 52% within 1.0).
+* ``submod -hidden`` alone, committed after it: five runs gave one
+  netlist, byte for byte in one checkout (two path lengths, a
+  500-character variable, a 37-character variable with ``NUM_CORES`` 12)
+  and equal without ``src`` attributes from a copy of the checkout at a
+  longer path. It has the statistics of every earlier run (87,291 cells,
+  23,329.3 um2); against R18's netlist only the internal names differ:
+  every flop with an RTL name is the same, and the 276 flops and 74 clock
+  gates with generated names keep their cell types under other numbers.
+
+Without the sort the order in which later passes visit a bank's objects
+still follows the addresses, but in these runs it did not change the
+netlist; that it never does is not shown. No flow stage after synthesis
+has run on the new netlist (section 7); R18 (``make signoff`` at
+``3080f0c``, started before this change) builds the earlier netlist.
 
 7. Not done
 ===========
@@ -196,6 +209,6 @@ change) builds the earlier netlist.
   was never run twice on one input.
 * The chain to global route was run twice at three threads only; at
   twelve threads only the mirroring was run twice (section 3).
-* With the change of section 6 only synthesis was run (three times); no
+* With the change of section 6 only synthesis was run (five times); no
   placement, route or sign-off has used its netlist. Other passes may
-  still visit objects by address; the three runs found none.
+  still visit objects by address; the five runs found none.

@@ -57,9 +57,9 @@ builds side by side gave the same databases from synthesis to global
 route byte for byte, but builds in other folders synthesized other net
 numbers (R16, section 5), because `submod` numbered the clock-gate
 banks' ports in the order of their memory addresses. The mapping script
-now names those ports by their nets and sorts the design (R16, section
-6): three builds in other folders and environments gave one netlist, but
-no stage after synthesis has yet run on it.
+now names those ports by their nets (R16, section 6): five builds in
+other folders and environments gave one netlist, but no stage after
+synthesis has yet run on it.
 No full build has yet ended with these changes or with the reroute stage
 as default.
 
@@ -149,7 +149,7 @@ cause and attempts:
   the flow did not repeat from run to run (synthesis and
   `optimize_mirroring`), so which build met the stop was not foreseen;
   the mirroring now repeats at a given thread count, and synthesis
-  repeated in three folders after the change of R16, section 6 (not yet
+  repeated in five builds after the change of R16, section 6 (not yet
   run past synthesis)
 * mutants, at 25 of 30 after three attempts: the five survivors change no
   output in any cycle of the bench and were not decided by the proof
