@@ -195,9 +195,33 @@ names of the nets they carry. Two versions were run:
 
 Without the sort the order in which later passes visit a bank's objects
 still follows the addresses, but in these runs it did not change the
-netlist; that it never does is not shown. No flow stage after synthesis
-has run on the new netlist (section 7); R18 (``make signoff`` at
+netlist; that it never does is not shown. R18 (``make signoff`` at
 ``3080f0c``, started before this change) builds the earlier netlist.
+
+The new netlist was taken to global route as run R19: CI's clean clone of
+``62ec3ef`` (which passed, 23 min 14 s) synthesized and placed it at
+twelve threads, and ``make NUM_CORES=12 OPENROAD="taskset -c 12-14
+openroad" groute`` in that clone ran the tree, hold and global-route
+stages on three cores at twelve threads beside R18. Against R17 and R18,
+which share one database up to global route (section 5 and
+``r18_rebuild.rst``):
+
+============================================  ================  ================
+Point (``clk_core``, SS)                      R17, R18          R19
+============================================  ================  ================
+Cells mirrored at placement                   33,811            33,782
+Global route, first route: setup              -18.6 ps          -27.9 ps
+Hold before repair at global route            -19.5 ps          -10.0 ps
+Hold buffers at global route (func)           231               234
+Slew repair at global route: pins found       121               118
+End of global route: setup (closing)          +38.2 ps          +48.7 ps
+End of global route: slew pins (estimate)     144               204
+Overflow; wire length                         0; 1,044,326 um   0; 1,046,923 um
+============================================  ================  ================
+
+The closing path of R19 ends at a client gate's enable
+(``g_client_gate[4].u_icg_clone_12/ENA``), that of R17 at
+``line_data[13]``. R19 was not taken further.
 
 7. Not done
 ===========
@@ -209,6 +233,7 @@ has run on the new netlist (section 7); R18 (``make signoff`` at
   was never run twice on one input.
 * The chain to global route was run twice at three threads only; at
   twelve threads only the mirroring was run twice (section 3).
-* With the change of section 6 only synthesis was run (five times); no
-  placement, route or sign-off has used its netlist. Other passes may
+* With the change of section 6 synthesis was run five times and its
+  netlist taken to global route once (R19); no detailed route or
+  sign-off has used it. Other passes may
   still visit objects by address; the five runs found none.
