@@ -24,10 +24,13 @@ are listed in the interface reference, section 9. This document gives what
 the top needs to place, supply, clock, constrain and test the block.
 
 
-A figure measured on the layout names the run that made it. Release 1.2
-is the database of run R15: the routed database of R15 (RTL of commit
-``5c70a5c``) after both passes of the ECO stage and the reroute stage,
-and it is the one described here. Figures marked R09 come from the routed pass of
+A figure measured on the layout names the run that made it. Release 1.3
+is the final database of run R18, ``make signoff`` from an empty build
+folder at commit ``3080f0c``; its sign-off figures are in the release
+record (``runs/release_1_3.rst``) and the README. The figures below were
+measured on release 1.2 (run R15 after the ECO stage and the reroute
+stage, RTL of commit ``5c70a5c``) and were not measured again on release
+1.3, which has the same RTL, outline, pins, grid and macro places. Figures marked R09 come from the routed pass of
 the frozen RTL and were not measured again where the outline, the pins and
 the grid are unchanged. The block is not signed off. Its open items stand in the
 README, section "Closed and open". A figure that rests on the typical-only

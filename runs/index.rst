@@ -45,6 +45,9 @@ R13    8          reroute    +31.9       not read  +4.5      0         0        
 R14    8          rebuild    met         0.0       met       0         0         not measured
 R15    8          route      +4.8        not read  -4.8      0         0         not measured
 R15    8          release    +19.8       0.0       +0.3 FF   0         0         26,236
+R18    8          groute     +38.2       not read  +5.0      0         not run   not measured
+R18    8          release    +10.8       0.0       +3.5 FF   0         0         26,236
+R19    8          groute     +48.7       not read  +5.0      0         not run   not measured
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
@@ -116,3 +119,8 @@ that was stopped during its detailed route). Its section 6 finds the
 cause (the order of ``submod``'s ports follows memory addresses) and
 records the change that made five synthesis runs in other folders and
 environments equal. Neither has a row.
+R18 (``r18_rebuild.rst``) is ``make signoff`` from an empty build folder
+at commit ``3080f0c`` that ran to its end; its final database is release
+1.3 (``release_1_3.rst``), and its rows are its global route and the
+sign-off run. R19 is the netlist of ``submod -hidden`` (R16, section 6)
+taken to global route.
