@@ -59,10 +59,9 @@ route byte for byte, but builds in other folders synthesized other net
 numbers (R16, section 5), because `submod` numbered the clock-gate
 banks' ports in the order of their memory addresses. The mapping script
 now names those ports by their nets (R16, section 6): five builds in
-other folders and environments gave one netlist, but no stage after
-synthesis has yet run on it.
-R18 ran with the R16 changes before this last one and with the reroute
-stage as default, and ended.
+other folders and environments gave one netlist, which has been taken
+to global route only (R19). R18 ran with the R16 changes before this
+last one and with the reroute stage as default, to its end.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
