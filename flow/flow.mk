@@ -43,6 +43,8 @@ CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 # detailed route. On the R12 database the first pass alone took setup at
 # SS from +20.8 to -40.3 ps (line_data[98]); the second, which repairs on
 # the first pass's extraction, ended at +25.0 ps with hold met (run R13).
+# FINAL_FROM=leakage takes them from the leakage stage, which swaps cells
+# of the reroute stage's database to a higher Vt where the slack allows.
 FINAL_FROM ?= reroute
 
 export FLOW_DIR FLOW_BUILD KGMP_ROOT FINAL_FROM SLOW_LIBS TYPICAL_LIBS FAST_LIBS CELL_LEFS NUM_CORES KGMP_DONT_USE
@@ -82,6 +84,7 @@ $(eval $(call stamp,route,$(NUM_CORES),$(FLOW_BUILD)/groute.hash $(FLOW_DIR)/rou
 $(eval $(call stamp,eco1,$(NUM_CORES),$(FLOW_BUILD)/route.hash $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_stages.tcl))
 $(eval $(call stamp,eco,$(NUM_CORES),$(FLOW_BUILD)/eco1.hash $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_stages.tcl))
 $(eval $(call stamp,reroute,$(REROUTE_CORES),$(FLOW_BUILD)/eco.hash $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/reroute.tcl))
+$(eval $(call stamp,leakage,,$(FLOW_BUILD)/reroute.hash $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/leakage.tcl))
 $(eval $(call stamp,final,$(GDS_ALLOW_EMPTY) $(FINAL_FROM),$(FLOW_BUILD)/$(FINAL_FROM).hash $(FLOW_DIR)/final.tcl))
 
 # ---------------------------------------------------------------------------
@@ -172,6 +175,11 @@ $(FLOW_BUILD)/reroute.odb: $(FLOW_BUILD)/reroute.hash $(FLOW_BUILD)/eco.odb
 	cd $(KGMP_ROOT) && $(OPENROAD) -no_init -no_splash -exit -threads $(REROUTE_CORES) \
 	  $(FLOW_DIR)/reroute.tcl > $(FLOW_BUILD)/reroute.log 2>&1 || { tail -30 $(FLOW_BUILD)/reroute.log; false; }
 
+# Cells off the clock network swapped to a higher Vt where the slack allows.
+# No wire changes, so the reroute stage's extraction serves.
+$(FLOW_BUILD)/leakage.odb: $(FLOW_BUILD)/leakage.hash $(FLOW_BUILD)/reroute.odb
+	$(call run_stage,leakage)
+
 # Database, DEF and netlist of the routed design, then the GDS merged by
 # KLayout from the DEF and the cell layouts. The KLayout technology names
 # its LEFs relative to the DEF's folder, else the streamed vias are lost.
@@ -193,7 +201,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/$(FINAL_FROM).
 # buffers (CLOCK_REPORT_RECORD; each ECO pass writes hold_buffers_PASS.txt)
 CLOCK_REPORT_DB     ?= $(FLOW_BUILD)/hold.odb
 CLOCK_REPORT_RECORD ?= $(FLOW_BUILD)/hold_buffers.txt
-FINAL_RECORD         = $(FLOW_BUILD)/hold_buffers$(if $(filter eco1 eco,$(FINAL_FROM)),_$(FINAL_FROM))$(if $(filter reroute,$(FINAL_FROM)),_eco).txt
+FINAL_RECORD         = $(FLOW_BUILD)/hold_buffers$(if $(filter eco1 eco,$(FINAL_FROM)),_$(FINAL_FROM))$(if $(filter reroute leakage,$(FINAL_FROM)),_eco).txt
 
 # Both parts run when the first fails (a skew or insertion miss), and the
 # target fails if either did.
@@ -234,7 +242,7 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/6_final.gds $(FLOW_DIR)/picture.py
 # ---------------------------------------------------------------------------
 
 .PHONY: synth synth-units floorplan macros pins grid scan place place-report \
-        cts hold groute route eco1 eco reroute final final-picture clock-report estimate-reading check-floorplan check-unconstrained FORCE
+        cts hold groute route eco1 eco reroute leakage final final-picture clock-report estimate-reading check-floorplan check-unconstrained FORCE
 
 synth:        $(FLOW_BUILD)/1_synth.v
 synth-units:  $(FLOW_BUILD)/units/synth_stat.txt
@@ -252,6 +260,7 @@ route:        $(FLOW_BUILD)/route.odb
 eco1:         $(FLOW_BUILD)/eco1.odb
 eco:          $(FLOW_BUILD)/eco.odb
 reroute:      $(FLOW_BUILD)/reroute.odb
+leakage:      $(FLOW_BUILD)/leakage.odb
 final-picture: $(FLOW_BUILD)/final.png
 final:        $(FLOW_BUILD)/6_final.gds
 

@@ -219,6 +219,7 @@ SIGNOFF OPEN.
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and the SDC of each mode, compared by `scripts/check_views.py` |
 | `make eco1 eco` | repair on extracted parasitics in two passes (slew and capacitance, setup by Vt swap and sizing, hold by mode), each with the touched nets routed again and its input extracted in a session of its own |
 | `make reroute` | the ECO database's detoured nets with a slew or capacitance miss routed again; the final views come from it |
+| `make leakage` | cells off the clock network of the reroute stage's database swapped to a higher Vt where setup, hold and slew allow (`FINAL_FROM=leakage` takes the views from it; `runs/r21_leakage.rst`) |
 | `make estimate-reading` | the global router's estimate against the extracted wires of the routed database at SS: slew misses, capacitance by net size, length and capacitance by layer |
 | `make clock-report` | skew and insertion at SS, TT and FF |
 | `make scan-flush` | shift simulation of every scan chain of the placed netlist (`SCAN_DB` for another) |
