@@ -48,6 +48,9 @@ R15    8          release    +19.8       0.0       +0.3 FF   0         0        
 R18    8          groute     +38.2       not read  +5.0      0         not run   not measured
 R18    8          release    +10.8       0.0       +3.5 FF   0         0         26,236
 R19    8          groute     +48.7       not read  +5.0      0         not run   not measured
+R20    8          groute     +48.7       not read  +5.0      0         not run   not measured
+R20    8          sign-off   +8.4        0.0       -0.67 FF  0         0         26,257
+R21    8          leakage 1  -0.9        not read  +5.25     0         0         not measured
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
@@ -124,3 +127,9 @@ at commit ``3080f0c`` that ran to its end; its final database is release
 1.3 (``release_1_3.rst``), and its rows are its global route and the
 sign-off run. R19 is the netlist of ``submod -hidden`` (R16, section 6)
 taken to global route.
+R20 (``r20_rebuild.rst``) is ``make signoff`` in a clean clone of commit
+``ce1dd7e``, the first full build of that netlist; its global route equals
+R19's, and its sign-off row fails hold by 0.67 ps at one scan input in
+the scan modes at FF. R21 (``r21_leakage.rst``) is the leakage stage on
+the release 1.3 database; its row is the first version's own timing at
+SS and FF, whose idle power at SS was 19.0% of full load.

@@ -40,6 +40,16 @@ commit `62ec3ef` it does not (below), so a build of the current commit
 gives another netlist numbering and layout than the release, not yet
 routed.
 
+R20 (`runs/r20_rebuild.rst`) is `make signoff NUM_CORES=12` in a clean
+clone of commit `ce1dd7e`, whose synthesis no longer depends on the
+folder, from an empty build folder (4 h 58 min). It ended **SIGNOFF
+FAIL**: one scan input (`scan_in[5]` to `pb_rd_data[21]`) misses hold by
+0.67 ps at FF in the two scan modes. Its other figures are close to
+release 1.3's: setup +8.4 ps at SS, slew at 61, 23 and 21 pins (worst
+692.1 ps), `clk_core` skew 99.8 ps and insertion 375.7 ps at SS and 77.2
+ps of skew at TT, own checks passing but for the clock report. It is not
+a release, and the table below stays that of release 1.3.
+
 Earlier builds of the same RTL: release 1.2 (run R15 after the reroute
 stage, `runs/release_1_2.rst`) at 90, 36 and 31 slew pins with setup
 +19.8 ps and hold +0.3 ps; release 1.1 (run R13,
@@ -90,7 +100,7 @@ last one and with the reroute stage as default, to its end.
 | SLVT share | at most 28% | 15.15% of cells (14,957 of 98,701) | R18 release run, `make checks` | `3080f0c` |
 | Cell count | about 50,000 | 87,277 synthesized, 98,701 placed with buffers, taps and tree (99,328 synthesized with ten clients in R01) | R18 release run, R01 | `3080f0c`, `9641763` |
 | Hold-buffer area | under 10% | 4.67% of standard-cell area (636.1 of 13,625.3 um2; func 4.50%, scan_shift 0.12%, scan_capture 0.04%; SS 1.36%, TT 0.00%, FF 3.00%, SS and FF together 0.30%) | R18 release run, `make checks` | `3080f0c` |
-| Idle power against full load | at most 20% | 16.2% at TT (idle 7.322 of 45.133 mW; leakage 0.391 and 0.291 mW, dynamic 6.931 and 44.842 mW); 88.8% of flops behind 83 gates (clk_cli root gate 8.3%, client branch gates 49.4%, bank gates 31.0%); **21.5% at SS** on the release 1.2 database (idle 8.672 of 40.396 mW; `make check-idle-power POWER_CORNER=slow`, run after the release, `runs/release_1_2.rst` section 4), as on release 1.1, not measured on release 1.3; judged at TT | R18 release run, `make checks`; SS on release 1.2 | `3080f0c`, `5bcd762` |
+| Idle power against full load | at most 20% | 16.2% at TT (idle 7.322 of 45.133 mW; leakage 0.391 and 0.291 mW, dynamic 6.931 and 44.842 mW); 88.8% of flops behind 83 gates (clk_cli root gate 8.3%, client branch gates 49.4%, bank gates 31.0%); **21.5% at SS** on the release 1.3 database (idle 8.671 of 40.397 mW; `make check-idle-power POWER_CORNER=slow`, run after the release, `runs/r21_leakage.rst`), as on releases 1.1 and 1.2; judged at TT | R18 release run, `make checks`; SS on the release 1.3 database, R21 | `3080f0c`, `02b24a0` |
 | Static IR drop | 3% per rail | 2.56% worst rail (17.9 mV; ideal supplies on the M7 pins, full-load power), estimate | R18 release run | `3080f0c` |
 | Power at full load | own figure | 138.3 mW at TT on the workload, estimate | R18 release run | `3080f0c` |
 | Hand-off views | views agree, port arcs within 1% or 0.5 ps | PASS: 540 port bits agree across LEF, Liberty, netlist and RTL, LEF the size of the die, 54 of 54 port arcs within 1% or 0.5 ps | R18 release run, `make views` | `3080f0c` |
@@ -143,26 +153,31 @@ cause and attempts:
   and 388.0 ps at SS; best R14, 103.2 ps and 373.7 ps): the tree of the clock gates (five levels to 185 gate
   pins) and the delay buffers that match its branches
 * repeatability: `make signoff` from an empty build folder reached the
-  end in R18 (release 1.3) with no `DRT-1231` stop, but R15's ECO pass
-  stopped three times on it (the stage allows six routes). Synthesis at
-  the release commit depends on the build folder's path; since
-  `62ec3ef` five builds in other folders gave one netlist, which has
-  been taken to global route only (R19, R16 section 6)
+  end in R18 (release 1.3) and R20 with no `DRT-1231` stop, but R15's ECO
+  pass stopped three times on it (the stage allows six routes). Synthesis
+  at the release commit depends on the build folder's path; since
+  `62ec3ef` it does not, and R20 in a clean clone repeated R19's
+  databases to global route byte for byte, but ended with a hold miss of
+  0.67 ps at one scan input (R20 section 4), so no release has been made
+  from that netlist
 * mutants, at 25 of 30 after three attempts: the five survivors change no
   output in any cycle of the bench and were not decided by the proof
 * the longest scan chain, 929 flops, 9.6% over the mean of all 16 chains
   against a goal of 5%: with one domain a chain and the 103 `hclk` flops
   on a chain of their own, no sharing comes below 5.9% (R10 section 2);
   each domain's chains are within 1% of their own mean
-* idle power at SS, 21.5% of full load against 20% (release 1.2; not
-  measured on release 1.3): met at
-  TT (16.2%), where it is judged; at SS idle leakage (2.626 mW) exceeds
-  the leakage under load, and no attempt has been made at SS
+* idle power at SS, 21.5% of full load against 20% (releases 1.2 and
+  1.3): met at TT (16.2%), where it is judged. At SS leakage is 30% of
+  idle power. A first version of the leakage stage (`make leakage`,
+  higher-Vt cells where the slack allows) took it to 19.0% on the release
+  1.3 database, but setup to -0.9 ps; the corrected stage has not ended
+  a trial and is not in the default flow (`runs/r21_leakage.rst`)
 
 Idle power is 16.2% of full load at TT, where the own check and the
 sign-off power check judge it, and 21.5% at SS, where leakage is 30% of
 idle power and higher when idle than under load (release 1.2 database,
-`runs/release_1_2.rst`, section 4; release 1.1 gave the same figure).
+`runs/release_1_2.rst`, section 4; release 1.1 gave the same figure, and
+release 1.3 too, `runs/r21_leakage.rst`).
 
 ## RTL freeze
 
