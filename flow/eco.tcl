@@ -109,6 +109,92 @@ puts $record [join $earlier \n]
 foreach mode {func scan_shift scan_capture} {
   repair_hold_in_mode $mode $pass $record
 }
+
+# Paths from the input ports are repaired again in the two scan modes, to
+# a margin of their own. In run R20 sign-off read hold at -0.67 ps at FF in
+# both scan modes from scan_in[5] to the scan input of pb_rd_data[21],
+# where this stage had repaired every path to its margin of 5 ps and the
+# reroute stage read +4.43 ps at the end. A port's input delay counts from
+# the register clock pin that at_mean_arrival (the sign-off SDC helper)
+# picks nearest the clock's mean arrival; in this session it is the pin
+# nearest the mean at the slow and the fast corner together, and sign-off,
+# which loads one corner at a time, may pick another pin, whose arrival at
+# FF differs. The references and their distance from the mean at each
+# corner are written to the log. For the repair, every path that a
+# register or a macro launches is taken out of the hold check, so that
+# only the port paths are padded, and the check is restored afterwards.
+set port_hold_margin 20
+
+proc report_port_references {} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock label
+    set pin $::clock_arrival::chosen($key)
+    lassign [::clock_arrival::measure $clock] name pins means
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    foreach corner [dict keys $means] {
+      set at   [sta::time_sta_ui [dict get $times $clock $corner]]
+      set mean [sta::time_sta_ui [dict get $means $corner]]
+      puts [format "port reference %s %s %s: %.1f ps, mean %.1f ps, %+.1f ps from it" \
+              $clock $label $corner $at $mean [expr {$at - $mean}]]
+    }
+  }
+}
+
+proc repair_port_hold_in_mode {mode pass record margin} {
+  set stage ${mode}_${pass}_ports
+  switch $mode {
+    scan_shift {
+      set_case_analysis 1 [get_ports scan_mode]
+      set_disable_timing -from CLK -to D [get_lib_cells */SDF*]
+    }
+    scan_capture {
+      set_case_analysis 1 [get_ports scan_mode]
+    }
+  }
+  set launch [all_registers -clock_pins]
+  set macro_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "is_memory"] -filter "is_clock"]
+  if {[llength $macro_clocks]} {
+    set launch [concat $launch $macro_clocks]
+  }
+  set_false_path -hold -from $launch
+
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+  }
+  puts "hold stage $stage, port paths, margin $margin ps"
+  report_checks -path_delay min -scenes fast -format end -group_path_count 5
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 30
+
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      puts $record "$stage [$inst getName] [[$inst getMaster] getName]"
+      incr added
+    }
+  }
+  flush $record
+  puts "hold stage $stage: $added instances"
+  report_checks -path_delay min -scenes fast -format end -group_path_count 5
+
+  unset_path_exceptions -hold -from $launch
+  switch $mode {
+    scan_shift {
+      unset_case_analysis [get_ports scan_mode]
+      unset_disable_timing -from CLK -to D [get_lib_cells */SDF*]
+    }
+    scan_capture {
+      unset_case_analysis [get_ports scan_mode]
+    }
+  }
+  report_worst_slack -min
+  report_worst_slack -max
+}
+
+report_port_references
+foreach mode {scan_shift scan_capture} {
+  repair_port_hold_in_mode $mode $pass $record $port_hold_margin
+}
 close $record
 step_done "hold repair"
 

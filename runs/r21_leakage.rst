@@ -100,6 +100,8 @@ started on the same database; section 5 gives its state.
 The stage is not in the default flow: ``FINAL_FROM`` stays ``reroute``,
 and ``make final FINAL_FROM=leakage`` takes the views from it. No trial
 has been signed off, and none ran in a ``make signoff`` build. Trial 3
-had not ended when this record was written. Not done: sign-off of a
+never ended: the machine that ran it was shut down with its build
+folders, so no figure of it exists. The stage has not yet run to its
+end with the slew put-back. Not done: sign-off of a
 database from the stage, the own checks other than idle power on it, and
 the stage in a build from an empty folder.

@@ -20,6 +20,8 @@ STEPS = {
     "global_route_2": ("global route, round 2", "SS+FF"),
     "eco1": ("ECO, first pass", "SS+FF"),
     "eco": ("ECO, second pass", "SS+FF"),
+    "eco1_ports": ("ECO, first pass, input ports", "SS+FF"),
+    "eco_ports": ("ECO, second pass, input ports", "SS+FF"),
 }
 CORNERS = ("SS", "TT", "FF", "SS+FF")
 
