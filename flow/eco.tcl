@@ -12,6 +12,7 @@ set ::clock_tree_built 1
 set previous $::env(ECO_FROM)
 set pass     $::env(ECO_TO)
 set corners {slow fast}
+set spef     $::env(FLOW_BUILD)/${pass}_input.spef
 source $::env(FLOW_DIR)/corners.tcl
 set_propagated_clock [all_clocks]
 
@@ -55,10 +56,8 @@ proc footprint {inst} {
 # Extraction reorders and merges every wire of the database, after which
 # the detailed router no longer takes the untouched nets as routed. The
 # routed database is therefore extracted in a session of its own
-# (eco_extract.tcl), and this one reads the SPEF for each scene.
-foreach corner $corners {
-  read_spef -corner $corner $::env(FLOW_BUILD)/${pass}_input.spef
-}
+# (eco_extract.tcl), and this one reads the SPEF for each scene, before
+# the SDC (corners.tcl).
 report_stage "routed"
 puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 step_done "parasitics"
@@ -110,19 +109,25 @@ foreach mode {func scan_shift scan_capture} {
   repair_hold_in_mode $mode $pass $record
 }
 
-# Paths from the input ports are repaired again in the two scan modes, to
-# a margin of their own. In run R20 sign-off read hold at -0.67 ps at FF in
-# both scan modes from scan_in[5] to the scan input of pb_rd_data[21],
-# where this stage had repaired every path to its margin of 5 ps and the
-# reroute stage read +4.43 ps at the end. A port's input delay counts from
-# the register clock pin that at_mean_arrival (the sign-off SDC helper)
-# picks nearest the clock's mean arrival; in this session it is the pin
-# nearest the mean at the slow and the fast corner together, and sign-off,
-# which loads one corner at a time, may pick another pin, whose arrival at
-# FF differs. The references and their distance from the mean at each
-# corner are written to the log. For the repair, every path that a
-# register or a macro launches is taken out of the hold check, so that
-# only the port paths are padded, and the check is restored afterwards.
+# Paths from the test inputs (scan_in and scan_en) are repaired again in
+# the two scan modes, to a margin of their own. In run R20 sign-off read
+# hold at -0.67 ps at FF in both scan modes from scan_in[5] to the scan
+# input of pb_rd_data[21], where this stage had repaired every path to its
+# margin of 5 ps and the reroute stage read +4.43 ps at the end. A port's
+# input delay counts from the register clock pin that at_mean_arrival (the
+# sign-off SDC helper) picks nearest the clock's mean arrival. In this
+# session the SDC is read before the SPEF, so the pin is picked on the
+# unextracted timing: on the routed database of run R22 the scan_clk
+# reference arrives 8.3 ps after the mean at FF once the SPEF is read, and
+# sign-off may pick another pin. The references and their distance from
+# the mean at each corner are written to the log. For the repair, every
+# path that a register, a macro or a functional input launches is taken
+# out of the hold check, so that only the test-input paths are padded, and
+# the check is restored afterwards. The functional inputs are left out
+# because under scan_mode their functional setup paths are not timed: in
+# R22's first pass this step put a delay cell on line_req in scan_capture,
+# and setup at SS fell to -86.8 ps on u_gmp_engine.req_q. The test inputs
+# carry no functional path.
 set port_hold_margin 20
 
 proc report_port_references {} {
@@ -157,12 +162,15 @@ proc repair_port_hold_in_mode {mode pass record margin} {
     set launch [concat $launch $macro_clocks]
   }
   set_false_path -hold -from $launch
+  set functional [get_ports -quiet [lsearch -all -inline -not -regexp \
+    [lmap port [all_inputs -no_clocks] {get_full_name $port}] {^(scan_in\[[0-9]+\]|scan_en)$}]]
+  set_false_path -hold -from $functional
 
   set before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] 1
   }
-  puts "hold stage $stage, port paths, margin $margin ps"
+  puts "hold stage $stage, test-input paths ([expr {[llength [all_inputs -no_clocks]] - [llength $functional]}] ports), margin $margin ps"
   report_checks -path_delay min -scenes fast -format end -group_path_count 5
   repair_timing -hold -hold_margin $margin -max_buffer_percent 30
 
@@ -178,6 +186,7 @@ proc repair_port_hold_in_mode {mode pass record margin} {
   report_checks -path_delay min -scenes fast -format end -group_path_count 5
 
   unset_path_exceptions -hold -from $launch
+  unset_path_exceptions -hold -from $functional
   switch $mode {
     scan_shift {
       unset_case_analysis [get_ports scan_mode]

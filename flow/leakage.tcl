@@ -13,11 +13,9 @@
 set ::clock_tree_built 1
 set previous reroute
 set corners {slow fast}
+set spef $::env(FLOW_BUILD)/reroute.spef
 source $::env(FLOW_DIR)/corners.tcl
 set_propagated_clock [all_clocks]
-foreach corner $corners {
-  read_spef -corner $corner $::env(FLOW_BUILD)/reroute.spef
-}
 
 set setup_margin 50.0
 set hold_margin  5.0

@@ -15,6 +15,7 @@
 set ::clock_tree_built 1
 set previous eco
 set corners {slow fast}
+set spef $::env(FLOW_BUILD)/eco.spef
 source $::env(FLOW_DIR)/corners.tcl
 set_propagated_clock [all_clocks]
 
@@ -39,9 +40,6 @@ proc report_stage {stage} {
   puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 }
 
-foreach corner $corners {
-  read_spef -corner $corner $::env(FLOW_BUILD)/eco.spef
-}
 report_stage "ECO database"
 
 # ---------------------------------------------------------------------------
