@@ -51,6 +51,8 @@ R19    8          groute     +48.7       not read  +5.0      0         not run  
 R20    8          groute     +48.7       not read  +5.0      0         not run   not measured
 R20    8          sign-off   +8.4        0.0       -0.67 FF  0         0         26,257
 R21    8          leakage 1  -0.9        not read  +5.25     0         0         not measured
+R22    8          route      +19.6       not read  -2.58     0         0         not measured
+R22    8          ECO 1      -86.8       not read  -8.43     0         0         not measured
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
@@ -133,3 +135,8 @@ R19's, and its sign-off row fails hold by 0.67 ps at one scan input in
 the scan modes at FF. R21 (``r21_leakage.rst``) is the leakage stage on
 the release 1.3 database; its row is the first version's own timing at
 SS and FF, whose idle power at SS was 19.0% of full load.
+R22 (``r22_port_hold.rst``) is a clean clone of ``5a9348d`` to detailed
+route, then ``make signoff`` at ``e348fba``, stopped in the ECO's second
+pass; its rows are the routed database as the ECO read it (R20's
+figures) and the ECO's first pass, whose port hold step cost 86.8 ps of
+setup on ``line_req``.

@@ -50,6 +50,18 @@ release 1.3's: setup +8.4 ps at SS, slew at 61, 23 and 21 pins (worst
 ps of skew at TT, own checks passing but for the clock report. It is not
 a release, and the table below stays that of release 1.3.
 
+R22 (`runs/r22_port_hold.rst`) read the cause of R20's hold miss: the
+flow read its SDC before its SPEF, so the port budgets counted from
+reference registers picked on unextracted timing, which on the routed
+database stood 8.3 ps after the mean at FF for `scan_clk` and 5.6 ps
+before it for `clk_core`. A first fix, a 20 ps hold margin on every
+input port in the scan modes, put a delay cell on `line_req` whose
+functional setup the scan modes do not time, and the ECO's first pass
+ended at -86.8 ps; the run was stopped there. Since commit `dbee576`
+the routed stages read the SPEF before the SDC (references within 0.7 ps
+of their mean) and the 20 ps step pads the test inputs only. No build
+with these changes has reached sign-off.
+
 Earlier builds of the same RTL: release 1.2 (run R15 after the reroute
 stage, `runs/release_1_2.rst`) at 90, 36 and 31 slew pins with setup
 +19.8 ps and hold +0.3 ps; release 1.1 (run R13,
@@ -159,7 +171,9 @@ cause and attempts:
   `62ec3ef` it does not, and R20 in a clean clone repeated R19's
   databases to global route byte for byte, but ended with a hold miss of
   0.67 ps at one scan input (R20 section 4), so no release has been made
-  from that netlist
+  from that netlist. The cause was read in R22 (port references picked
+  before the SPEF was read); its fix in the routed stages has not run in
+  a full build
 * mutants, at 25 of 30 after three attempts: the five survivors change no
   output in any cycle of the bench and were not decided by the proof
 * the longest scan chain, 929 flops, 9.6% over the mean of all 16 chains
