@@ -122,3 +122,8 @@ before their estimated parasitics.
   sign-off run, no final database and no picture from R22.
 * Sign-off's own reference pins in the scan modes were not read.
 * Release 1.3 stays the current release.
+* R23, ``make signoff NUM_CORES=12`` at ``dbee576`` in the same clone
+  (from 21:39), rebuilt from the hold stage, since ``corners.tcl`` is an
+  input of that stage's stamp: global route again at 204 estimated slew
+  pins, detailed route 0 violations at 23:31. Its ECO's first pass had
+  just started when the session ended, and it has no further figure.
