@@ -100,8 +100,8 @@ set_output_delay {*}$outside -min 0    $ahb_outputs
 # ---------------------------------------------------------------------------
 
 # Every port is timed against scan_clk as well, added to its functional
-# budget. The reset ports drive the synchronous resets through the scan
-# bypass of the reset synchronizers.
+# budget. The reset ports drive the synchronous resets and the cross-domain
+# decision views through the scan bypass of their synchronizers.
 set inputs  [all_inputs -no_clocks]
 set outputs [all_outputs]
 set outside [at_mean_arrival scan_clk]

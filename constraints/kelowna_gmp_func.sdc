@@ -120,9 +120,12 @@ set_false_path -hold -from $functional -to [get_clocks scan_clk]
 # Asynchronous resets
 # ---------------------------------------------------------------------------
 
-# Each reset port reaches only the asynchronous clears of the reset
-# synchronizers, which retime its release. The bound keeps the reset wire
-# within one core period; hold has no meaning for an asynchronous input.
+# Each reset port reaches the asynchronous clears of the reset
+# synchronizers, which assert at once and retime the release, and the first
+# flops of the decision-view synchronizers, which retime both the assertion
+# and the release for the logic that decides on another domain's reset
+# (interface reference 2.2). The bound keeps the reset wire within one core
+# period; hold has no meaning for an asynchronous input.
 set reset_ports [get_ports {rst_core_n rst_cli_n rst_ahb_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 # No hold check on the asynchronous reset ports

@@ -50,7 +50,8 @@ source /opt/signoff/sdc.tcl
 # ---------------------------------------------------------------------------
 
 # The functional clock ports feed only the unselected mux inputs here, and
-# the reset ports drive the synchronous resets through the scan bypass.
+# the reset ports drive the synchronous resets and the cross-domain decision
+# views through the scan bypass.
 set inputs  [all_inputs -no_clocks]
 set outputs [all_outputs]
 set outside [at_mean_arrival scan_clk]

@@ -64,8 +64,10 @@ module kelowna_gmp #(
   logic         cli_rst_in_core_n;
   logic         core_rst_in_ahb_n;
   logic         cli_rst_in_ahb_n;
-  logic         ahb_rst_in_core_n;
-  logic         ahb_rst_in_cli_n;
+  logic         core_rst_seen_cli_n;
+  logic         cli_rst_seen_core_n;
+  logic         ahb_rst_seen_core_n;
+  logic         ahb_rst_seen_cli_n;
   logic         cli_gate_enable;
   logic [N-1:0] client_gate_enable;
 
@@ -93,8 +95,10 @@ module kelowna_gmp #(
     .cli_rst_in_core_n  (cli_rst_in_core_n),
     .core_rst_in_ahb_n  (core_rst_in_ahb_n),
     .cli_rst_in_ahb_n   (cli_rst_in_ahb_n),
-    .ahb_rst_in_core_n  (ahb_rst_in_core_n),
-    .ahb_rst_in_cli_n   (ahb_rst_in_cli_n)
+    .core_rst_seen_cli_n (core_rst_seen_cli_n),
+    .cli_rst_seen_core_n (cli_rst_seen_core_n),
+    .ahb_rst_seen_core_n (ahb_rst_seen_core_n),
+    .ahb_rst_seen_cli_n  (ahb_rst_seen_cli_n)
   );
 
   // -------------------------------------------------------------------------
@@ -126,8 +130,8 @@ module kelowna_gmp #(
     .cli_rst_n         (cli_rst_n),
     .core_rst_in_ahb_n (core_rst_in_ahb_n),
     .cli_rst_in_ahb_n  (cli_rst_in_ahb_n),
-    .ahb_rst_in_core_n (ahb_rst_in_core_n),
-    .ahb_rst_in_cli_n  (ahb_rst_in_cli_n),
+    .ahb_rst_seen_core_n (ahb_rst_seen_core_n),
+    .ahb_rst_seen_cli_n  (ahb_rst_seen_cli_n),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),
@@ -176,7 +180,7 @@ module kelowna_gmp #(
     .clk               (cli_clk),
     .clk_gated         (cli_clk_gated),
     .rst_n             (cli_rst_n),
-    .core_rst_n        (core_rst_in_cli_n),
+    .core_rst_n        (core_rst_seen_cli_n),
     .cli_valid         (cli_valid),
     .cli_chan          (cli_chan),
     .cli_sop           (cli_sop),
@@ -248,7 +252,7 @@ module kelowna_gmp #(
   kgmp_buffer_manager #(.NUM_CLIENTS(N)) u_buffer_manager (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
-    .cli_rst_n          (cli_rst_in_core_n),
+    .cli_rst_n          (cli_rst_seen_core_n),
     .fifo_rd_ready      (fifo_rd_ready),
     .fifo_rd_en         (fifo_rd_en),
     .fifo_rd_valid      (fifo_rd_valid),

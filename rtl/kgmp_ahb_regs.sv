@@ -13,8 +13,8 @@ module kgmp_ahb_regs #(
   input  logic                         cli_rst_n,
   input  logic                         core_rst_in_ahb_n,
   input  logic                         cli_rst_in_ahb_n,
-  input  logic                         ahb_rst_in_core_n,
-  input  logic                         ahb_rst_in_cli_n,
+  input  logic                         ahb_rst_seen_core_n,
+  input  logic                         ahb_rst_seen_cli_n,
 
   input  logic                         ahb_hsel,
   input  logic [11:0]                  ahb_haddr,
@@ -313,7 +313,7 @@ module kgmp_ahb_regs #(
   kgmp_ahb_core_side #(.NUM_CLIENTS(N)) u_core_side (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
-    .ahb_rst_n     (ahb_rst_in_core_n),
+    .ahb_rst_n     (ahb_rst_seen_core_n),
     .req           (req_core),
     .addr          (addr_hold),
     .write         (write_hold),
@@ -344,7 +344,7 @@ module kgmp_ahb_regs #(
   kgmp_ahb_cli_side #(.NUM_CLIENTS(N)) u_cli_side (
     .clk        (cli_clk),
     .rst_n      (cli_rst_n),
-    .ahb_rst_n  (ahb_rst_in_cli_n),
+    .ahb_rst_n  (ahb_rst_seen_cli_n),
     .req        (req_cli),
     .client     (addr_hold[5:2]),
     .ack        (cli_ack),

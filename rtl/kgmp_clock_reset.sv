@@ -30,8 +30,10 @@ module kgmp_clock_reset #(
   output logic                   cli_rst_in_core_n,
   output logic                   core_rst_in_ahb_n,
   output logic                   cli_rst_in_ahb_n,
-  output logic                   ahb_rst_in_core_n,
-  output logic                   ahb_rst_in_cli_n
+  output logic                   core_rst_seen_cli_n,
+  output logic                   cli_rst_seen_core_n,
+  output logic                   ahb_rst_seen_core_n,
+  output logic                   ahb_rst_seen_cli_n
 );
 
   // -------------------------------------------------------------------------
@@ -88,8 +90,10 @@ module kgmp_clock_reset #(
   // Cross-domain reset views
   // -------------------------------------------------------------------------
 
-  // Each view asserts with the port, so a domain learns at once that the far
-  // side of a crossing is in reset, and releases on its own clock.
+  // Reset views. Each asserts with the port and releases on its own clock.
+  // They reset whole sides of a crossing (the crossing FIFO's write and read
+  // sides, so that both flush together) and reach the slave's bus state
+  // machine through one more synchronizer on hclk.
 
   kgmp_reset_sync u_core_in_cli (
     .clk         (cli_clk),
@@ -119,19 +123,56 @@ module kgmp_clock_reset #(
     .rst_n_sync  (cli_rst_in_ahb_n)
   );
 
-  kgmp_reset_sync u_ahb_in_core (
-    .clk         (core_clk),
-    .rst_n_async (rst_ahb_n),
-    .scan_mode   (scan_mode),
-    .rst_n_sync  (ahb_rst_in_core_n)
+  // -------------------------------------------------------------------------
+  // Cross-domain decision views
+  // -------------------------------------------------------------------------
+
+  // Logic that decides on another domain's reset without being reset by it
+  // (credits, keeps and drops on clk_cli; frame roll-back and counts on
+  // clk_core; the far ends of the register handshakes) takes that reset
+  // through a two-flop synchronizer on its own clock. The view then asserts
+  // and releases only at an edge of that clock, so every register that
+  // decides on it sees the reset at the same edge. The flops have no reset:
+  // they follow the port from the second edge after power-up on.
+  logic core_seen_cli;
+  logic cli_seen_core;
+  logic ahb_seen_core;
+  logic ahb_seen_cli;
+
+  kgmp_sync u_core_seen_cli (
+    .clk   (cli_clk),
+    .rst_n (1'b1),
+    .d     (rst_core_n),
+    .q     (core_seen_cli)
   );
 
-  kgmp_reset_sync u_ahb_in_cli (
-    .clk         (cli_clk),
-    .rst_n_async (rst_ahb_n),
-    .scan_mode   (scan_mode),
-    .rst_n_sync  (ahb_rst_in_cli_n)
+  kgmp_sync u_cli_seen_core (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (rst_cli_n),
+    .q     (cli_seen_core)
   );
+
+  kgmp_sync u_ahb_seen_core (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (rst_ahb_n),
+    .q     (ahb_seen_core)
+  );
+
+  kgmp_sync u_ahb_seen_cli (
+    .clk   (cli_clk),
+    .rst_n (1'b1),
+    .d     (rst_ahb_n),
+    .q     (ahb_seen_cli)
+  );
+
+  // In the scan modes the ports drive these views directly, as they drive
+  // the reset synchronizers' outputs.
+  assign core_rst_seen_cli_n = scan_mode ? rst_core_n : core_seen_cli;
+  assign cli_rst_seen_core_n = scan_mode ? rst_cli_n  : cli_seen_core;
+  assign ahb_rst_seen_core_n = scan_mode ? rst_ahb_n  : ahb_seen_core;
+  assign ahb_rst_seen_cli_n  = scan_mode ? rst_ahb_n  : ahb_seen_cli;
 
   // -------------------------------------------------------------------------
   // Client-side root gate

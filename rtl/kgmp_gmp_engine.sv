@@ -505,8 +505,13 @@ module kgmp_gmp_engine #(
     assign start_lane      = start_lane_s2[k];
 
     // The derived first slot must be owned by the client at its entity start
+    // wherever the start can reach the line, which is while the client's Cm
+    // in effect or announced is nonzero. With both zero an entity start
+    // leaves the sum at 0 and marks no data, and lane data follow the lane's
+    // owner; the first and last slots of an OFF client may then still trail
+    // a legal map write by up to two sweeps.
     always_ff @(posedge clk) begin
-      if (rst_n && valid_s2 && start_s2[k]) begin
+      if (rst_n && valid_s2 && start_s2[k] && (cm_current[k] != 14'd0 || cm_next[k] != 14'd0)) begin
         assert (owner_s2[start_lane] == 4'(k))
           else $error("entity start of client %0d on a lane it does not own", k);
       end
