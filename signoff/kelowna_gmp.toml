@@ -127,14 +127,14 @@ reason = "with scan_mode at 1 the reset synchronizers are bypassed, so that the 
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_core_n", "rst_cli_n", "rst_ahb_n"]
-reason = "each asynchronous reset asserts at once and is released through a two-flop synchronizer in every domain (spec 2.2)"
+reason = "each reset port clears its own domain's reset synchronizer and the views that reset a whole side of a crossing, which assert at once and release on the second edge of their clock, and feeds the two-flop decision-view synchronizers on the other clocks, so that the credit, frame and handshake logic that decides on another domain's reset without being reset by it sees the assertion and the release at one edge of its own clock (interface reference 2.2)"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["u_clock_reset.u_cli_in_core.held", "u_clock_reset.u_cli_reset.held", "u_clock_reset.u_core_in_cli.held",
           "u_clock_reset.u_core_reset.held"]
-reason = "a domain's synchronized reset, passed to the other domain's reset synchronizer so that both sides of the crossing FIFO stay in flush together (spec 2.2)"
+reason = "a domain's synchronized reset and the asynchronously asserting view of the other domain's reset, combined into the reset of one side of the crossing FIFO and synchronized by the other side, so that both sides stay in flush together until both have left reset; every register of a side is reset by it, so a side caught at the edge of an assertion is reset whole at the next edge (interface reference 2.2)"
 
 # ---------------------------------------------------------------------------
 # Power
