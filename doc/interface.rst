@@ -46,11 +46,26 @@ Clock          Period     Ports timed on it
 ----------
 
 The three resets are active low and assert asynchronously. Each is
-synchronized into its own domain, where it is released on the second rising
-edge of that domain's clock after the port deasserts. Each is also
-synchronized into the two other domains, where it asserts at once and is
-released on the second rising edge of that domain's clock. The effect of
-each reset alone at the ports is given in the following table.
+synchronized into its own domain, where it asserts at once and is released
+on the second rising edge of that domain's clock after the port deasserts.
+The logic of the two other domains sees it as given in the following table,
+in rising edges of that logic's clock counted after the port asserts. A
+synchronizer that resolves one edge late adds one edge.
+
+=============================  ==========================================  ====  ===================================
+Reset                          Logic that sees it                          From  Until
+=============================  ==========================================  ====  ===================================
+``rst_core_n``                 crossing FIFO write side (``clk_cli``)      1     both FIFO sides have left reset
+``rst_core_n``                 credits and beat drops (``clk_cli``)        2     the core has left reset and the
+                                                                                 FIFO flush is done
+``rst_cli_n``                  crossing FIFO read side (``clk_core``)      1     both FIFO sides have left reset
+``rst_cli_n``                  frames and their counts (``clk_core``)      3     edge 2 after the port deasserts
+``rst_ahb_n``                  far ends of the register handshakes         3     edge 2 after the port deasserts
+                               (``clk_core``, ``clk_cli``)
+``rst_core_n``, ``rst_cli_n``  AHB slave (``hclk``)                        3     edge 4 after the port deasserts
+=============================  ==========================================  ====  ===================================
+
+The effect of each reset alone at the ports is given in the following table.
 
 ===============  ============================================================
 Reset            Effect at the ports and registers
@@ -60,14 +75,23 @@ Reset            Effect at the ports and registers
                  returns to ``OFF`` and re-enters service through ``CLEAR``
                  while its ``SERVICE`` bit is set. The TS map is kept.
                  ``STATE``, ``FRAMES_k``,
-                 ``DISCARDS_k`` and ``CM_k`` return to 0. Beats that arrive
-                 during the reset are dropped and counted in ``DROPS_k``,
-                 and the credits that the fabric holds stay valid. Every
-                 AHB access to the core domain ends with ERROR.
+                 ``DISCARDS_k`` and ``CM_k`` return to 0. A credit can
+                 still be returned at the first rising edge of ``clk_cli``
+                 after the reset asserts, and the credits that the fabric
+                 holds stay valid. Beats are dropped and counted in
+                 ``DROPS_k`` from the one that the port samples at that
+                 edge (section 4.3). Earlier beats still in the block are
+                 lost without being counted. AHB accesses to the core
+                 domain end with ERROR as given in section 6.3.
 ``rst_cli_n``    ``cli_credit_valid`` is 0. The fabric holds no credit
-                 afterwards. ``DROPS_k`` returns to 0. Partial frames in the
-                 core are discarded. Every AHB read of ``DROPS_k`` ends with
-                 ERROR.
+                 afterwards. ``DROPS_k`` returns to 0. A frame whose last
+                 beat the core has processed by the second rising edge of
+                 ``clk_core`` after the reset asserts is stored or
+                 discarded as usual. A frame still open in the core at the
+                 third edge is discarded and counted in ``DISCARDS_k``.
+                 Beats still in the crossing FIFO, or read from it and not
+                 yet processed, are lost without being counted. AHB reads
+                 of ``DROPS_k`` end with ERROR as given in section 6.3.
 ``rst_ahb_n``    ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and
                  ``ahb_hrdata`` is 0. ``SERVICE`` returns to 0, so every
                  client leaves service by the normal sequence on its slots.
@@ -176,12 +200,16 @@ fabric holds no credit.
 A credit for client ``k`` is granted only while all of the following hold:
 
 * client ``k`` is in service (its ``SERVICE`` bit, synchronized to
-  ``clk_cli``) and the core side is not in reset;
+  ``clk_cli``) and the credit logic does not see the core reset
+  (section 2.2);
 * the credits that the fabric holds for ``k`` plus the beats of ``k``
   written into the crossing FIFO and not yet read by the core are fewer
   than 6;
-* packet buffer ``k`` has at least 12 free words and the descriptor queue
-  has at least 3 free entries for ``k``, as last seen from ``clk_cli``.
+* client ``k`` is in ``FILL`` or ``RUN``, packet buffer ``k`` has at least
+  12 free words and the descriptor queue has at least 3 free entries for
+  ``k``, as last seen from ``clk_cli``. A client whose ``SERVICE`` bit is
+  set again during ``LEAVE`` is therefore granted no credit until it has
+  passed ``CLEAR``.
 
 A client therefore never has more than 6 beats outstanding, and a beat sent
 against a credit is never dropped for lack of space.
@@ -191,8 +219,12 @@ against a credit is never dropped for lack of space.
 
 A beat is dropped and counted in ``DROPS_k`` when it arrives for a client out
 of service, while the core is in reset, or after the beat that takes its
-frame past byte 2,000. A beat without ``cli_sop`` while no frame of its
-client is open is also dropped. A dropped beat is taken off the count of
+frame past byte 2,000. Each beat is judged against ``SERVICE`` and the core
+reset at the first rising edge of ``clk_cli`` after the one at which the
+port samples it (section 2.2). A beat without ``cli_sop`` while no frame of
+its client is open is also dropped. Leaving service or a core reset closes
+the client's open frame on the client side, so its later beats are dropped
+as beats without ``cli_sop``. A dropped beat is taken off the count of
 credits that the fabric holds, so a client never deadlocks on credits.
 
 A frame is stored and counted in ``FRAMES_k`` when it ends without
@@ -203,7 +235,7 @@ client is open closes the open frame as errored first. A good frame that
 ends while its client is leaving service (``LEAVE``, ``DRAIN`` or ``OFF``)
 is refused and also counted in ``DISCARDS_k``, while a frame whose first
 beat is killed by the client's ``CLEAR`` state is counted in neither
-register.
+register, and its beats are not counted in ``DROPS_k`` either.
 
 5. Line framer
 ==============
@@ -265,7 +297,8 @@ Accesses to registers in the core or client domain, and to the trail-trace
 RAM, use a handshake with that domain and insert wait states
 (``ahb_hreadyout`` 0, ``ahb_hresp`` OKAY). Writes to read-only registers and
 word transfers to unused addresses also answer with no wait state, whatever
-the state of the other domains.
+the state of the other domains. Outside its own data phases the slave
+drives ``ahb_hreadyout`` 1 and ``ahb_hresp`` OKAY.
 
 6.2 Wait states
 ---------------
@@ -282,15 +315,17 @@ address, write to a read-only register
 read of ``STATE``, ``TSMAPi``,              5 to 7
 ``FRAMES_k``, ``DISCARDS_k``, ``CM_k``
 write of ``TSMAPi``                         6 to 8
-read or write of the trail-trace RAM        6 to 8, plus the cycles in which
-                                            the frame builder holds the RAM
+read or write of the trail-trace RAM        6 to 10 (11 with N of 9 or 10)
 read of ``DROPS_k``                         6 to 8
 ERROR at the address phase (section 6.3)    1, then the last ERROR cycle
 ==========================================  ====================
 
 The upper values occur when a synchronizer resolves one edge late or when a
 handshake follows another to the same domain before its acknowledge has
-fallen.
+fallen. The frame builder reads the trail-trace RAM only for word 0 of
+row 3 of each client's ODU2 frame, one cycle per client, so an AHB access
+to the RAM waits for at most N consecutive ``clk_core`` cycles. This adds
+up to two wait states, or three with N of 9 or 10.
 
 6.3 ERROR response
 ------------------
@@ -307,19 +342,25 @@ Case                                            Effect of the transfer
 ``ahb_haddr[1:0]`` not 0, at any address        none
 core-domain access while ``rst_core_n`` is      none
 asserted or during its release (section 6.5)
-core-domain access pending when ``rst_core_n``  a trail-trace RAM write may or
-asserts                                         may not have been made
+core-domain access pending when ``rst_core_n``  a ``TSMAPi`` or trail-trace RAM
+asserts, unless acknowledged first              write may or may not have been
+                                                made
 ``DROPS_k`` read while ``rst_cli_n`` is         none
 asserted, during its release, or when it
-asserts while the read is pending
+asserts while the read is pending, unless
+acknowledged first
 ``TSMAPi`` write refused by the slot-map rule   none
 (section 7.3)
 ==============================================  ==============================
 
-A transfer of the wrong size or alignment, and an access whose domain is
-already seen in reset, end with ERROR after one wait state. A pending access
-whose domain enters reset starts its ERROR response no later than the third
-rising edge of ``hclk`` after the reset asserts. A refused ``TSMAPi`` write
+A transfer of the wrong size or alignment ends with ERROR after one wait
+state. The slave sees a core or client reset from the third rising edge of
+``hclk`` after the port asserts (section 2.2). An access to that domain
+taken while the slave sees the reset ends with ERROR after one wait state,
+and one taken at the first or second edge ends with ERROR after three. A
+pending access starts its ERROR response at the third edge, unless its
+acknowledge reaches the slave first. It then ends with OKAY at the second
+or third edge, its access made before the reset. A refused ``TSMAPi`` write
 starts its ERROR response when its handshake ends.
 
 6.4 Handshakes with the core and client domains
@@ -368,7 +409,8 @@ Reset           n    Address phases at edges 1 to n              From edge n + 1
 A bus master must therefore start its first transfer no earlier than the
 third rising edge of ``hclk`` after ``rst_ahb_n`` deasserts. After
 ``rst_ahb_n`` alone, an access to another domain is served normally from that
-edge, since the far ends of the handshakes leave reset earlier.
+edge, since the far ends of the handshakes are released on the second rising
+edge of ``clk_core`` and ``clk_cli`` after the port deasserts.
 
 7. Registers
 ============
@@ -378,7 +420,8 @@ edge, since the far ends of the handshakes leave reset earlier.
 
 The register map is given in the following table. The reset column gives
 the value after the reset named in the domain column, or after ``rst_ahb_n``
-for ``SERVICE`` and ``TSMAPi``.
+for ``SERVICE``. ``TSMAPi`` takes its reset value only while ``rst_core_n``
+and ``rst_ahb_n`` are asserted together (section 7.3).
 
 ===========  ============  ======  ======  ===========  ====================================
 Address      Name          Domain  Access  Reset        Content
@@ -508,10 +551,11 @@ given in the following table.
      - No credit is returned in the cycle after ``rst_cli_n`` asserts or while
        it is asserted.
    * - Credit return and ``rst_core_n``
-     - The credits that the fabric holds stay valid. No new credit is granted
-       until the core has left reset and the crossing FIFO flush is done.
+     - The credits that the fabric holds stay valid. No credit is granted
+       while the credit logic sees the core reset (section 2.2).
    * - AHB access pending and a reset of its far domain
-     - ERROR (section 6.3).
+     - ERROR, or OKAY if its acknowledge reaches the slave first
+       (section 6.3).
    * - AHB access pending and ``rst_ahb_n``
      - The access is abandoned. A pending ``TSMAPi`` or trail-trace RAM
        write may or may not have been made. The map itself is cleared only
@@ -523,6 +567,8 @@ given in the following table.
 
 * ``rst_cli_n`` must also clear the fabric's credit state, since the mapper
   forgets every credit that the fabric holds.
+* The fabric keeps the credits that it holds for a client across changes of
+  the client's ``SERVICE`` bit.
 * The framer must not request words before its first ``line_frame_start``.
   Such requests give ``line_valid`` 0.
 * The AHB master must leave two rising edges of ``hclk`` after ``rst_ahb_n``

@@ -80,9 +80,20 @@ Every gate is forced open while its domain's reset is asserted and while a
 flush or context clear that it carries is in progress, because registers
 behind a closed gate cannot take a synchronous reset.
 
-Each domain's reset is also synchronized into the other two domains, where it
-flushes the crossings. The effect of each reset alone is given in the
-following table.
+Each domain's reset also reaches the two other domains. It resets their
+sides of the crossing FIFO at once, through a ``kgmp_reset_sync`` that
+asserts with the port. Logic that decides on another domain's reset without
+being reset by it (credits and beat drops on ``clk_cli``, frame roll-back
+and counts on ``clk_core``, the far ends of the register handshakes) takes
+it through a two-flop synchronizer on its own clock, so that all of its
+registers see the reset from the same edge, the third rising edge after the
+port asserts, and are released on the second after the port deasserts.
+Credits and beat drops also stop with the FIFO write-side flush, so they see
+``rst_core_n`` from the second edge until the flush is done. The AHB slave
+decides on a core or client reset from the third rising edge of ``hclk``.
+A synchronizer that resolves one edge late adds one edge. The timing at the
+ports is given in the interface reference, section 2.2. The effect of each
+reset alone is given in the following table.
 
 ===============  ============================================================
 Reset            Effect
@@ -97,24 +108,30 @@ Reset            Effect
                  core is in reset are dropped and counted, and the credits
                  held by the fabric stay valid. ``line_valid`` is 0 and
                  ``line_data`` is zero until the first ``line_frame_start``.
-                 A pending AHB access to the core ends with ERROR.
+                 A pending AHB access to the core ends with ERROR unless
+                 its acknowledge reaches the slave first.
 ``rst_cli_n``    Clears the client side: input registers, held-credit counts,
                  drop counters and the FIFO write side. The fabric clears its
                  own credit state with the same reset (section 16). The FIFO
-                 read side is flushed, and each partial frame in the buffer
-                 manager is discarded. A pending AHB read of a drop counter
-                 ends with ERROR.
+                 read side is flushed. From the third ``clk_core`` edge each
+                 frame still open in the buffer manager is rolled back and
+                 counted once as a discard, while a frame whose last beat
+                 was processed before then is kept. A pending AHB read of a
+                 drop counter ends with ERROR unless its acknowledge reaches
+                 the slave first.
 ``rst_ahb_n``    Clears the register file to its reset values, so every
                  ``SERVICE`` bit becomes 0 and every client leaves service by
                  the normal sequence. A pending handshake is aborted and its
-                 late acknowledge is ignored.
+                 late acknowledge is ignored. A map or trail-trace write
+                 pending when the reset asserts may or may not be made.
 ===============  ============================================================
 
-No port accepts a transfer while the logic behind it is in reset.
-``cli_credit_valid`` is 0 while ``rst_cli_n`` is asserted and until the core
-side has left reset. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY while
-``rst_ahb_n`` is asserted. An AHB access to a register or RAM in a domain that
-is in reset ends with the two-cycle ERROR response.
+``cli_credit_valid`` is 0 from the first ``clk_cli`` edge after ``rst_cli_n``
+asserts, and from the second after ``rst_core_n`` asserts, until both sides
+have left reset and the FIFO flush is done. ``ahb_hreadyout`` is 1 and
+``ahb_hresp`` is OKAY while ``rst_ahb_n`` is asserted. An AHB access to a
+register or RAM in a domain that is in reset ends with the two-cycle ERROR
+response.
 
 2.3 Modes
 ---------
@@ -211,15 +228,17 @@ and not yet read by the core (``queued``). A credit for client ``k`` is
 granted only while all of the following hold:
 
 * client ``k`` is in service (its ``SERVICE`` bit, synchronized to
-  ``clk_cli``) and the core side is not in reset;
+  ``clk_cli``) and the credit logic does not see the core reset
+  (section 2.2);
 * ``held + queued`` is below 6, the client's share of the crossing FIFO
   (8 x 6 = 48 of its 64 entries as built, 60 with ten clients);
 * ``space_ok[k]`` from the core, synchronized to ``clk_cli``, is 1.
 
-The core sets ``space_ok[k]`` while packet buffer ``k`` has at least 12 free
-words and the descriptor queue has at least 3 free entries for ``k``. Words
-and entries are counted as used from the cycle in which the core reads the
-beat that needs them from the crossing FIFO, and ``space_ok[k]`` crosses to
+The core sets ``space_ok[k]`` while client ``k`` is in ``FILL`` or ``RUN``
+(section 8.7), packet buffer ``k`` has at least 12 free words and the
+descriptor queue has at least 3 free entries for ``k``. Words and entries
+are counted as used from the cycle in which the core reads the beat that
+needs them from the crossing FIFO, and ``space_ok[k]`` crosses to
 ``clk_cli`` no later than the read pointer that frees that beat's entry. Since
 at most 6 beats of a client are ever outstanding, 6 beats need at most 12
 words, and 6 consecutive beats close at most 3 frames that need a
@@ -256,10 +275,10 @@ open is dropped.
 4.5 Root gate of ``clk_cli``
 ----------------------------
 
-The root gate is open while any of the following holds: ``rst_cli_n`` is
-asserted (synchronized), the core side is in reset or its FIFO flush is in
-progress, any client is in service, or ``queued`` is not zero for some
-client.
+The root gate is open while any of the following holds: ``rst_cli_n`` or
+``rst_core_n`` is asserted (through its ``kgmp_reset_sync`` on ``clk_cli``),
+the FIFO write side is flushing, any client is in service, or ``queued`` is
+not zero for some client.
 
 5. Data path
 ============
@@ -558,7 +577,8 @@ Row     Column   Content
 JC3 uses the generator x^8 + x^3 + x^2 + 1 with an initial value of 0,
 processing JC1 then JC2, most significant bit first. Cm is sent in full
 every multiframe and the increment and decrement indicators are not used.
-Columns 15 and 16 of rows 1 to 3 of a frame whose slot has no owner are 0.
+Columns 15 and 16 of rows 1 to 3 are 0 in every frame other than one that
+carries a client's JC bytes.
 
 The nominal Cm of an ODU2 in 8 slots of an OPU4 is
 15,200 x (ODU2 rate / OPU4 slot rate) = 3,472,192 / 237 =
@@ -622,7 +642,9 @@ word-aligned addresses are accepted; any other transfer ends with ERROR. A
 read of an unused address returns 0 and a write to it is ignored, both with
 OKAY. Registers in ``hclk`` answer with no wait state. Accesses that reach
 another domain wait for a handshake with it and end with ERROR if that
-domain is in reset when the access starts or enters reset before it ends.
+domain is in reset when the access starts or enters reset while it is
+pending. A pending access whose acknowledge reaches the slave before the
+slave sees the reset ends with OKAY (interface reference, section 6.3).
 ERROR takes two cycles: ``ahb_hreadyout`` 0 then 1, with ``ahb_hresp`` 1 in
 both.
 
@@ -691,10 +713,10 @@ cleared, filled or drained                    latest synchronized value at
 credit return and ``rst_cli_n``               no credit is returned in the
                                               cycle after ``rst_cli_n``
                                               asserts or while it is asserted
-credit return and ``rst_core_n``              held credits stay valid; no new
-                                              credit is granted until the core
-                                              side has left reset and its
-                                              flush is done
+credit return and ``rst_core_n``              held credits stay valid; no
+                                              credit is granted while the
+                                              credit logic sees the core reset
+                                              (section 2.2)
 ============================================  ================================
 
 The PSI of the OPU4 (section 8.6) is read from the core copy of the map, so
@@ -1095,6 +1117,8 @@ corner that required it.
 
 * ``rst_cli_n`` must also clear the fabric's credit state, since the mapper
   forgets every credit that the fabric holds.
+* The fabric keeps the credits that it holds for a client across changes of
+  the client's ``SERVICE`` bit.
 * The framer must not request words before it asserts the first
   ``line_frame_start``; such requests give ``line_valid`` 0.
 * Software sets the TS map for a client before it sets the client's
