@@ -390,8 +390,9 @@ Liberty             SS, TT, FF              timing model of the ports, one file 
 Verilog netlist     \-                      final netlist with the scan chains stitched
 SPEF                SS, TT, FF              extracted parasitics of the routed block
 SDC                 ``func``,               clocks, case analysis, port budgets of section 6
-                    ``scan_shift``,         and the exceptions with their reasons
-                    ``scan_capture``
+                    ``scan_shift``,         as plain delays on their clocks, and the
+                    ``scan_capture``, each  exceptions with their reasons, one file per mode
+                    at SS, TT, FF           and corner
 ==================  ======================  ==================================================
 
 Each Liberty model is written in a session with one corner only, because
@@ -404,6 +405,15 @@ the top must not derate the model's cell again. The model leaves out the
 paths inside the block. A flat timing run of
 the top reads the netlist and the SPEF of each corner for each instance,
 under the instance's name.
+
+Each SDC view is written from its mode's constraints in a session of one
+corner on the final database and its SPEF. The constraints count each port
+budget from the clock arrival at a reference register that sign-off picks,
+and the view folds that arrival into the delay as a number, the late
+arrival into the maximum and the early one into the minimum, so it needs
+no other file. Its header lists the arrivals beside the mean of section
+4.2. Read with propagated clocks, the view gives every port the setup and
+hold slack of the mode constraints within 0.005 ps.
 
 8.2 Corners
 -----------

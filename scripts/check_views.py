@@ -3,6 +3,7 @@
 # check_views.py : hand-off views against each other and the RTL
 # ===========================================================================
 
+import math
 import os
 import re
 import sys
@@ -14,6 +15,8 @@ ROUTING_LAYERS = [f"M{index}" for index in range(1, 8)]
 RELATIVE_TOLERANCE = 0.01
 ABSOLUTE_TOLERANCE = 0.5
 SIZE_TOLERANCE = 0.001
+SLACK_TOLERANCE = 0.005
+SDC_LEFTOVERS = ("at_mean_arrival", "mean_clock_arrival", "-reference_pin", "/opt/signoff")
 
 problems = []
 
@@ -427,6 +430,95 @@ def check_arcs(corner, liberty, report):
 
 
 # ---------------------------------------------------------------------------
+# SDC views
+# ---------------------------------------------------------------------------
+
+# Port slacks as a session wrote them, or None with the session's first
+# error when it stopped before the end line.
+def port_slacks(path, label, log):
+    if os.path.isfile(path) and os.path.getsize(path) > 0:
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+    else:
+        lines = []
+    if not lines or lines[-1] != "end":
+        reason = "no end line" if lines else "no report"
+        if os.path.isfile(log):
+            with open(log, errors="replace") as stream:
+                errors = [line.strip() for line in stream if line.startswith("Error")]
+            if errors:
+                reason = errors[0]
+        problem(f"{label} ({reason}, {os.path.basename(log)})")
+        return None
+    slacks = {}
+    for number, line in enumerate(lines[:-1], 1):
+        words = line.split()
+        try:
+            if len(words) != 4 or words[0] != "port":
+                raise ValueError
+            slacks[words[1]] = {"max": float(words[2]), "min": float(words[3])}
+        except ValueError:
+            raise Unparsed(f"sdc: unparsed line {number} '{line}' in {path}")
+    return slacks
+
+
+def check_sdc_views(views, check):
+    expected = {f"{TOP}_{mode}_{corner}.sdc": (mode, corner) for mode in MODES for corner in CORNERS}
+    for name in sorted(os.listdir(views)):
+        if name.startswith(TOP) and name.endswith(".sdc") and name not in expected:
+            problem(f"sdc: {name} is no view of a mode and corner")
+    read_back = compared = 0
+    worst = 0.0
+    for name, (mode, corner) in expected.items():
+        label = f"sdc {mode} {corner}"
+        text = read(os.path.join(views, name))
+        if text is not None:
+            for word in SDC_LEFTOVERS:
+                if word in text:
+                    problem(f"{label}: still refers to {word}")
+            if not ("set_input_delay" in text and "set_output_delay" in text):
+                problem(f"{label}: no port budgets")
+            comment = " ".join(line[1:].strip() for line in text.splitlines() if line.startswith("#"))
+            if f"from constraints/{TOP}_{mode}.sdc for the {corner} corner" not in comment:
+                problem(f"{label}: the header names another mode file or corner")
+        stem = os.path.join(check, f"sdc_{mode}_{corner}")
+        constraints = port_slacks(f"{stem}_constraints.txt",
+                                  f"{label}: mode constraints not timed", f"{stem}.log")
+        view = port_slacks(f"{stem}_view.txt", f"{label}: not read on its own", f"{stem}_view.log")
+        if constraints is None or view is None:
+            continue
+        read_back += 1
+        if not any(math.isfinite(value) for slacks in constraints.values() for value in slacks.values()):
+            problem(f"{label}: no port has a finite slack with the mode constraints")
+        for port in sorted(set(constraints) ^ set(view)):
+            problem(f"{label}: port {port} timed in one session only")
+        misses = []
+        view_worst = 0.0
+        for port in sorted(set(constraints) & set(view)):
+            for side in ("max", "min"):
+                ours, theirs = view[port][side], constraints[port][side]
+                if ours == theirs:
+                    difference = 0.0
+                elif math.isinf(ours) or math.isinf(theirs):
+                    difference = math.inf
+                else:
+                    difference = ours - theirs
+                compared += 1
+                view_worst = max(view_worst, abs(difference))
+                if abs(difference) > SLACK_TOLERANCE:
+                    misses.append((abs(difference), f"{port} {side} {ours:.3f} ps with the view"))
+        worst = max(worst, view_worst)
+        if misses:
+            print(f"{label}: {len(misses)} port slacks differ from the mode constraints: FAIL")
+            worst_miss = max(misses)
+            problem(f"{label}: {len(misses)} port slacks differ from the mode constraints, worst "
+                    f"{worst_miss[1]}, off {worst_miss[0]:.3f} ps")
+        else:
+            print(f"{label}: {len(view)} ports, slacks within {view_worst:.4f} ps of the mode constraints: PASS")
+    return read_back, compared, worst
+
+
+# ---------------------------------------------------------------------------
 # Comparisons
 # ---------------------------------------------------------------------------
 
@@ -484,10 +576,6 @@ def check_files(views):
         head = read_head(os.path.join(views, f"{TOP}_{corner}.spef"), 2000)
         if head is not None and f'*DESIGN "{TOP}"'.encode() not in head:
             problem(f"spef: {corner} names another design")
-    for mode in MODES:
-        text = read(os.path.join(views, f"{TOP}_{mode}.sdc"))
-        if text is not None and not ("set_input_delay" in text and "set_output_delay" in text):
-            problem(f"sdc: {mode} has no port budgets")
     head = read_head(os.path.join(views, f"{TOP}.gds"), 4)
     if head is not None and head != b"\x00\x06\x00\x02":
         problem("gds: no GDSII header")
@@ -546,6 +634,15 @@ def main():
             summary.append(f"worst {worst[0]} off {worst[1]:+.2f} ps")
 
         check_files(views)
+    except Unparsed as error:
+        problem(str(error))
+
+    # The SDC views are checked apart, so that an unparsed view above
+    # leaves their findings in the log.
+    try:
+        read_back, compared, worst_slack = check_sdc_views(views, check)
+        summary.append(f"{read_back} of {len(MODES) * len(CORNERS)} SDC views read on their own, "
+                       f"{compared} port slacks within {worst_slack:.4f} ps of the mode constraints")
     except Unparsed as error:
         problem(str(error))
 
