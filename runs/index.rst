@@ -140,3 +140,7 @@ route, then ``make signoff`` at ``e348fba``, stopped in the ECO's second
 pass; its rows are the routed database as the ECO read it (R20's
 figures) and the ECO's first pass, whose port hold step cost 86.8 ps of
 setup on ``line_req``.
+R24 (``r24_reset_views.rst``) is ``make signoff`` in a clean clone of
+``ca05d1e``, the RTL with the reset decision views, stopped after its
+detailed route (0 violations; setup +31.65 ps, hold -4.67 ps and 793 slew
+pins as extracted); it has no sign-off run.

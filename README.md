@@ -62,6 +62,21 @@ the routed stages read the SPEF before the SDC (references within 0.7 ps
 of their mean) and the 20 ps step pads the test inputs only. No build
 with these changes has reached sign-off.
 
+The RTL changed at commit `ca05d1e`: logic that decides on another
+domain's reset (credits and drops on `clk_cli`, frame roll-back and
+counts on `clk_core`, the far ends of the register handshakes) now takes
+it through a two-flop synchronizer on its own clock, so that every such
+register sees the assertion at one edge (interface reference, section
+2.2), and the GMP engine's slot assertion checks only entity starts that
+can reach the line. Release 1.3 is a layout of the earlier RTL. R24
+(`runs/r24_reset_views.rst`) built the changed RTL in a clean clone to
+detailed route with 0 violations (setup +31.65 ps, hold -4.67 ps and 793
+slew pins as extracted before the ECO); it was stopped before the ECO
+passes and has no sign-off run, so no layout of the current RTL is
+signed off. Since `da0f45f` `make views` writes one standalone SDC view
+for each mode and corner, with the port references folded in as
+numbers.
+
 Earlier builds of the same RTL: release 1.2 (run R15 after the reroute
 stage, `runs/release_1_2.rst`) at 90, 36 and 31 slew pins with setup
 +19.8 ps and hold +0.3 ps; release 1.1 (run R13,
@@ -201,7 +216,9 @@ shift of the encapsulator is held in ten copies, one for each group of four
 bytes (setup -62.4 ps on its select network), and the constant header and
 select bits are written as constants (19 registers without a partner in
 the register comparison). The merge is written in generate loops, which
-Icarus accepts. Run R10, section 2, gives the reasons and figures. A later
+Icarus accepts. Run R10, section 2, gives the reasons and figures. It
+changed again at commit `ca05d1e` for the reset decisions across domains
+(R24, section 1, and the commit message). A later
 change to `rtl/` needs a reason from a sign-off or run report, a design
 review item or a failing test, named in its commit message.
 
