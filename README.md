@@ -262,7 +262,7 @@ SIGNOFF OPEN.
 | `make cts hold` | clock trees with port buffers, setup repair with 50 ps margin, hold repair by mode at SS and then at FF |
 | `make groute route` | global route, one repair on the routed wires (slew and capacitance, setup with 25 ps margin, hold by mode) and a full route of the repaired design, antennas and fill; detailed route |
 | `make final` | final database, DEF, netlist and GDS from the reroute stage (`FINAL_FROM=eco`, `eco1` or `route` takes them from the ECO stage's second or first pass or from the detailed route) |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and the SDC of each mode, compared by `scripts/check_views.py` |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and a standalone SDC for each mode and corner, compared and read back by `scripts/check_views.py` |
 | `make eco1 eco` | repair on extracted parasitics in two passes (slew and capacitance, setup by Vt swap and sizing, hold by mode), each with the touched nets routed again and its input extracted in a session of its own |
 | `make reroute` | the ECO database's detoured nets with a slew or capacitance miss routed again; the final views come from it |
 | `make leakage` | cells off the clock network of the reroute stage's database swapped to a higher Vt where setup, hold and slew allow (`FINAL_FROM=leakage` takes the views from it; `runs/r21_leakage.rst`) |
