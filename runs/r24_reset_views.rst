@@ -82,9 +82,10 @@ ended at 49,419, 12,437, 10,877 and 1,193 violations, the later ones at
 * The ECO's first pass had begun when the build was stopped at 11:40, to
   sign off the routed database instead (``make signoff FINAL_FROM=route``
   in the same clone at ``da0f45f``, which changes no stage's stamp). That
-  run was stopped in its final stage by the end of the working time, so
-  R24 has no final database, no ``signoff run``, no picture and no
-  figure after the detailed route.
+  run wrote the final database from the detailed route at 14:37, and its
+  ``signoff run`` was stopped in the timing checks by the end of the
+  working time, so R24 has no sign-off verdict and no figure after the
+  detailed route.
 * No layout of the RTL of ``ca05d1e`` has been signed off. Release 1.3
   stays the current release and is a layout of the earlier RTL.
 * If ``/var/cache/kelowna_gmp/r24`` survives, ``git pull`` there and
