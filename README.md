@@ -189,8 +189,18 @@ cause and attempts:
   from that netlist. The cause was read in R22 (port references picked
   before the SPEF was read); its fix in the routed stages has not run in
   a full build
-* mutants, at 25 of 30 after three attempts: the five survivors change no
-  output in any cycle of the bench and were not decided by the proof
+* mutants: release 1.3 (earlier RTL) at 25 of 30 after three attempts,
+  the five survivors changing no output in any cycle of the bench and not
+  decided by the proof. The RTL of `ca05d1e` has a new draw, 26 of 30
+  and 18 of 20 control, which meets the bar (R24 sign-off run on its
+  routed database, runs/r24_reset_views.rst); its survivors, not yet
+  answered by better tests, are client 3's entity-start lane bit 0 stuck
+  (gmp_engine:486), the scan-mode select of the `cli_rst_seen_core_n`
+  decision view stuck at 0 (clock_reset:173), crossing-FIFO macro 1
+  written on the falling edge (ram_fifo_64x64:17), the descriptor RAM's
+  chip enable held high (ram_64x28:14), and in the control set the
+  buffer manager's `out_clear` select (buffer_manager:316) and the
+  service synchronizer's reset of client 0 (gmp_engine:194)
 * the longest scan chain, 929 flops, 9.6% over the mean of all 16 chains
   against a goal of 5%: with one domain a chain and the 103 `hclk` flops
   on a chain of their own, no sharing comes below 5.9% (R10 section 2);
@@ -240,8 +250,9 @@ lock,design,bench,mutants` and `--only lock,design,bench,coverage`,
 synthesis and the flow through placement with its placed timing report,
 the check for unconstrained endpoints, empty constraints, illegal placement
 and open supplies, the early sign-off run on the placed database and the
-floorplan check. The mutants item is on the pending list, so its run ends
-SIGNOFF OPEN.
+floorplan check. Since the RTL of `ca05d1e` the mutants item passes on
+its own draw (26 of 30, control 18 of 20), so its run ends with that
+item passed and no pending row.
 
 ## Make targets
 
