@@ -89,13 +89,13 @@
       "+test=workload",
       "+test=idle",
       "+test=reset_core",
-      "+test=reset_cli",
+      "+test=reset_sweep",
       "+test=reset_ahb",
       "+test=errors",
       "+test=service",
       "+test=interleaved",
       "+test=short_frames",
-      "+test=gfp_header",
+      "+test=slot_move",
       "+test=quiet_clients",
       "+test=gate_closed"
     ]

@@ -66,7 +66,8 @@ are listed in the following table with the run or script that covers them.
      - Each reset is synchronized into the other domains, a pending
        handshake is aborted and its late acknowledge ignored, and an access
        to a domain in reset ends with the two-cycle ERROR (spec 2.2, 9.1).
-     - ``test=reset_core``, ``test=reset_cli``, ``test=reset_ahb``
+     - ``test=reset_core``, ``test=reset_sweep`` (its first ``rst_cli_n``
+       pulse), ``test=reset_ahb``
    * - R5
      - After ``rst_core_n`` the framer requests every cycle while staging is
        empty, no Cm is announced and the OPU4 position is unknown until the
@@ -107,8 +108,8 @@ are listed in the following table with the run or script that covers them.
      - Every core header and idle frame is XORed with B6AB31E0 after the
        cHEC is computed, so an idle frame leaves as B6 AB 31 E0 (spec 6.1,
        6.2).
-     - ``test=gfp_header``, with B6 EF 39 A0 and B6 AB 31 E0 typed in from
-       ITU-T G.7041
+     - ``test=slot_move``, whose entering client's first frame is compared
+       with B6 EF 39 A0 and B6 AB 31 E0 typed in from ITU-T G.7041
    * - R9
      - 1,770 SRAM inputs with a 50 ps hold at every corner, registers beside
        the pins and a macro clock tree spread over 165 ps need about five
@@ -211,13 +212,21 @@ Run                        Checks
                            throughput and the Cm sequence, activity for power
 ``test=idle``              every client out of service, activity for idle power
 ``test=reset_core``        ``rst_core_n`` alone in mid-traffic, access after it
-``test=reset_cli``         ``rst_cli_n`` alone in mid-traffic, access after it
+``test=reset_sweep``       each far reset alone, 20 pulses each at swept phases
+                           of the receiving clock under traffic: credits back
+                           to 6, rate after the release, DROPS, FRAMES and
+                           DISCARDS within the windows the pulses allow; the
+                           first ``rst_cli_n`` pulse meets a pending
+                           drop-counter read and checks the release edges
 ``test=reset_ahb``         ``rst_ahb_n`` alone in mid-traffic, access after it
 ``test=errors``            errored, runt and oversize frames
 ``test=service``           a client leaving and re-entering service under load
 ``test=interleaved``       the interleaved slot map
 ``test=short_frames``      65-, 66-, 81- and 97-byte frames on every client
-``test=gfp_header``        core header and idle bytes against typed-in values
+``test=slot_move``         slots of OFF clients released and moved while the
+                           others run, then both enter service; the first
+                           frame's core header and idle bytes against typed-in
+                           values
 ``test=quiet_clients``     clients holding credits without sending
 ``test=gate_closed``       beats and a core reset while the root gate is closed
 assertions                 staging overflow and underflow, in every run

@@ -76,24 +76,68 @@ The detailed route took 2 h 41 min. Its first optimization iterations
 ended at 49,419, 12,437, 10,877 and 1,193 violations, the later ones at
 260, 61, 10, 4 and 0.
 
-4. Not done
+4. Sign-off of the detailed route without the ECO
+=================================================
+
+The ECO's first pass had begun when the build was stopped at 11:40, to
+sign off the routed database as it stood (``make signoff FINAL_FROM=route
+NUM_CORES=12 SIGNOFF_CORES=12`` in the same clone at ``da0f45f``, which
+changes no stage's stamp). The final database was written from the
+detailed route at 14:37 and the ``signoff run`` ended after 2,830 s with
+SIGNOFF FAIL: 24 groups passed; failed ``slack`` and ``mutants``; open
+``electrical``.
+
+* ``slack``: hold at FF misses at one endpoint in ``func`` (-3.87 ps) and
+  three in each scan mode (-3.69 ps, 8.05 ps in all), the worst
+  ``u_crossbar.g_rotate[6].bytes[41]`` to the scan input of
+  ``line_data[2]``; setup met (+31.6 ps). This is what the ECO stage is
+  for.
+* ``electrical``: 791 slew pins at SS, 14 at TT, 10 at FF, worst 486.4 ps,
+  before the ECO's slew repair.
+* ``mutants``: the item itself met its bar on the new draw (26 of 30,
+  control 18 of 20); it failed only because its pending row no longer
+  covered a miss. The row was removed in ``f1b8b10``.
+* ``gatesim``, ``equiv``, ``rtl``, ``crossings``, ``lvs``, ``drc``,
+  ``routing``, ``power``, ``ir``, ``sdc``, ``clocks``, ``corners`` and
+  ``macros`` passed on this database.
+
+5. Bench runs for the repair
+============================
+
+The bench holds at most twelve runs (``design`` item ``bench/runs``: a
+first try with fourteen failed it), so two runs were widened to carry the
+new checks with the old ones:
+
+* ``test=reset_sweep`` (seed 13) takes the place of ``test=reset_cli``:
+  20 pulses of each far reset alone, at phases swept over the receiving
+  clock's cycle, under traffic on every client. After each it checks that
+  every client is back at 0.9 of full rate or more, that the block tops
+  the fabric up to exactly 6 credits, and DROPS, FRAMES and DISCARDS
+  within the windows that the pulses allow. Its first ``rst_cli_n`` pulse
+  meets a pending drop-counter read and checks the ERROR response and the
+  release edges, as ``test=reset_cli`` did.
+* ``test=slot_move`` (seed 14) takes the place of ``test=gfp_header``:
+  the slots of an ``OFF`` client are released, one slot moves from one
+  ``OFF`` client to another and both take the free slots while the other
+  six run; then both enter service, the first frame of the last client is
+  compared with the header and idle bytes typed in from ITU-T G.7041, as
+  ``test=gfp_header`` did for client 0, and every client's rate, Cm
+  registers and counters are checked.
+
+On the RTL of ``e5adefe`` (before ``ca05d1e``), in a worktree with the new
+bench files, ``test=slot_move`` fails: ``kgmp_gmp_engine.sv:511:
+Assertion failed in kelowna_gmp_tb.dut.u_gmp_engine.g_gmp[7]: entity
+start of client 7 on a lane it does not own``. ``test=reset_sweep``
+passes there: zero-delay simulation cannot show a register taking a
+reset one edge apart from another, so it checks the documented outcomes
+only. On the current RTL all twelve runs pass (``make bench``, 52 s of
+simulation; lowest share of full rate after a release 0.988).
+
+6. Not done
 ===========
 
-* The ECO's first pass had begun when the build was stopped at 11:40, to
-  sign off the routed database instead (``make signoff FINAL_FROM=route``
-  in the same clone at ``da0f45f``, which changes no stage's stamp). That
-  run wrote the final database from the detailed route at 14:37, and its
-  ``signoff run`` was stopped in the timing checks by the end of the
-  working time, so R24 has no sign-off verdict and no figure after the
-  detailed route.
-* No layout of the RTL of ``ca05d1e`` has been signed off. Release 1.3
-  stays the current release and is a layout of the earlier RTL.
-* If ``/var/cache/kelowna_gmp/r24`` survives, ``git pull`` there and
-  ``make signoff NUM_CORES=12`` continue from the ECO's first pass, since
-  the stamps to the detailed route are unchanged.
+* R24 continues from the ECO's first pass in the same clone
+  (``make signoff NUM_CORES=12``); until it ends, no layout of the RTL of
+  ``ca05d1e`` is signed off, and release 1.3 stays the current release.
 * The standalone SDC views (``make views``) were tested on this build's
   hold database with an estimated SPEF only.
-* Bench runs for the reset sweep and the slot move were written but not
-  committed: the draft replaced the ``reset_cli`` and ``gfp_header`` runs
-  instead of adding to them. The slot-move run has not been shown to fail
-  on the RTL before ``ca05d1e``.

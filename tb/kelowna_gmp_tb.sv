@@ -880,35 +880,6 @@ module kelowna_gmp_tb;
     end
   endtask
 
-  // rst_cli_n alone with a drop-counter read pending
-  task automatic run_reset_cli();
-    realtime reset_start;
-    int assert_edge;
-    setup(MAP_CONTIGUOUS, ALL_CLIENTS, 1'b1);
-    enable_traffic(ALL_CLIENTS, PATTERN_MIXED);
-    wait_ns(300.0);
-    start_framer();
-    wait_until(multiframe_time(1, framer_started) + cycles(3000));
-    start_pending_read(REG_DROPS + 12'h030);
-    rst_cli_n = 1'b0;
-    reset_start = $realtime;
-    assert_edge = hclk_edges;
-    for (int k = 0; k < CLIENTS; k++) begin
-      mark_frames(k, reset_start - 400.0, reset_start + 40.0 + 400.0, OPTIONAL);
-    end
-    check_pending_error(assert_edge, "DROPS_3 read");
-    wait_until(reset_start + 40.0);
-    release_at_hclk(CLI);
-    check_release(REG_DROPS + 12'h030, 32'h0000FFFF, 32'h0, "DROPS_3");
-    wait_until(multiframe_time(1, framer_started) + cycles(12000));
-    stop_traffic();
-    wait_ns(4000.0);
-    for (int k = 0; k < CLIENTS; k++) begin
-      u_ahb.read_expect(REG_DROPS + 12'(16 * k), 32'h0000FFFF, 32'h0, $sformatf("DROPS_%0d", k));
-      check_received_after(k, reset_start + 500.0, 5);
-    end
-  endtask
-
   // rst_ahb_n alone with a trail-trace read pending; every client leaves
   task automatic run_reset_ahb();
     realtime reset_start;
@@ -1140,58 +1111,6 @@ module kelowna_gmp_tb;
     check_counters("after the short frames");
   endtask
 
-  // Header bytes typed in from ITU-T G.7041
-  task automatic run_gfp_header();
-    logic [7:0] typed [12];
-    int index;
-    int idles;
-    $readmemh("tests/cases/gfp_header.hex", typed);
-    for (int i = 0; i < 12; i++) begin
-      if ($isunknown(typed[i])) begin
-        fail("tests/cases/gfp_header.hex cannot be read");
-        finish_run();
-      end
-    end
-    setup(MAP_CONTIGUOUS, ALL_CLIENTS, 1'b1);
-    capture_client = 0;
-    fabric_budget[0] = 1;
-    fabric_budget[7] = 1;
-    enable_traffic(16'h0081, PATTERN_64);
-    wait_ns(300.0);
-    start_framer();
-    wait_until(multiframe_time(1, framer_started) + cycles(2000));
-
-    // Idles, the frame's two headers, 64 bytes, then idles again
-    index = 0;
-    idles = 0;
-    while (index + 4 <= capture.size() && {capture[index], capture[index + 1], capture[index + 2],
-           capture[index + 3]} == {typed[0], typed[1], typed[2], typed[3]}) begin
-      index += 4;
-      idles++;
-    end
-    $display("NOTE client 0 sent %0d idle frames before its frame", idles);
-    if (capture.size() < index + 8 + 64 + 16) begin
-      fail($sformatf("only %0d GFP bytes of client 0 seen", capture.size()));
-    end else begin
-      for (int i = 0; i < 8; i++) begin
-        if (capture[index + i] != typed[4 + i]) begin
-          fail($sformatf("GFP byte %0d of the 64-byte frame is %02h, typed-in value %02h",
-                         i, capture[index + i], typed[4 + i]));
-        end
-      end
-      index += 8 + 64;
-      for (int i = 0; i < 16; i++) begin
-        if (capture[index + i] != typed[i % 4]) begin
-          fail($sformatf("idle byte %0d after the frame is %02h, typed-in value %02h",
-                         i, capture[index + i], typed[i % 4]));
-        end
-      end
-    end
-    if (idles == 0 && capture.size() >= 4) begin
-      $display("NOTE client 0 frame began at its first GFP byte");
-    end
-  endtask
-
   // Only the last client sends; the others hold their credits. The last
   // client owns slot 80, so its JC bytes come in the frame with OMFI 79.
   task automatic run_quiet_clients();
@@ -1308,6 +1227,610 @@ module kelowna_gmp_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Reset sweep
+  // -------------------------------------------------------------------------
+
+  localparam int  SWEEP_STEPS  = 20;
+  localparam real SWEEP_HOLD   = 40.0;
+  localparam real SWEEP_RESUME = 1000.0;
+  localparam real SWEEP_PACE   = 0.9;
+
+  // A beat driven this long before a reset has left the crossing FIFO and
+  // been decided by the core
+  localparam real DECIDED = 200.0;
+
+  // A client leaves CLEAR this long after rst_core_n deasserts
+  localparam real CLEARED = 60.0;
+
+  bit      ambiguous     [CLIENTS][MAX_RECORDS];
+  realtime paused_at;
+  int  discards_sure [CLIENTS] = '{default: 0};
+
+  // Beats driven in [least_from, least_to] must be dropped, and every beat
+  // of a frame with a beat in [most_from, most_to] may be, including those
+  // sent after the check
+  typedef struct {
+    realtime least_from;
+    realtime least_to;
+    realtime most_from;
+    realtime most_to;
+  } drop_window_t;
+
+  drop_window_t drop_windows [$];
+  real lowest_pace = 1.0;
+
+  function automatic int beats_within(int k, realtime from, realtime to);
+    int count;
+    count = 0;
+    foreach (beat_log[k][i]) begin
+      if (beat_log[k][i].driven >= from && beat_log[k][i].driven <= to) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Frames with a beat in [from, to], or begun by 'to' and still open
+  function automatic bit touches(int k, int s, realtime from, realtime to);
+    return sent[k][s].first_beat <= to && (sent[k][s].last_beat >= from || !sent[k][s].complete);
+  endfunction
+
+  // Frames that may be stored, discarded or lost; those sent whole must
+  // still arrive intact if they arrive. Frames begun up to 'optional_to' may be
+  // lost as well. Frames are flagged when the reset asserts, since a later
+  // frame can arrive before the window closes, and again once it has.
+  function automatic void flag_frames(realtime from, realtime to, realtime optional_to);
+    for (int k = 0; k < CLIENTS; k++) begin
+      optional_until[k] = optional_to;
+      for (int s = 0; s < sent_count[k]; s++) begin
+        if (!sent[k][s].received && touches(k, s, from, to)) begin
+          ambiguous[k][s] = 1'b1;
+          if (sent[k][s].status == MUST) begin
+            set_status(k, s, OPTIONAL);
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Share of full rate over [from, now], from the lateness of frame starts.
+  // A frame that is due and has not started counts as late up to now, so a
+  // client left without credits scores 0.
+  function automatic real pace(int k, realtime from);
+    real late;
+    late = 0.0;
+    for (int s = 0; s < sent_count[k]; s++) begin
+      if (sent[k][s].first_beat >= from) begin
+        late += sent[k][s].first_beat - ((sent[k][s].earliest > from) ? sent[k][s].earliest : from);
+      end
+    end
+    if (u_fabric.next_start[k] < $realtime) begin
+      late += $realtime - ((u_fabric.next_start[k] > from) ? u_fabric.next_start[k] : from);
+    end
+    return 1.0 - late / ($realtime - from);
+  endfunction
+
+  // Wait for a rising edge of the receiving clock, then until 'lead' ns
+  // before the next one
+  task automatic land_before_edge(int domain, real lead);
+    real period;
+    if (domain == CLI) begin
+      @(posedge clk_cli);
+      period = period_ns * 1.99;
+    end else begin
+      @(posedge clk_core);
+      period = period_ns;
+    end
+    #(period - lead);
+  endtask
+
+  // Traffic runs for a while after the release, then every client in
+  // service must be sending at its rate. The fabric then pauses, and the
+  // block must top every client up to exactly its 6 credits.
+  task automatic resume_and_pause(string name, realtime resumed);
+    real share;
+    wait_until(resumed + SWEEP_RESUME);
+    for (int k = 0; k < CLIENTS; k++) begin
+      share = pace(k, resumed + 300.0);
+      if (share < lowest_pace) begin
+        lowest_pace = share;
+      end
+      if (share < SWEEP_PACE) begin
+        fail($sformatf("%s: client %0d sent at %0.3f of full rate after the release", name, k, share));
+      end
+      fabric_pause[k] = 1'b1;
+    end
+    paused_at = $realtime;
+    wait_ns(300.0);
+    for (int k = 0; k < CLIENTS; k++) begin
+      if (credits_held[k] != MAX_CREDITS) begin
+        fail($sformatf("%s: fabric holds %0d credits for client %0d with its beats paused, expected %0d",
+                       name, credits_held[k], k, MAX_CREDITS));
+      end
+    end
+  endtask
+
+  // The pause holds the fabric's schedule, so that a frame paused halfway
+  // does not make the next one late
+  task automatic resume_fabric();
+    for (int k = 0; k < CLIENTS; k++) begin
+      u_fabric.next_start[k] += $realtime - paused_at;
+      fabric_pause[k] = 1'b0;
+    end
+  endtask
+
+  // DROPS_k counts from the last rst_cli_n
+  task automatic check_drops(string name);
+    logic [31:0] rdata;
+    bit touched [MAX_RECORDS];
+    int least;
+    int most;
+    for (int k = 0; k < CLIENTS; k++) begin
+      least = 0;
+      for (int s = 0; s < sent_count[k]; s++) begin
+        touched[s] = 1'b0;
+      end
+      foreach (drop_windows[w]) begin
+        least += beats_within(k, drop_windows[w].least_from, drop_windows[w].least_to);
+        for (int s = 0; s < sent_count[k]; s++) begin
+          touched[s] |= touches(k, s, drop_windows[w].most_from, drop_windows[w].most_to);
+        end
+      end
+      most = 0;
+      foreach (beat_log[k][i]) begin
+        most += touched[beat_log[k][i].number];
+      end
+      u_ahb.read(REG_DROPS + 12'(16 * k), rdata);
+      if (rdata[15:0] < least || rdata[15:0] > most) begin
+        fail($sformatf("%s: DROPS_%0d reads %0d, expected %0d to %0d", name, k, rdata[15:0], least, most));
+      end
+    end
+  endtask
+
+  // While the core runs: every frame stored is counted once in FRAMES_k,
+  // every frame sent whole and clear of the pulses is stored, and each frame
+  // near a pulse is counted at most once. An open frame whose first beat
+  // was decided before rst_cli_n must be discarded.
+  task automatic check_frames_running(string name);
+    logic [31:0] frames;
+    logic [31:0] discards;
+    int must;
+    int whole;
+    int open;
+    for (int k = 0; k < CLIENTS; k++) begin
+      must = 0;
+      whole = 0;
+      open = 0;
+      for (int s = 0; s < sent_count[k]; s++) begin
+        if (sent[k][s].complete && sent[k][s].kind == KIND_GOOD && sent[k][s].status != BAD) begin
+          whole++;
+          must += (sent[k][s].status == MUST);
+        end
+        open += ambiguous[k][s] && !sent[k][s].received;
+      end
+      u_ahb.read(REG_FRAMES + 12'(16 * k), frames);
+      u_ahb.read(REG_DISCARDS + 12'(16 * k), discards);
+      if (frames[15:0] < must || frames[15:0] < frames_received[k] || frames[15:0] > whole) begin
+        fail($sformatf("%s: FRAMES_%0d reads %0d, with %0d frames that must be stored, %0d received and %0d sent whole",
+                       name, k, frames[15:0], must, frames_received[k], whole));
+      end
+      if (discards[15:0] < discards_sure[k] || discards[15:0] > open) begin
+        fail($sformatf("%s: DISCARDS_%0d reads %0d, expected %0d to %0d", name, k, discards[15:0],
+                       discards_sure[k], open));
+      end
+    end
+  endtask
+
+  // rst_cli_n lands at a swept phase of clk_core. The first pulse also
+  // meets a pending drop-counter read and checks the release edges.
+  task automatic pulse_cli(int step);
+    string name;
+    realtime asserted;
+    realtime released;
+    real lead;
+    int assert_edge;
+    name = $sformatf("rst_cli_n pulse %0d", step);
+    lead = (step + 0.5) / SWEEP_STEPS * period_ns;
+    wait_ns(200.0 + 37.0 * (step % 9));
+    if (step == 0) begin
+      start_pending_read(REG_DROPS + 12'h030);
+    end
+    land_before_edge(CORE, lead);
+    for (int k = 0; k < CLIENTS; k++) begin
+      if (u_fabric.beat_index[k] >= 0 && sent[k][u_fabric.current_seq[k]].first_beat < $realtime - DECIDED) begin
+        discards_sure[k]++;
+      end
+    end
+    rst_cli_n = 1'b0;
+    asserted = $realtime;
+    assert_edge = hclk_edges;
+    flag_frames(asserted - DECIDED, asserted, 1.0e12);
+    if (step == 0) begin
+      check_pending_error(assert_edge, "DROPS_3 read");
+    end
+    wait_until(asserted + SWEEP_HOLD);
+    release_at_hclk(CLI);
+    released = $realtime;
+    if (step == 0) begin
+      check_release(REG_DROPS + 12'h030, 32'h0000FFFF, 32'h0, "DROPS_3");
+    end
+    $display("NOTE %0.3f ns: %s asserted %0.3f ns before a rising edge of clk_core, released at %0.3f ns",
+             asserted, name, lead, released);
+
+    // The fabric gave up its open frames, and DROPS_k restarts from 0
+    flag_frames(asserted - DECIDED, released, released);
+    drop_windows.delete();
+    resume_and_pause(name, released);
+    u_ahb.read_expect(REG_STATE, 32'hFFFFFFFF, {ALL_CLIENTS, ALL_CLIENTS}, $sformatf("STATE after %s", name));
+    check_drops(name);
+    check_frames_running(name);
+    resume_fabric();
+  endtask
+
+  // rst_ahb_n lands at a swept phase of the clock of the far end that
+  // serves a pending access. SERVICE is written again at the third edge
+  // after the release, away from a multiframe boundary, so the clients
+  // stay in RUN; their beats in between are dropped.
+  task automatic pulse_ahb(int step);
+    string name;
+    realtime asserted;
+    realtime released;
+    realtime serviced;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    logic [31:0] old_word;
+    bit write;
+    int kind;
+    int domain;
+    int client;
+    int word;
+    int response;
+    real lead;
+    name = $sformatf("rst_ahb_n pulse %0d", step);
+    kind = step % 4;
+    client = step % CLIENTS;
+    word = 16 * client + 4 + step % 12;
+    domain = (kind == 2) ? CLI : CORE;
+    lead = (step + 0.5) / SWEEP_STEPS * ((domain == CLI) ? 1.99 * period_ns : period_ns);
+    wait_ns(200.0 + 37.0 * (step % 9));
+    while (u_checker.omfi >= MULTIFRAME - 2) begin
+      @(negedge clk_core);
+    end
+
+    // A map write that changes no owner, a trail-trace write to a byte that
+    // the line checker does not compare, or a far read. Words above the
+    // first four of a client are not programmed, so the old word is read.
+    u_ahb.read(REG_TTI + 12'(4 * word), old_word);
+    case (kind)
+      0: begin
+        write = 1'b1;
+        address = REG_TSMAP + 12'(4 * (step % MAP_WORDS));
+        wdata = map_word(step % MAP_WORDS);
+      end
+      1: begin
+        write = 1'b1;
+        address = REG_TTI + 12'(4 * word);
+        wdata = ~old_word ^ 32'(step);
+      end
+      2: begin
+        write = 1'b0;
+        address = REG_DROPS + 12'(16 * client);
+        wdata = 32'h0;
+      end
+      default: begin
+        write = 1'b0;
+        address = REG_FRAMES + 12'(16 * client);
+        wdata = 32'h0;
+      end
+    endcase
+    @(negedge hclk);
+    pending_done = 1'b0;
+    fork
+      begin
+        u_ahb.access(write, address, wdata, 3'd2, 1'b1, pending_data, pending_response);
+        pending_done = 1'b1;
+      end
+    join_none
+    #(1.0 + 0.83 * step);
+    land_before_edge(domain, lead);
+    rst_ahb_n = 1'b0;
+    asserted = $realtime;
+    set_service_bits(16'h0000);
+    flag_frames(asserted - 4.0, asserted, 1.0e12);
+    wait (pending_done);
+    wait_until(asserted + SWEEP_HOLD);
+    release_at_hclk(AHB);
+    released = $realtime;
+    access_at_edge(3, 1'b1, REG_SERVICE, 32'(ALL_CLIENTS), rdata, response);
+    serviced = $realtime;
+    set_service_bits(ALL_CLIENTS);
+    flag_frames(asserted - 4.0, serviced + 10.0, 1.0e12);
+    if (response != OKAY) begin
+      fail($sformatf("%s: SERVICE write at the third edge after the release ends with %0d", name, response));
+    end
+    $display("NOTE %0.3f ns: %s with %s of 0x%03h pending (%0d), asserted %0.3f ns before a rising edge of %s",
+             asserted, name, write ? "a write" : "a read", address, pending_response, lead,
+             (domain == CLI) ? "clk_cli" : "clk_core");
+
+    // The pending access may or may not have been made, and a later access
+    // gets its own answer
+    u_ahb.read_expect(REG_TTI + 12'(4 * (16 * client)), 32'hFFFFFFFF, tti_word(16 * client),
+                      $sformatf("TTI word %0d after %s", 16 * client, name));
+    if (kind == 1) begin
+      u_ahb.read(address, rdata);
+      if (rdata !== old_word && rdata !== wdata) begin
+        fail($sformatf("%s: TTI word %0d reads %08h, neither the old %08h nor the new %08h",
+                       name, word, rdata, old_word, wdata));
+      end
+      for (int b = 0; b < 4; b++) begin
+        trail_trace[client][4 * (word % 16) + b] = rdata[31 - 8 * b -: 8];
+      end
+    end
+    if (kind == 0) begin
+      u_ahb.read_expect(address, 32'hFFFFFFFF, wdata, $sformatf("TSMAP after %s", name));
+    end
+    u_ahb.read_expect(REG_SERVICE, 32'hFFFFFFFF, 32'(ALL_CLIENTS), $sformatf("SERVICE after %s", name));
+
+    drop_windows.push_back('{asserted + 16.0, serviced - 8.0, asserted - 4.0, serviced + 10.0});
+    flag_frames(asserted - 4.0, serviced + 10.0, serviced + 10.0);
+    resume_and_pause(name, serviced);
+    u_ahb.read_expect(REG_STATE, 32'hFFFFFFFF, {ALL_CLIENTS, ALL_CLIENTS}, $sformatf("STATE after %s", name));
+    check_drops(name);
+    check_frames_running(name);
+    resume_fabric();
+  endtask
+
+  // rst_core_n lands at a swept phase of clk_cli while the fabric spends
+  // the credits it holds. The clients come back through CLEAR with Cm 0,
+  // so their frames fill the buffers and stop there; they are counted
+  // against what the fabric sent.
+  task automatic pulse_core(int step);
+    string name;
+    realtime asserted;
+    realtime released;
+    logic [31:0] frames;
+    real lead;
+    int least;
+    int most;
+    name = $sformatf("rst_core_n pulse %0d", step);
+    lead = (step + 0.5) / SWEEP_STEPS * 1.99 * period_ns;
+    wait_ns(200.0 + 37.0 * (step % 9));
+
+    // The fabric collects its credits and spends them into the reset
+    for (int k = 0; k < CLIENTS; k++) begin
+      fabric_pause[k] = 1'b1;
+    end
+    paused_at = $realtime;
+    wait_ns(150.0);
+    land_before_edge(CLI, lead);
+    rst_core_n = 1'b0;
+    asserted = $realtime;
+    resume_fabric();
+    wait_until(asserted + SWEEP_HOLD);
+    release_at_hclk(CORE);
+    released = $realtime;
+    core_reset_end = released;
+    $display("NOTE %0.3f ns: %s asserted %0.3f ns before a rising edge of clk_cli, released at %0.3f ns",
+             asserted, name, lead, released);
+
+    drop_windows.push_back('{asserted + 4.0, released - 1.0, asserted - 3.0, released + CLEARED});
+    resume_and_pause(name, released);
+    u_ahb.read_expect(REG_STATE, 32'(ALL_CLIENTS), 32'(ALL_CLIENTS), $sformatf("STATE after %s", name));
+    check_drops(name);
+
+    // Frames begun after CLEAR are stored, frames open over the reset are
+    // not, and nothing is discarded
+    for (int k = 0; k < CLIENTS; k++) begin
+      least = 0;
+      most = 0;
+      for (int s = 0; s < sent_count[k]; s++) begin
+        if (sent[k][s].complete && sent[k][s].kind == KIND_GOOD) begin
+          least += (sent[k][s].first_beat >= released + CLEARED);
+          most += (sent[k][s].first_beat >= asserted - 2.0);
+        end
+      end
+      u_ahb.read(REG_FRAMES + 12'(16 * k), frames);
+      if (frames[15:0] < least || frames[15:0] > most) begin
+        fail($sformatf("%s: FRAMES_%0d reads %0d, expected %0d to %0d", name, k, frames[15:0], least, most));
+      end
+      u_ahb.read_expect(REG_DISCARDS + 12'(16 * k), 32'h0000FFFF, 32'h0, $sformatf("DISCARDS_%0d after %s", k, name));
+    end
+    resume_fabric();
+  endtask
+
+  // Each far reset alone, at swept phases of the receiving clock, with every
+  // client in service under traffic. Zero-delay simulation cannot show a
+  // register taking a reset one edge apart from another, so this checks
+  // the documented outcomes: credits, counters and frames.
+  task automatic run_reset_sweep();
+    realtime first_pulse;
+    logic [31:0] frames;
+    logic [31:0] discards;
+    int open;
+    setup(MAP_CONTIGUOUS, ALL_CLIENTS, 1'b1);
+    enable_traffic(ALL_CLIENTS, PATTERN_MIXED);
+    wait_ns(300.0);
+    start_framer();
+    wait_until(multiframe_time(1, framer_started) + cycles(1000));
+    u_ahb.read_expect(REG_STATE, 32'hFFFFFFFF, {ALL_CLIENTS, ALL_CLIENTS}, "STATE before the sweep");
+    first_pulse = $realtime;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      pulse_cli(step);
+    end
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      pulse_ahb(step);
+    end
+
+    // Every stored frame leaves on the line once
+    stop_traffic();
+    wait_ns(4000.0);
+    for (int k = 0; k < CLIENTS; k++) begin
+      open = 0;
+      for (int s = 0; s < sent_count[k]; s++) begin
+        open += ambiguous[k][s] && !sent[k][s].received;
+      end
+      u_ahb.read(REG_FRAMES + 12'(16 * k), frames);
+      u_ahb.read(REG_DISCARDS + 12'(16 * k), discards);
+      $display("NOTE client %0d: FRAMES %0d, DISCARDS %0d (%0d to %0d), %0d frames received",
+               k, frames[15:0], discards[15:0], discards_sure[k], open, frames_received[k]);
+      if (frames[15:0] != frames_received[k]) begin
+        fail($sformatf("FRAMES_%0d reads %0d after the drain, but %0d frames arrived", k, frames[15:0],
+                       frames_received[k]));
+      end
+      if (discards[15:0] < discards_sure[k] || discards[15:0] > open) begin
+        fail($sformatf("DISCARDS_%0d reads %0d after the drain, expected %0d to %0d", k, discards[15:0],
+                       discards_sure[k], open));
+      end
+      check_received_after(k, first_pulse + 500.0, 5);
+    end
+
+    // rst_cli_n with the fabric idle clears DROPS_k, so that the counts
+    // below are of core resets alone. Long frames from here on, so that the
+    // buffers of clients in FILL keep room for the credit check.
+    @(negedge clk_cli);
+    rst_cli_n = 1'b0;
+    wait_ns(SWEEP_HOLD);
+    release_at_hclk(CLI);
+    drop_windows.delete();
+    wait_ns(300.0);
+    check_drops("rst_cli_n with the fabric idle");
+    for (int k = 0; k < CLIENTS; k++) begin
+      mark_unreceived(k, 1.0e12);
+    end
+    enable_traffic(ALL_CLIENTS, PATTERN_LONG);
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      pulse_core(step);
+    end
+    stop_traffic();
+    wait_ns(2000.0);
+    $display("NOTE lowest share of full rate after a release %0.3f", lowest_pace);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Slot move
+  // -------------------------------------------------------------------------
+
+  // Slots first to last get a new owner in one map word, written early in
+  // a frame, so that the line checker takes the PSI byte of that frame from
+  // the new map as the block does
+  task automatic move_slots(int first, int last, int owner);
+    while (framer_position < 20 || framer_position > 200) begin
+      @(negedge clk_core);
+    end
+    for (int s = first; s <= last; s++) begin
+      slot_owner[s] = owner;
+    end
+    u_ahb.write(REG_TSMAP + 12'(4 * (first / 8)), map_word(first / 8));
+    u_ahb.read_expect(REG_TSMAP + 12'(4 * (first / 8)), 32'hFFFFFFFF, map_word(first / 8),
+                      "TSMAP after a slot move");
+  endtask
+
+  logic [7:0] typed [12];
+
+  // The first frame of a client that enters service, compared with header
+  // bytes typed in from ITU-T G.7041: idles, the frame's two headers, its
+  // 64 bytes, then idles again
+  task automatic check_typed_header(int k);
+    int index;
+    int idles;
+    index = 0;
+    idles = 0;
+    while (index + 4 <= capture.size() && {capture[index], capture[index + 1], capture[index + 2],
+           capture[index + 3]} == {typed[0], typed[1], typed[2], typed[3]}) begin
+      index += 4;
+      idles++;
+    end
+    $display("NOTE client %0d sent %0d idle frames before its frame", k, idles);
+    if (capture.size() < index + 8 + 64 + 16) begin
+      fail($sformatf("only %0d GFP bytes of client %0d seen", capture.size(), k));
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (capture[index + i] != typed[4 + i]) begin
+          fail($sformatf("GFP byte %0d of the 64-byte frame is %02h, typed-in value %02h",
+                         i, capture[index + i], typed[4 + i]));
+        end
+      end
+      index += 8 + 64;
+      for (int i = 0; i < 16; i++) begin
+        if (capture[index + i] != typed[i % 4]) begin
+          fail($sformatf("idle byte %0d after the frame is %02h, typed-in value %02h",
+                         i, capture[index + i], typed[i % 4]));
+        end
+      end
+    end
+  endtask
+
+  // Clients 0 to 5 run while the last two stay OFF. The last client's
+  // slots are released, the highest slot of the client below it moves to
+  // it, and the two take the free slots, so that each ends with 8. The
+  // first frame of the last client is checked against typed-in bytes.
+  task automatic run_slot_move();
+    localparam int          MOVER   = LAST_CLIENT;
+    localparam int          DONOR   = LAST_CLIENT - 1;
+    localparam logic [15:0] MOVED   = 16'((32'd1 << MOVER) | (32'd1 << DONOR));
+    localparam logic [15:0] RUNNING = ALL_CLIENTS & ~MOVED;
+    realtime window_start;
+    realtime window_end;
+    $readmemh("tests/cases/gfp_header.hex", typed);
+    for (int i = 0; i < 12; i++) begin
+      if ($isunknown(typed[i])) begin
+        fail("tests/cases/gfp_header.hex cannot be read");
+        finish_run();
+      end
+    end
+    setup(MAP_CONTIGUOUS, RUNNING, 1'b1);
+    enable_traffic(RUNNING, PATTERN_MIXED);
+    wait_ns(300.0);
+    start_framer();
+    wait_until(multiframe_time(1, framer_started) + cycles(2000));
+    u_ahb.read_expect(REG_STATE, 32'hFFFFFFFF, {RUNNING, RUNNING}, "STATE before the slot move");
+
+    // Slots of an OFF client released
+    move_slots(SLOTS_PER_CLIENT * MOVER, SLOTS_PER_CLIENT * (MOVER + 1) - 1, NO_OWNER);
+    wait_ns(3000.0);
+
+    // A slot moved from one OFF client to another
+    move_slots(SLOTS_PER_CLIENT * MOVER - 1, SLOTS_PER_CLIENT * MOVER - 1, MOVER);
+    wait_ns(3000.0);
+
+    // Free slots taken, the last of them by the client that gave one up
+    move_slots(SLOTS_PER_CLIENT * MOVER, SLOTS_PER_CLIENT * (MOVER + 1) - 2, MOVER);
+    move_slots(SLOTS_PER_CLIENT * (MOVER + 1) - 1, SLOTS_PER_CLIENT * (MOVER + 1) - 1, DONOR);
+    for (int i = 0; i < MAP_WORDS; i++) begin
+      u_ahb.read_expect(REG_TSMAP + 12'(4 * i), 32'hFFFFFFFF, map_word(i), "TSMAP after the slot moves");
+    end
+
+    // Both enter service and send once out of CLEAR; the last client sends
+    // one 64-byte frame first
+    set_service(ALL_CLIENTS);
+    wait_ns(1000.0);
+    capture_client = MOVER;
+    fabric_budget[MOVER] = 1;
+    enable_traffic(16'(32'd1 << MOVER), PATTERN_64);
+    enable_traffic(16'(32'd1 << DONOR), PATTERN_MIXED);
+
+    // Announced in multiframe 2, in effect from multiframe 3
+    wait_until(multiframe_time(3, framer_started) + cycles(2000));
+    u_ahb.read_expect(REG_STATE, 32'hFFFFFFFF, {ALL_CLIENTS, ALL_CLIENTS}, "STATE after the slot move");
+    check_typed_header(MOVER);
+    fabric_budget[MOVER] = -1;
+    fabric_pattern[MOVER] = PATTERN_MIXED;
+    window_start = $realtime + 200.0;
+    window_end = multiframe_time(3, framer_started) + cycles(10000);
+    wait_until(window_end);
+    stop_traffic();
+    for (int k = 0; k < CLIENTS; k++) begin
+      check_rate(k, window_start, window_end, 0.97);
+    end
+    wait_ns(4000.0);
+    check_received_after(MOVER, window_start, 5);
+    check_received_after(DONOR, window_start, 5);
+    check_cm_registers();
+    check_counters("after the slot move");
+  endtask
+
+  // -------------------------------------------------------------------------
   // Run selection
   // -------------------------------------------------------------------------
 
@@ -1319,15 +1842,15 @@ module kelowna_gmp_tb;
       "workload":      begin run_seed = 1;  watchdog_ns = 140000.0; end
       "idle":          begin run_seed = 2;  watchdog_ns = 30000.0;  end
       "reset_core":    begin run_seed = 3;  watchdog_ns = 220000.0; end
-      "reset_cli":     begin run_seed = 4;  watchdog_ns = 140000.0; end
       "reset_ahb":     begin run_seed = 5;  watchdog_ns = 200000.0; end
       "errors":        begin run_seed = 6;  watchdog_ns = 140000.0; end
       "service":       begin run_seed = 7;  watchdog_ns = 200000.0; end
       "interleaved":   begin run_seed = 8;  watchdog_ns = 140000.0; end
       "short_frames":  begin run_seed = 9;  watchdog_ns = 140000.0; end
-      "gfp_header":    begin run_seed = 10; watchdog_ns = 120000.0; end
       "quiet_clients": begin run_seed = 11; watchdog_ns = 140000.0; end
       "gate_closed":   begin run_seed = 12; watchdog_ns = 180000.0; end
+      "reset_sweep":   begin run_seed = 13; watchdog_ns = 400000.0; end
+      "slot_move":     begin run_seed = 14; watchdog_ns = 320000.0; end
       default: begin
         run_seed = 0;
         watchdog_ns = 1000.0;
@@ -1341,15 +1864,15 @@ module kelowna_gmp_tb;
       "workload":      run_workload();
       "idle":          run_idle();
       "reset_core":    run_reset_core();
-      "reset_cli":     run_reset_cli();
       "reset_ahb":     run_reset_ahb();
       "errors":        run_errors();
       "service":       run_service();
       "interleaved":   run_interleaved();
       "short_frames":  run_short_frames();
-      "gfp_header":    run_gfp_header();
       "quiet_clients": run_quiet_clients();
       "gate_closed":   run_gate_closed();
+      "reset_sweep":   run_reset_sweep();
+      "slot_move":     run_slot_move();
       default:         ;
     endcase
     finish_run();

@@ -84,6 +84,9 @@ module kgmp_tb_fabric (
       PATTERN_64: begin
         frame_length = 64;
       end
+      PATTERN_LONG: begin
+        frame_length = 1519 + next_random(client, 482);
+      end
       PATTERN_SHORT: begin
         case (count % 4)
           0:       frame_length = 65;
@@ -241,6 +244,7 @@ module kgmp_tb_fabric (
     int client;
     int byte_index;
     logic [255:0] data;
+    beat_record_t beat;
 
     cli_valid = 1'b0;
     cli_sop   = 1'b0;
@@ -292,6 +296,9 @@ module kgmp_tb_fabric (
           end
         end
         set_last_beat(client, current_seq[client], cli_eop);
+        beat.driven = $realtime;
+        beat.number = current_seq[client];
+        beat_log[client].push_back(beat);
         beats_sent[client]++;
         credits_held[client]--;
         beat_index[client]++;

@@ -105,6 +105,7 @@ package kgmp_tb_pkg;
   localparam int PATTERN_64     = 1;
   localparam int PATTERN_SHORT  = 2;
   localparam int PATTERN_ERRORS = 3;
+  localparam int PATTERN_LONG   = 4;
 
   bit      fabric_enable   [CLIENTS] = '{default: 0};
   bit      fabric_pause    [CLIENTS] = '{default: 0};
@@ -118,6 +119,14 @@ package kgmp_tb_pkg;
   int      good_frames     [CLIENTS] = '{default: 0};
   int      bad_frames      [CLIENTS] = '{default: 0};
   int      expected_drops  [CLIENTS] = '{default: 0};
+
+  // Every beat sent, with the time it was driven and its frame
+  typedef struct {
+    realtime driven;
+    int      number;
+  } beat_record_t;
+
+  beat_record_t beat_log [CLIENTS][$];
 
   // -------------------------------------------------------------------------
   // Configuration seen by the checker
