@@ -124,9 +124,14 @@ set_false_path -hold -from $functional -to [get_clocks scan_clk]
 # synchronizers, which assert at once and retime the release, and the first
 # flops of the decision-view synchronizers, which retime both the assertion
 # and the release for the logic that decides on another domain's reset
-# (interface reference 2.2). The bound keeps the reset wire within one core
-# period; hold has no meaning for an asynchronous input.
+# (interface reference 2.2). A port may change at any point of any of the
+# three clocks, so it arrives at 0 against each, and the bound keeps the
+# reset wire within one core period; hold has no meaning for an
+# asynchronous input.
 set reset_ports [get_ports {rst_core_n rst_cli_n rst_ahb_n}]
+set_input_delay 0 -clock clk_core            $reset_ports
+set_input_delay 0 -clock clk_cli  -add_delay $reset_ports
+set_input_delay 0 -clock hclk     -add_delay $reset_ports
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 # No hold check on the asynchronous reset ports
 set_false_path -hold -from $reset_ports
