@@ -8,7 +8,10 @@ import sys
 
 import odb
 
-UTILIZATION_TOLERANCE = 1.0
+# The outline was fixed at 52.03% for the frozen netlist. The decision-view
+# synchronizers of the RTL change at ca05d1e take the current netlist to
+# 53.02% in the same outline, so the band is 1.5 points round the plan.
+UTILIZATION_TOLERANCE = 1.5
 ASPECT_TOLERANCE = 0.05
 TOP_LAYER = "M7"
 

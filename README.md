@@ -119,7 +119,7 @@ last one and with the reroute stage as default, to its end.
 | Scan shift | every chain flushes | 16 of 16 chains of the final netlist, 13,557 scan flops | R18 release run, `make scan-flush` | `3080f0c` |
 | Coverage | 90% of lines and branches | 100% and 100%, two exclusions | R18 release run | `3080f0c` |
 | Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 18 of 20 control, after three attempts with better tests | R18 release run | `3080f0c` |
-| Starting utilization | 52% | 52.99% in the outline of the frozen netlist (52.03% when it was fixed) | `make check-floorplan`, R12 | `88affdb` |
+| Starting utilization | 52% | 52.99% in the outline of the frozen netlist (52.03% when it was fixed); 53.02% for the RTL of `ca05d1e` in the same outline, which `make check-floorplan` holds within 1.5 points of the plan (1.0 before that change) | `make check-floorplan`, R12; R24 | `88affdb`; `ca05d1e` |
 | Aspect ratio | about 1.5:1 | 1.501 (258.498 x 172.260 um core) | `make check-floorplan`, R12 | `88affdb` |
 | Outline | at most 46,500 um2 | 262.818 x 176.580 um, 46,408 um2 | R18 release run | `3080f0c` |
 | Scan chains | 16, one domain each, balanced | hclk 1 x 103, clk_core 13 x 917 to 929, clk_cli 2 x 694 to 695 flops; each domain within 1% of its mean; the longest **9.6% over** the mean of all 16 chains | `make check-floorplan`, R12 | `88affdb` |
