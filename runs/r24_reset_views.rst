@@ -133,6 +133,45 @@ reset one edge apart from another, so it checks the documented outcomes
 only. On the current RTL all twelve runs pass (``make bench``, 52 s of
 simulation; lowest share of full rate after a release 0.988).
 
+6. ECO passes and the final database
+====================================
+
+The build went on from the ECO's first pass in the same clone (``make
+signoff NUM_CORES=12`` at ``f1b8b10``, whose changes touch no stage's
+stamp) from 16:05. The flow's own timing at SS and FF on its extraction:
+
+======================  ===============  ==============================================================
+Stage                   Time             Result (``clk_core``)
+======================  ===============  ==============================================================
+ECO, first pass         16:05 to 19:49   148 slew buffers on 134 nets, 14 resized, 88 hold buffers;
+                                         484 nets routed again (248 with their wires removed); route 1
+                                         stopped on ``DRT-1231`` at two scan-enable pins, route 2 at
+                                         one, route 3 ended with 0 violations; after it setup
+                                         -139.26 ps, hold +3.68 ps, 276 slew pins
+ECO, second pass        19:49 to 21:37   20 slew buffers on 72 nets, 4 resized, 1 Vt swap, 3 hold
+                                         buffers; 49 nets routed again; one route (4,630 s), 0
+                                         violations; setup +5.67 ps, hold +4.17 ps, 209 slew pins
+Reroute                 not run          stopped at its start (below)
+Final, picture          from 21:37       ``make final final-picture FINAL_FROM=eco NUM_CORES=12``
+======================  ===============  ==============================================================
+
+The pins of the three stops were
+``u_frame_builder.g_context[5].bip_sum_q[4]/SE``,
+``u_crossbar.g_rotate[3].bytes[36]/SE`` and
+``u_crossbar.g_rotate[2].bytes[3]/SE``; each stop cost one route of 30 to
+45 minutes on this machine. The first pass's setup miss of 139.26 ps is
+``line_data[76]``: its flop drives ``_084142_`` (INVx1, RVT), which drove
+45.2 fF at 735.4 ps of slew into ``wire8529`` (295.7 ps through that
+buffer). The second pass's slew repair buffered that net and setup came
+back to +5.08 ps before its route.
+
+The reroute stage, the default source of the final views, was stopped at
+its start: at this machine's speed it and the ``make signoff`` parts
+after it would have ended after the working time. The final database
+comes from the ECO's second pass (``FINAL_FROM=eco``), as the README's
+``make final`` row allows; the slew pins that the reroute stage would
+have routed again are counted under the open slew item.
+
 6. Not done
 ===========
 
