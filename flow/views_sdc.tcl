@@ -30,7 +30,16 @@ proc record_reference {command operation} {
   set clock [get_name [sta::get_clock_error clock [lindex $words $at+1]]]
   set at  [lsearch -exact $words -reference_pin]
   set pin [expr {$at < 0 ? "none" : [lindex $words $at+1]}]
-  if {[dict exists $::references $clock] && [dict get $::references $clock] ne $pin} {
+  # A delay without a reference pin (the reset ports' zero arrival) stays
+  # as written in the view; it records "none" only for a clock that has no
+  # reference at all.
+  if {$pin eq "none"} {
+    if {![dict exists $::references $clock]} {
+      dict set ::references $clock none
+    }
+    return
+  }
+  if {[dict exists $::references $clock] && [dict get $::references $clock] ni [list none $pin]} {
     error "views: $clock is given two reference pins"
   }
   dict set ::references $clock $pin
