@@ -53,6 +53,10 @@ R20    8          sign-off   +8.4        0.0       -0.67 FF  0         0        
 R21    8          leakage 1  -0.9        not read  +5.25     0         0         not measured
 R22    8          route      +19.6       not read  -2.58     0         0         not measured
 R22    8          ECO 1      -86.8       not read  -8.43     0         0         not measured
+R24    8          route      +31.65      not read  -4.67     0         0         not measured
+R24    8          ECO 1      -139.26     not read  +3.68     0         0         not measured
+R24    8          ECO 2      +5.67       not read  +4.17     0         0         not measured
+R24    8          sign-off   +5.7        0.0       +5.0 FF   0         0         26,243
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
@@ -141,6 +145,8 @@ pass; its rows are the routed database as the ECO read it (R20's
 figures) and the ECO's first pass, whose port hold step cost 86.8 ps of
 setup on ``line_req``.
 R24 (``r24_reset_views.rst``) is ``make signoff`` in a clean clone of
-``ca05d1e``, the RTL with the reset decision views, stopped after its
-detailed route (0 violations; setup +31.65 ps, hold -4.67 ps and 793 slew
-pins as extracted); it has no sign-off run.
+``ca05d1e``, the RTL with the reset decision views, through both ECO
+passes; the reroute stage was not run, the final database comes from the
+ECO's second pass, and the parts of the sign-off recipe ran side by side
+on it. Its rows are the routed database and the two ECO passes as the
+flow extracted them, and the sign-off run (SIGNOFF OPEN).

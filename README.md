@@ -34,7 +34,7 @@ each target of the specification with the figure of the release run. Its
 item stands in `signoff/pending`. Setup and hold are met in every mode at
 every corner; the open items are slew (57 pins at SS, 26 at TT, 25 at FF)
 and the mutants bar, and the own clock report misses the clock tree's
-skew and insertion delay. `runs/signoff.csv` is from the release run.
+skew and insertion delay. `runs/signoff.csv` is now from R24 (below).
 At commit `3080f0c` synthesis depended on the build folder's path; since
 commit `62ec3ef` it does not (below), so a build of the current commit
 gives another netlist numbering and layout than the release, not yet
@@ -68,14 +68,39 @@ counts on `clk_core`, the far ends of the register handshakes) now takes
 it through a two-flop synchronizer on its own clock, so that every such
 register sees the assertion at one edge (interface reference, section
 2.2), and the GMP engine's slot assertion checks only entity starts that
-can reach the line. Release 1.3 is a layout of the earlier RTL. R24
-(`runs/r24_reset_views.rst`) built the changed RTL in a clean clone to
-detailed route with 0 violations (setup +31.65 ps, hold -4.67 ps and 793
-slew pins as extracted before the ECO); it was stopped before the ECO
-passes and has no sign-off run, so no layout of the current RTL is
-signed off. Since `da0f45f` `make views` writes one standalone SDC view
-for each mode and corner, with the port references folded in as
-numbers.
+can reach the line. Release 1.3 is a layout of the earlier RTL.
+
+R24 (`runs/r24_reset_views.rst`) is the layout of the changed RTL: `make
+signoff NUM_CORES=12` in a clean clone of `ca05d1e`, from an empty build
+folder through both ECO passes (later commits change no stage's stamp).
+On this machine its stages took about twice as long as R20's, so the
+reroute stage was not run: the final database comes from the ECO's
+second pass (`make final FINAL_FROM=eco`), and the five parts of the
+`make signoff` recipe after it (`signoff run --record`, `make views`,
+`make clock-report`, `make scan-flush`, `make checks`) were run side by
+side on it by hand. Its `signoff run` ended **SIGNOFF OPEN** with 26
+groups passed and none failed; slew is open under its pending row. Setup
+and hold are met in every mode at every corner. Against release 1.3 it
+has more slew pins, since the reroute stage did not run. The standalone
+SDC views of `make views` (one for each mode and corner, with the port
+references folded in as numbers, since `da0f45f`) were written and read
+back on this database. `runs/signoff.csv` is from this run.
+
+| Figure | R24 (RTL of `ca05d1e`) | Release 1.3 (R18) |
+|---|---|---|
+| Setup, func, SS / TT / FF | +5.7 / +146.4 / +202.0 ps | +10.8 / +163.7 / +218.0 ps |
+| Hold, func, SS / TT / FF | +15.0 / +8.6 / +5.0 ps | +16.4 / +9.2 / +5.0 ps |
+| Hold, scan modes, SS / TT / FF | +12.8 / +6.1 / +5.0 ps | +3.6 / +3.6 / +3.5 ps |
+| Slew pins over 320 ps, SS / TT / FF | **207 / 107 / 86**, worst 829.0 ps; no capacitance pin | 57 / 26 / 25, worst 831.6 ps |
+| `clk_core` skew, SS / TT / FF | **113.2 / 87.4** / 74.0 ps | 110.7 / 85.7 / 73.8 ps |
+| `clk_core` insertion at SS | **384.9 ps** | 388.0 ps |
+| `clk_cli`, `hclk` skew at SS | 63.4, 59.6 ps | 54.8, 56.7 ps |
+| Hold-buffer area | 4.86% (func 4.74%, scan_shift 0.09%, scan_capture 0.04%) | 4.67% |
+| SLVT share | 16.16% (15,972 of 98,845 cells) | 15.15% |
+| Final utilization | 48.77% | 48.75% |
+| Idle power at TT | 16.0% of full load (7.171 of 44.886 mW) | 16.2% |
+| Scan flush, four-state reset check | pass, pass | pass, pass |
+| Mutants | 26 of 30, 18 of 20 control | 25 of 30, 18 of 20 control |
 
 Earlier builds of the same RTL: release 1.2 (run R15 after the reroute
 stage, `runs/release_1_2.rst`) at 90, 36 and 31 slew pins with setup
@@ -167,7 +192,9 @@ first release built by one `make signoff` from an empty build folder
 The following are open, each listed in `signoff/pending` with its figure,
 cause and attempts:
 
-* slew at 57 pins at SS, 26 at TT and 25 at FF (worst 831.6 ps): the
+* slew at 57 pins at SS, 26 at TT and 25 at FF in release 1.3, and at
+  207, 107 and 86 (worst 829.0 ps) in R24, whose reroute stage was not
+  run (worst 831.6 ps in release 1.3): the
   misses sit on nets that the ECO's routes took round the crossbar's
   fanout (R13 section 4). The reroute stage routed 38 such nets again
   (195 pins before it) and kept 8 more whose setup slack at SS was under
@@ -177,7 +204,7 @@ cause and attempts:
   estimate read about 10% less wire capacitance than the extraction on
   the long nets (R13 section 3, `make estimate-reading`)
 * the skew and insertion delay of `clk_core` (own clock report: 110.7 ps
-  and 388.0 ps at SS; best R14, 103.2 ps and 373.7 ps): the tree of the clock gates (five levels to 185 gate
+  and 388.0 ps at SS in release 1.3, 113.2 ps and 384.9 ps in R24; best R14, 103.2 ps and 373.7 ps): the tree of the clock gates (five levels to 185 gate
   pins) and the delay buffers that match its branches
 * repeatability: `make signoff` from an empty build folder reached the
   end in R18 (release 1.3) and R20 with no `DRT-1231` stop, but R15's ECO
