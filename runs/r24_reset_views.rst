@@ -227,6 +227,10 @@ arrival of ``5cb84ef`` (below) has no reference pin. With that delay left
 as written (``9fa61fb``), ``make views`` ran again on the same database:
 ``views: PASS, 540 port bits, LEF 262.818 x 176.58 um, obstructions M1 to M7 cover 99.92% of the die, 54 of 54 port arcs within 1% or 0.5 ps, 9 of 9 SDC views read on their own, 9684 port slacks within 0.0010 ps of the mode constraints``.
 
+``make views-selftest`` then passed on these views (every one of its
+seven bad inputs failed the check, among them a view that sources the
+sign-off helper, a missing view and a shifted budget).
+
 8. Found by continuous integration
 ==================================
 
