@@ -8,10 +8,12 @@ import sys
 
 import odb
 
-# The outline was fixed at 52.03% for the frozen netlist. The decision-view
-# synchronizers of the RTL change at ca05d1e take the current netlist to
-# 53.02% in the same outline, so the band is 1.5 points round the plan.
-UTILIZATION_TOLERANCE = 1.5
+# Utilization at floorplan is held within 1.0 point of the plan. A miss
+# passes only as an open item: a row of signoff/pending under the key
+# check_floorplan:utilization that gives the figure measured here, to two
+# decimals. Any other problem, or a row whose figure differs, fails.
+UTILIZATION_TOLERANCE = 1.0
+PENDING_KEY = "check_floorplan:utilization"
 ASPECT_TOLERANCE = 0.05
 TOP_LAYER = "M7"
 
@@ -23,10 +25,23 @@ EDGES = [
 ]
 
 failures = []
+listed = []
 
 
 def fail(message):
     failures.append(message)
+
+
+def pending_row(path, key):
+    """Text of the row of the pending list under key, or None"""
+    if not os.path.isfile(path):
+        sys.exit(f"check_floorplan: FAIL, no pending list {path}")
+    with open(path) as rows:
+        for row in rows:
+            fields = row.split(None, 1)
+            if fields and fields[0] == key:
+                return fields[1] if len(fields) > 1 else ""
+    return None
 
 
 def setting(name):
@@ -77,9 +92,17 @@ utilization = 100.0 * used / core_area
 aspect = core.dx() / core.dy()
 print(f"floorplan: core {microns(block, core.dx()):.3f} x {microns(block, core.dy()):.3f} um, "
       f"utilization {utilization:.2f}%, aspect {aspect:.3f}")
+pending = os.environ.get("KGMP_PENDING", "signoff/pending")
 if abs(utilization - utilization_target) > UTILIZATION_TOLERANCE:
-    fail(f"utilization {utilization:.2f}% at floorplan, planned {utilization_target}% "
-         f"within {UTILIZATION_TOLERANCE}")
+    miss = (f"utilization {utilization:.2f}% at floorplan, planned {utilization_target}% "
+            f"within {UTILIZATION_TOLERANCE}")
+    row = pending_row(pending, PENDING_KEY)
+    if row is None:
+        fail(f"{miss}, and {pending} has no row {PENDING_KEY}")
+    elif f"{utilization:.2f}%" not in row:
+        fail(f"{miss}, and the row {PENDING_KEY} of {pending} does not give {utilization:.2f}%")
+    else:
+        listed.append(f"{miss}, open in {pending} ({PENDING_KEY})")
 if abs(aspect - aspect_target) > ASPECT_TOLERANCE:
     fail(f"aspect {aspect:.3f}, planned {aspect_target} within {ASPECT_TOLERANCE}")
 
@@ -252,8 +275,13 @@ if all_counts and min(all_counts) > 0:
 # Verdict
 # ---------------------------------------------------------------------------
 
+for message in listed:
+    print(f"check_floorplan: listed miss: {message}")
 for message in failures[:50]:
     print(f"check_floorplan: {message}")
 if failures:
     sys.exit(f"check_floorplan: FAIL, {len(failures)} problems")
-print("check_floorplan: PASS")
+if listed:
+    print(f"check_floorplan: OPEN, {len(listed)} listed miss, no other problem")
+else:
+    print("check_floorplan: PASS")

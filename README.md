@@ -144,7 +144,7 @@ last one and with the reroute stage as default, to its end.
 | Scan shift | every chain flushes | 16 of 16 chains of the final netlist, 13,557 scan flops | R18 release run, `make scan-flush` | `3080f0c` |
 | Coverage | 90% of lines and branches | 100% and 100%, two exclusions | R18 release run | `3080f0c` |
 | Mutants | 85% of 30, 70% of 20 control | **25 of 30**, 18 of 20 control, after three attempts with better tests | R18 release run | `3080f0c` |
-| Starting utilization | 52% | 52.99% in the outline of the frozen netlist (52.03% when it was fixed); 53.02% for the RTL of `ca05d1e` in the same outline, which `make check-floorplan` holds within 1.5 points of the plan (1.0 before that change) | `make check-floorplan`, R12; R24 | `88affdb`; `ca05d1e` |
+| Starting utilization | 52%, held within 1.0 point | **missed: 53.02%** for the RTL of `ca05d1e` in the outline of the frozen netlist (52.03% when it was fixed, 52.99% in R12); listed in `signoff/pending`, and `make check-floorplan` ends OPEN on it | `make check-floorplan`, R24 | `ca05d1e` |
 | Aspect ratio | about 1.5:1 | 1.501 (258.498 x 172.260 um core) | `make check-floorplan`, R12 | `88affdb` |
 | Outline | at most 46,500 um2 | 262.818 x 176.580 um, 46,408 um2 | R18 release run | `3080f0c` |
 | Scan chains | 16, one domain each, balanced | hclk 1 x 103, clk_core 13 x 917 to 929, clk_cli 2 x 694 to 695 flops; each domain within 1% of its mean; the longest **9.6% over** the mean of all 16 chains | `make check-floorplan`, R12 | `88affdb` |
@@ -206,6 +206,11 @@ cause and attempts:
 * the skew and insertion delay of `clk_core` (own clock report: 110.7 ps
   and 388.0 ps at SS in release 1.3, 113.2 ps and 384.9 ps in R24; best R14, 103.2 ps and 373.7 ps): the tree of the clock gates (five levels to 185 gate
   pins) and the delay buffers that match its branches
+* the starting utilization: the netlist of the current RTL fills 53.02%
+  of the core at floorplan, 0.02 point outside the band of 1.0 point round
+  the plan of 52%. The core is fixed at the frozen netlist's outline, and
+  the RTL repairs since then added cells. One row more would meet it within
+  the outline limit, but only in a new layout from the floorplan on
 * repeatability: `make signoff` from an empty build folder reached the
   end in R18 (release 1.3) and R20 with no `DRT-1231` stop, but R15's ECO
   pass stopped three times on it (the stage allows six routes). Synthesis
@@ -293,7 +298,7 @@ item passed and no pending row.
 | `make synth-units` | cell count per unit |
 | `make place` | floorplan, macros, pins, grid, scan, placement |
 | `make place-report` | placed timing at SS and the layout picture |
-| `make check-floorplan` | utilization, aspect, macros, pin edges, layers, scan flops, the 16 chains traced and balanced within each domain |
+| `make check-floorplan` | utilization within 1.0 point of the plan (a miss listed in `signoff/pending` with its figure ends OPEN, any other problem fails), aspect, macros, pin edges, layers, scan flops, the 16 chains traced and balanced within each domain |
 | `make check-unconstrained` | endpoints, constraint queries, placement and supplies |
 | `make early` | `signoff run --early` on the placed database |
 | `make coverage` | sign-off's coverage of the RTL by the testbench |
