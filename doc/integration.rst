@@ -24,13 +24,11 @@ are listed in the interface reference, section 9. This document gives what
 the top needs to place, supply, clock, constrain and test the block.
 
 
-A figure measured on the layout names the run that made it. Release 1.3
-is the final database of run R18, ``make signoff`` from an empty build
-folder at commit ``3080f0c``; its sign-off figures are in the release
-record (``runs/release_1_3.rst``) and the README. The figures below were
-measured on release 1.2 (run R15 after the ECO stage and the reroute
-stage, RTL of commit ``5c70a5c``) and were not measured again on release
-1.3, which has the same RTL, outline, pins, grid and macro places. Figures marked R09 come from the routed pass of
+A figure measured on the layout names the run that made it. Release 1.4
+is the final database of run R25, ``make signoff`` at commit ``e949173``
+on the RTL of commit ``ca05d1e``; its sign-off figures are in the release
+record (``runs/release_1_4.rst``) and the README. The power, drop, clock
+and scan figures below were measured on release 1.4. Figures marked R09 come from the routed pass of
 the frozen RTL and were not measured again where the outline, the pins and
 the grid are unchanged. The block is not signed off. Its open items stand in the
 README, section "Closed and open". A figure that rests on the typical-only
@@ -144,9 +142,9 @@ The power that sets the drop is given in the following table.
 
 
 ============================================  =================================
-Figure                                        Value (release 1.2, TT, 0.70 V)
+Figure                                        Value (release 1.4, TT, 0.70 V)
 ============================================  =================================
-Power at full load (sustained workload)       138.3 mW, estimate
+Power at full load (sustained workload)       138.2 mW, estimate
 Of which in the SRAM macros                   104.8 mW, estimate
 Supply current of one instance                about 200 mA, estimate
 Worst point of the drop                       descriptor RAM, at (117.6, 106.6)
@@ -160,8 +158,8 @@ The share of the 3% limit on each rail is given in the following table.
 Rail    Limit            Block, ideal supplies at its pins  Top's grid, supply to the M7 pins
                                                             of each instance
 ======  ===============  =================================  ==================================
-VDD     3% (21.0 mV)     2.42% (17.0 mV), estimate, R15     at most 0.58% (4.0 mV)
-VSS     3% (21.0 mV)     2.56% (17.9 mV), estimate, R15     at most 0.44% (3.1 mV)
+VDD     3% (21.0 mV)     2.43% (17.0 mV), estimate, R25     at most 0.57% (4.0 mV)
+VSS     3% (21.0 mV)     2.56% (17.9 mV), estimate, R25     at most 0.44% (3.1 mV)
 ======  ===============  =================================  ==================================
 
 The top's share follows the block's measured drop. A later block figure
@@ -215,23 +213,23 @@ spread of the tree behind each pin.
 Clock           Corner  Mean clock arrival       Earliest        Latest
                         (ps, sign-off)           register (ps)   register (ps)
 ==============  ======  =======================  ==============  ============
-``clk_core``    SS      321                      276.4           389.5
-``clk_core``    TT      249                      216.2           304.0
-``clk_core``    FF      211                      182.5           260.4
-``clk_cli``     SS      299                      273.0           328.7
-``clk_cli``     TT      224                      205.2           248.2
-``clk_cli``     FF      184                      168.4           205.1
-``hclk``        SS      330                      302.5           359.3
-``hclk``        TT      246                      225.2           268.2
-``hclk``        FF      201                      182.4           219.1
-``scan_clk``    SS      384                      not measured    not measured
-``scan_clk``    TT      289                      not measured    not measured
-``scan_clk``    FF      238                      not measured    not measured
+``clk_core``    SS      313                      271.7           384.9
+``clk_core``    TT      242                      209.9           297.4
+``clk_core``    FF      204                      176.6           250.6
+``clk_cli``     SS      295                      269.3           332.7
+``clk_cli``     TT      221                      202.1           250.3
+``clk_cli``     FF      181                      165.9           205.6
+``hclk``        SS      332                      301.2           360.8
+``hclk``        TT      247                      225.2           267.3
+``hclk``        FF      200                      184.0           216.4
+``scan_clk``    SS      387                      not given       not given
+``scan_clk``    TT      290                      not given       not given
+``scan_clk``    FF      239                      not given       not given
 ==============  ======  =======================  ==============  ============
 
 
-The mean is the sign-off run's clock-arrival figure of release 1.2 (run
-R15 after the reroute stage), in each
+The mean is the sign-off run's clock-arrival figure of release 1.4 (run
+R25), in each
 mode's constraints with extracted parasitics (``scan_clk`` in the scan
 modes). The earliest and latest register come from the block's clock
 report (``make clock-report``) on the same database, with the flow's
@@ -239,8 +237,10 @@ constraints and its extraction read back for each corner; the earliest is
 the early arrival and the latest the late arrival with the 5% derates,
 which includes the SRAM clock pins. The specification's limits are an
 insertion delay of at most 350 ps on ``clk_core`` and ``clk_cli`` and a
-skew of at most 80 ps within each domain, and release 1.2 misses both on
-``clk_core`` at SS (389.5 ps and 113.1 ps) and the skew at TT (87.8 ps).
+skew of at most 80 ps within each domain, and release 1.4 misses both on
+``clk_core`` at SS (384.9 ps and 113.2 ps) and the skew at TT (87.5 ps).
+The clock report's ``scan_clk`` rows are not given here: they span 337.4
+to 4,955.8 ps at SS, a spread that has not been read.
 The test clock reaches every register through the three trees.
 
 5. Resets
@@ -351,20 +351,20 @@ longest, which gives the shortest longest chain. No chain starts or ends on
 a synchronizer stage. The scan flops have only an inverted output, so every
 flop inverts the shifted data, and a chain of odd length inverts it from
 input to output. The SRAM macros are not covered by the chains and have no
-built-in self-test. The chains of the release 1.2 netlist are given in the
+built-in self-test. The chains of the release 1.4 netlist are given in the
 following table.
 
 ===========  ============  =================
-Chains       Domain        Flops (R15)
+Chains       Domain        Flops (R25)
 ===========  ============  =================
 0            ``hclk``      103
 1 to 12      ``clk_core``  929 each
-13           ``clk_core``  917
-14, 15       ``clk_cli``   695, 694
+13           ``clk_core``  921
+14, 15       ``clk_cli``   697, 696
 ===========  ============  =================
 
-A full load of the 13,557 scan flops takes 929 ``scan_clk`` cycles
-(9.3 us at 100 MHz), against 1,389 in R09. Each chain of the release 1.2
+A full load of the 13,565 scan flops takes 929 ``scan_clk`` cycles
+(9.3 us at 100 MHz), against 1,389 in R09. Each chain of the release 1.4
 netlist was flushed in a shift simulation (``make scan-flush``, 16 of 16).
 No fault coverage has been computed.
 
@@ -432,8 +432,8 @@ FF      0.77 V     0 C           hold
 
 
 The platform has one set of extraction rules, so the three SPEF files carry
-the same parasitics (161.7 pF of wire capacitance at every corner in
-release 1.2),
+the same parasitics (162.4 pF of wire capacitance at every corner in
+release 1.4),
 and the corners differ in their cells only.
 
 9. Estimates

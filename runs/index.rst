@@ -57,6 +57,8 @@ R24    8          route      +31.65      not read  -4.67     0         0        
 R24    8          ECO 1      -139.26     not read  +3.68     0         0         not measured
 R24    8          ECO 2      +5.67       not read  +4.17     0         0         not measured
 R24    8          sign-off   +5.7        0.0       +5.0 FF   0         0         26,243
+R25    8          reroute    +20.74      not read  +4.99     0         0         not measured
+R25    8          sign-off   +20.7       0.0       +4.9 FF   0         0         26,242
 =====  =========  =========  ==========  ========  ========  ========  ========  ===========================================
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``,
@@ -150,3 +152,8 @@ passes; the reroute stage was not run, the final database comes from the
 ECO's second pass, and the parts of the sign-off recipe ran side by side
 on it. Its rows are the routed database and the two ECO passes as the
 flow extracted them, and the sign-off run (SIGNOFF OPEN).
+R25 (``release_1_4.rst``) is ``make signoff`` at ``e949173`` in R24's
+clone, whose stages up to the ECO's second pass were current: it ran the
+reroute stage, the final database and the whole sign-off recipe. Its final
+database is release 1.4. Its rows are the reroute stage as the stage
+extracted it and the sign-off run (SIGNOFF OPEN).
