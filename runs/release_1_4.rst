@@ -156,7 +156,11 @@ command's helper.
   ``clk_core`` skew and insertion delay (own clock report), the starting
   utilization (53.02% against 52% within 1.0 point) and the balance of
   the scan chains over all domains. Each stands in ``signoff/pending``.
-* Idle power at SS was not measured on this database (21.5% on release
-  1.3's, R21).
+* Idle power at SS is not part of ``make signoff``. Run on this database
+  after the release run (``make check-idle-power POWER_CORNER=slow
+  CHECK_DB=build/flow/6_final.odb CHECKS_OUT=build/checks_slow``, 3 min), it
+  fails: ``idle 8.601 mW is 21.4% of full load 40.262 mW (limit 20%) at
+  SS``, leakage 2.687 mW idle against 2.000 mW under load (release 1.3:
+  21.5%). It is judged at TT (16.0%).
 * The stages before the reroute stage were not run again by this command:
   they are R24's, built from an empty folder in the same clone.

@@ -67,7 +67,7 @@ figure of the release run.
 | SLVT share | at most 28% | 16.16% of cells (15,972 of 98,845) | R25 release run, `make checks` | `e949173` |
 | Cell count | about 50,000 | 87,334 synthesized, 98,845 placed with buffers, taps and tree (99,328 synthesized with ten clients in R01) | R25 release run, R01 | `e949173`, `9641763` |
 | Hold-buffer area | under 10% | 4.86% of standard-cell area (662.8 of 13,630.8 um2; func 4.74%, scan_shift 0.09%, scan_capture 0.04%; SS 1.31%, TT 0.00%, FF 3.29%, SS and FF together 0.26%) | R25 release run, `make clock-report` | `e949173` |
-| Idle power against full load | at most 20% | 16.0% at TT (idle 7.171 of 44.886 mW; leakage 0.403 and 0.299 mW, dynamic 6.768 and 44.586 mW); 88.7% of flops behind 83 gates (clk_cli root gate 8.3%, client branch gates 49.4%, bank gates 31.0%); **21.5% at SS** on the release 1.3 database (`make check-idle-power POWER_CORNER=slow`, R21), not measured on release 1.4; judged at TT | R25 release run, `make checks`; SS on the release 1.3 database, R21 | `e949173`, `02b24a0` |
+| Idle power against full load | at most 20% | 16.0% at TT (idle 7.171 of 44.886 mW; leakage 0.403 and 0.299 mW, dynamic 6.768 and 44.586 mW); 88.7% of flops behind 83 gates (clk_cli root gate 8.3%, client branch gates 49.4%, bank gates 31.0%); **21.4% at SS** (idle 8.601 of 40.262 mW, leakage 2.687 and 2.000 mW; `make check-idle-power POWER_CORNER=slow` on the release 1.4 database after the release run); judged at TT | R25 release run, `make checks`; SS after the release run | `e949173` |
 | Four-state reset check | every output known | 5,481 cycles with every output known (Icarus, four-state) | R25 release run, `make checks` | `e949173` |
 | Static IR drop | 3% per rail | 2.56% worst rail (17.9 mV; ideal supplies on the M7 pins, full-load power), estimate | R25 release run | `e949173` |
 | Power at full load | own figure | 138.2 mW at TT on the workload, estimate | R25 release run | `e949173` |
@@ -126,9 +126,9 @@ cause and attempts:
 
 Also not met or not shown:
 
-* idle power at SS, 21.5% of full load against 20% on the release 1.3
-  database, met at TT, where it is judged; not measured on release 1.4.
-  At SS leakage is 30% of idle power. A first version of the leakage
+* idle power at SS, 21.4% of full load against 20% on the release 1.4
+  database (21.5% on release 1.3's), met at TT, where it is judged. At SS
+  leakage is 31% of idle power, and higher when idle than under load. A first version of the leakage
   stage (`make leakage`, higher-Vt cells where the slack allows) took it
   to 19.0% on the release 1.3 database, but setup to -0.9 ps; the
   corrected stage has not ended a trial and is not in the default flow
